@@ -1,0 +1,5 @@
+rtl/egc_config_pkg.sv
+-y rtl
+-y models
++libext+.sv
+tb/egc_tb.sv
