@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/egc_func.sdc",
       "constraints/egc_shift.sdc"
