@@ -4,18 +4,19 @@ Poplar-EGC design review
 
 The architecture plan was reviewed before any design work, by reviewers who had no part in it and
 worked only from the requirements and the plan. Each finding below was shown with a failing case
-and has been fixed in the specification. A line is closed when the run that covers it passes, and
-none of these runs has passed yet.
+and has been fixed in the specification. A line is closed when the run that covers it passes.
+The status given is that of commit a68d28a.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 32 8 27 16 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - Segments run across batches. Two back-to-back batches of one index form a single segment of
        256 lookups, one row is lost and the block deadlocks because the first batch's list is
@@ -24,7 +25,8 @@ none of these runs has passed yet.
      - serious
      - The gather takes the batch's count from its descriptor and ends a segment at the batch's
        last key. The egress index read-back stops at the same count.
-     - testbench runs same and idle
+     - testbench runs distinct (two batches of one index back to back) and idle
+     - passed
    * - R2
      - Short batches overrun the runs SRAMs. At batch size 16, batch k+2 starts landing at cycle
        128 and writes its first run into the half that batch k's merge passes still use (cycles 64
@@ -34,6 +36,7 @@ none of these runs has passed yet.
        starts only after both gather and egress have released batch k's list. A short batch sorts
        only the words it fills.
      - testbench run short (sizes 1, 16 and 127 back to back), sort unit test
+     - passed
    * - R3
      - The last partial batch never leaves. With batch size 128 and 200 lookups sent, 72 lookups
        stay parked until later traffic fills the batch.
@@ -41,6 +44,7 @@ none of these runs has passed yet.
      - The FLUSH register closes the open batch at the next lookup boundary, and the run former
        pads the last run.
      - testbench run flush
+     - passed
    * - R4
      - Back-pressure at the row port is not carried back. With ``out_ready`` low and a batch of
        128 distinct rows the ring fills, later rows are dropped and a long segment's accumulator
@@ -48,15 +52,18 @@ none of these runs has passed yet.
      - serious
      - The gather issues a segment only with a ring row credit (``rows_free``) and a long segment
        only with ``slot_ready``. The stall then reaches ``in_ready`` through the parking slots.
-     - testbench run backpressure, back unit test with long random stalls
+     - testbench run backpressure (``out_ready`` low for 6,000 cycles, then random)
+     - passed
    * - R5
      - A bypassed single row overtakes a long segment's drain. For index 5 twice and then index 9
        once, the single's beats reach the ring about four cycles before the long segment's last
        drained beat, and the two rows leave with each other's index.
      - serious
      - The gather assigns ring rows in sorted order, the writer writes each beat at its row and the
-       reader follows the row-complete map. The staging is sized from the drain latency.
+       reader follows the row-complete map. The bypass FIFO in front of the writer was sized
+       in the workload run (specification, Staging).
      - testbench run pairs (long and single segments alternating, checked row by row)
+     - passed
    * - R6
      - Synchronous reset misses flops behind closed clock gates. From a random power-up state an
        idle unit's gate stays closed through reset, and ``out_valid`` can leave reset at 1, or at X
@@ -64,15 +71,18 @@ none of these runs has passed yet.
      - serious
      - ``egc_clock_gate`` ORs the domain's synchronized reset into the enable, beside ``scan_en``.
        The minimum reset length counts the gate's latch.
-     - four-state reset simulation, testbench runs reset_core, reset_cfg and reset_both (the last
-       from a random start state)
+     - testbench runs reset_core, reset_cfg and reset_both (reset_core and reset_both from a
+       random start state), four-state reset simulation
+     - runs passed, four-state simulation not yet run
    * - R7
      - At LANES = 2 two half-entry writes undo each other. On a repeated row the writes three and
        four cycles after stage R each write the whole 128-bit entry from the same stale read, and
        half the lanes lose the second gradient.
      - serious
      - At LANES = 2 each 64-bit half of an entry has its own write enable and clock gate.
-     - testbench run lanes2 (bench built at LANES = 2), reduction unit test at LANES = 2
+     - all twelve runs with the testbench built at LANES = 2 (the idle run carries the
+       repeated rows), reduction unit test at LANES = 2
+     - passed
    * - R8
      - The logic does not fit under the macro row at 52%. In a core of 182 x 152 um the band under
        the 84 um row leaves about 7,900 um2 for about 6,070 um2 of cells, 77% before growth, and
@@ -82,6 +92,7 @@ none of these runs has passed yet.
        sized from the scan-inserted netlist with a repair allowance and checked at global
        placement region by region (specification, Area and outline).
      - floorplan check in CI, placement density map at global placement
+     - not yet run
    * - R9
      - A single 16:1 drain mux overflows the tracks around the accumulator file. One 25 um face of
        a bank has about 1,100 usable horizontal tracks for 2,048 flop outputs.
@@ -89,18 +100,21 @@ none of these runs has passed yet.
      - The drain port is an 8:1 mux beside each bank, bit-sliced with R0 or R1, followed by one
        128-bit 2:1 mux in the egress, so 256 nets leave the file.
      - global-route congestion map at the first routed run, register-file report
+     - not yet run
    * - R10
      - The block takes the whole 2% IR-drop limit, while the top's M8 and M9 add their own drop.
      - serious
      - The limit stays at 2%, as the requirements give it for this block. The grid is designed for
        about 1% so that the top has room, and the integration notes state the measured drop.
      - sign-off IR check with feed points at the top's M8 crossings
+     - not yet run
    * - R11
      - Sizing the outline from the synthesized netlist leaves no room for scan and repair, which
        has grown blocks in this kit by 8 to 24%.
      - minor
      - Folded into R8 with a 24% allowance.
      - as R8
+     - not yet run
 
 R1, R2 and R6 were each found twice. The review also recomputed the macro sizes and pin walls
 against the macro abstracts, the SRAM timing against its Liberty view, the port budgets, the
@@ -130,11 +144,11 @@ covered by a test.
        overwrites batch 0's list before its indices have been read. Batch sizes 64, 16 and 4
        show it.
      - serious
-     - The pass count is always odd (1, 3 or 5). A copy pass is added where needed, and every
-       list then ends in SRAM 1 (specification, Merge passes).
+     - The pass count is always odd (1, 3 or 5). A copy pass is added last where needed, and
+       each list then ends in SRAM 1 (specification, Merge passes).
      - testbench run backpressure (sizes 64, 16 and 4 with ``out_ready`` low for long), sort unit
        test
-     - settled, run not yet passed
+     - settled, passed
    * - S2
      - After a core reset in mid-lookup the block and the lookup distributor could disagree on
        which beat starts a lookup, and the stream would stay misaligned.
@@ -143,7 +157,7 @@ covered by a test.
        reset by the same ``core_rst_n``, restarts with a first beat (interface specification,
        Resets).
      - testbench run reset_core
-     - settled, run not yet passed
+     - settled, passed
    * - S3
      - A flush written when the open batch holds no lookup, for example just after a batch closed
        by count, could close an empty batch or be kept and cut the next batch short.
@@ -151,15 +165,24 @@ covered by a test.
      - A batch opens when its first beat is accepted. A flush while no batch is open has no effect
        and is not remembered (interface specification, Batching).
      - testbench run flush
-     - settled, run not yet passed
+     - settled, passed
    * - S4
      - If a long segment had to wait for its accumulator slot to be idle, rows that occur in pairs
-       would cost 640 cycles a batch instead of 512 at LANES = 4.
+       would cost about 640 cycles a batch instead of 512 at LANES = 4.
      - serious
      - A long segment may issue into a slot once the slot's drain has started. The drain reads
        entry (beat b, pipe p) in cycle D + 2b + p, and the new segment's first write to it lands
        no earlier than the end of cycle D + b + 4, a margin of 4 - b - p cycles
        (specification, Slot hand-over).
-     - testbench run pairs (batch_cycles at most 512), reduction unit test (all pairs at LANES =
-       4 and 2)
-     - settled, run not yet passed
+     - testbench run pairs (at most 512 cycles a batch), reduction unit test (all pairs at
+       LANES = 4 and 2)
+     - settled, passed
+
+Not covered yet
+===============
+
+No simulation of the synthesized or placed netlist has been run, and neither coverage nor
+mutants have been measured. The four-state reset simulation and the scan shift simulation are
+still to come, the latter once the chains are stitched. The make target that builds the
+testbench at LANES = 2 is not in place, although the runs at LANES = 2 pass. The layout findings
+R8 to R11 stay open until the flow records its first run on the full design.

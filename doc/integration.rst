@@ -49,9 +49,13 @@ Ports      Input delay    Output delay   Load         Reason
 in_*       376 ps (40%)   376 ps (40%)   3 fF         the distributor abuts
 out_*      470 ps (50%)   470 ps (50%)   10 fF        the engine is across a channel
 cfg_*      1.8 ns (45%)   1.8 ns (45%)   5 fF         register port on cfg_clk
-core_*     376 ps                                     clock and reset pins
 scan_*     4 ns in shift  4 ns in shift  5 fF         376 ps in functional mode
 =========  =============  =============  ===========  ===============================
+
+``out_ready`` is the one input that meets logic before a flop. It drives the load enables of the
+row port registers, whose budget is in the specification (Timing budgets). The reset pins have no
+input delay. They go only into their synchronizers, and their paths are bounded at one core_clk
+period with no hold check.
 
 The register handshake and the two reset synchronizers are the only crossings between the clocks.
 Each crossing path is bounded at one core_clk period, and the top needs no exception of its
@@ -102,8 +106,8 @@ estimate.
 Figure                                    Value
 ========================================  ==================================================
 Outline and pin positions                 to be measured at RTL freeze
-Placed cells                              to be measured at the first synthesis and placement
 Worst setup and hold slack per corner     to be measured at sign-off
 Clock arrival at the port registers       to be measured at clock tree synthesis
-Cycles per batch of 128 (batch_cycles)    to be measured in the workload run of the testbench
+Cycles per batch of 128 (batch_cycles)    measured in the workload run, given in the
+                                          specification (Verification)
 ========================================  ==================================================

@@ -11,7 +11,8 @@ arithmetic of a row is in the specification (Function).
 Ports
 =====
 
-All outputs come straight from flops, and all inputs go into flops before any logic.
+All outputs come straight from flops, and all inputs go into flops before any logic except
+``out_ready``, which drives the load enables of the row port registers through a few gates.
 
 ==============  ===  =====  ========  ===========================================================
 Port            Dir  Width  Clock     Meaning
@@ -61,9 +62,12 @@ inside lookups, for any number of cycles.
 
 * the core domain is in reset,
 * CONTROL.in_enable is 0,
-* the buffer behind the input stage is full,
-* the next beat is a first beat and no parking slot is free,
-* the next beat would open a batch and the sort has not yet freed the runs for that batch.
+* the next beat could be a first beat and no parking slot is free for its batch,
+* the next beat could open a batch and the sort has not yet freed the runs for that batch.
+
+``in_ready`` is decided a cycle ahead without looking at ``in_valid``. The last two cases can
+therefore also hold it low for the fourth beat of a lookup that follows a gap, since the block
+cannot tell in time whether that beat was taken in the cycle before.
 
 The block can take one beat per cycle. Over a long run it takes beats at the rate the reduction
 allows, which is one beat per cycle at LANES = 4 and one per two cycles at LANES = 2, and
@@ -79,9 +83,10 @@ of a batch's last row. Rows of one batch are not interleaved with another, and b
 the order they closed.
 
 Once ``out_valid`` is 1, the block holds it and all ``out_*`` outputs stable until the beat is
-taken, with two exceptions. Clearing CONTROL.out_enable lowers ``out_valid``, and the same beat is
-offered again when out_enable is set. A core reset lowers it and discards the beat with the rest
-of the row. The engine may hold ``out_ready`` low for any time without loss.
+taken, with two exceptions. Clearing CONTROL.out_enable lowers ``out_valid`` one cycle after the
+register changes, and the same beat is offered again when out_enable is set. A core reset lowers
+it and discards the beat with the rest of the row. The engine may hold ``out_ready`` low for any
+time without loss.
 
 For example, a batch of five lookups with indices 7, 3, 7, 9 and 3 in that order of arrival, all
 with slot 0, leaves as twelve beats:
@@ -132,15 +137,14 @@ The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 them stable until ``cfg_ack`` is 1. It then drops ``cfg_req`` and must not raise it again until
 ``cfg_ack`` has fallen. The block raises ``cfg_ack``, with ``cfg_rdata`` for a read, holds it while
 ``cfg_req`` is 1 and drops it after ``cfg_req`` has fallen and its internal handshake has finished.
-After a write ``cfg_rdata`` carries no meaning.
+A write returns ``cfg_rdata`` = 0.
 
-Inside, the cfg side registers the three inputs at the first ``cfg_clk`` edge at which it sees
-``cfg_req`` high while it is idle, and passes a level ``request`` to the core domain. The core
-performs the access in one ``core_clk`` cycle, called P in this document, captures the read data
-into a holding register and returns a level ``acknowledge``. The cfg side then loads ``cfg_rdata``
-from that register and raises ``cfg_ack``. The latency is not fixed, and a requester must wait for
-``cfg_ack`` rather than count cycles. With neither domain in reset it comes to about five
-``cfg_clk`` cycles.
+Inside, the cfg side samples ``cfg_req`` into a flop. At the next ``cfg_clk`` edge, if it is idle,
+it registers ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and passes a level ``request`` to the core
+domain. The core performs the access in one ``core_clk`` cycle, called P in this document,
+captures the read data into a holding register and returns a level ``acknowledge``. The cfg side
+then loads ``cfg_rdata`` from that register and raises ``cfg_ack``. The latency is not fixed, and
+a requester must wait for ``cfg_ack`` rather than count cycles.
 
 Reads have no side effects, and a repeated write leaves the same register value. This is what
 lets the block repeat an access that a reset has cut, as Resets describes. FLUSH is the one write
@@ -159,11 +163,10 @@ inside the window the order is free. Every effect of an access reaches the ports
 Register map
 ============
 
-Registers are 32-bit words at byte addresses in ``cfg_addr``. The requester must keep
-``cfg_addr[1:0]`` at 0, and the outcome of an access with either bit set is not specified beyond
-its being acknowledged. Unmapped addresses read 0 and ignore writes. Writes to read-only registers
-are ignored, and unused bits read 0. All registers are in the core domain and are reset by the
-core reset only.
+Registers are 32-bit words at byte addresses in ``cfg_addr``, which is decoded on all 16 bits.
+Any address other than the nine below, an unaligned one such as 0x0006 included, is unmapped.
+It reads 0 and ignores writes. Writes to read-only registers are ignored, and unused bits read as
+0. All registers are in the core domain and are reset by the core reset only.
 
 =======  ==========  ======  ==========  ===================================================
 Address  Name        Access  Reset       Contents
@@ -183,11 +186,12 @@ CONTROL.in_enable allows ``in_ready`` and CONTROL.out_enable allows ``out_valid`
 0 the partial lookup, if any, stays in place and continues when in_enable returns to 1. With
 out_enable at 0 the rows wait in the ring as they would for ``out_ready``.
 
-A write to BATCH_SIZE takes ``cfg_wdata[7:0]`` when it is 1 to 128. A value of 0 or above 128 is
-ignored and the register keeps its value, and the write is still acknowledged. Bits [31:8] of the
-write data are not used. The register is read at the opening of each batch. A write while a
-batch is open therefore changes only later batches. For example, BATCH_SIZE = 16 written while a batch of
-128 holds 40 lookups leaves that batch at 128, and the batch after it has 16.
+A write to BATCH_SIZE is taken only when the whole 32-bit ``cfg_wdata`` is 1 to 128. Any other
+value is ignored and the register keeps its value (0x00000105, for example, is ignored although
+its low byte is 5), and the write is still acknowledged. The register is read at the opening of
+each batch. A write while a batch is open therefore changes only later batches. For example,
+BATCH_SIZE = 16 written while a batch of 128 holds 40 lookups leaves that batch at 128, and the
+batch after it has 16.
 
 A write to FLUSH with bit 0 at 0 does nothing.
 
@@ -197,16 +201,17 @@ cycles of the beat 3 handshake of the last row.
 
 LOOKUPS counts a lookup at its fourth beat, ROWS counts a row at the handshake of its beat 3, and
 BATCHES counts each close. They wrap at 2^32 and are cleared only by the core reset. A read
-returns the value in cycle P and is never torn. In terms of the window, a read of LOOKUPS
-returns at least the number of fourth beats accepted before the window and at most the number
-accepted before ``cfg_ack`` rose, and likewise for ROWS and BATCHES. A batch closed by a flush at a
-boundary is counted in BATCHES before the FLUSH write is acknowledged.
+returns the value in cycle P, before that cycle's increment, and is never torn. In terms of the
+window, a read of LOOKUPS returns at least the number of fourth beats accepted before the window
+and at most the number accepted before ``cfg_ack`` rose, and likewise for ROWS and BATCHES. A
+batch closed by a flush at a boundary is counted in BATCHES before the FLUSH write is
+acknowledged.
 
 Resets
 ======
 
 Both reset pins are asynchronous and active low and are synchronized inside, each in its own
-domain. Each must be held low for at least 8 cycles of its own clock (7.5 ns for
+domain. Each must be held low for at least 8 cycles of its own clock (7.53 ns for
 ``core_rst_n``, 32 ns for ``cfg_rst_n``) with the clock running. The specification (Minimum reset
 length) derives this figure.
 
@@ -260,10 +265,10 @@ Acknowledge seen, ``cfg_ack`` high or rising          Completed. A read returns 
 From the pins, an access under way at a core reset is always completed and acknowledged, once.
 A read returns the register's value from before or after the reset. A write leaves the written
 value, except that a write whose ``cfg_ack`` rises within five ``cfg_clk`` cycles after
-``core_rst_n`` falls may leave the reset value instead. A FLUSH
-write performed again after the reset acts as a flush at that time, and whether it finds the first
-batch after the reset open is free. A testbench that checks the traffic after a core reset should
-therefore not leave a FLUSH write in flight across it.
+``core_rst_n`` falls may leave the reset value instead. A FLUSH write performed again after the
+reset acts as a flush at that time, and whether it finds the first batch after the reset open is
+free. A testbench that checks the traffic after a core reset should therefore not leave a FLUSH
+write in flight across it.
 
 Cfg reset alone
 ---------------
@@ -274,9 +279,11 @@ is asserted. The core domain, its registers and the streams are not disturbed.
 ====================================================  ============================================
 State of a transfer when the cfg reset takes effect   Outcome
 ====================================================  ============================================
-Idle                                                  Nothing
-Access registered, ``request`` raised, not performed  Performed once or not at all (order free),
-                                                      not acknowledged
+Idle, or ``cfg_req`` not yet registered               Not performed, not acknowledged
+``request`` raised, not yet performed                 Performed once, not acknowledged. The
+                                                      request was high for at least one cfg_clk
+                                                      cycle (4 ns), which covers the core's
+                                                      synchronizer
 Performed, acknowledge high                           Performed once, not acknowledged. The core
                                                       drops its acknowledge when it sees
                                                       ``request`` low
@@ -307,33 +314,35 @@ access from the random holding registers.
 Where requests meet
 ===================
 
-=============================================  ===========================================================
+=============================================  ====================================================
 Case                                           Outcome
-=============================================  ===========================================================
-FLUSH write and beats arriving                 As in Batching, with the beats placed against P by the
-                                               window rule
-FLUSH write and a close by count               One close, by count, and the flush is not carried over
+=============================================  ====================================================
+FLUSH write and beats arriving                 As in Batching, with the beats placed against P by
+                                               the window rule
+FLUSH write and a close by count               One close, by count, and the flush is not carried
+                                               over
 FLUSH write with no batch open                 No effect, not remembered
 Two FLUSH writes before the close              One close
-BATCH_SIZE write and a batch opening           The batch takes the old value if it opens before P and
-                                               the new one if after, with the window rule
+BATCH_SIZE write and a batch opening           The batch takes the old value if it opens before P
+                                               and the new one if after, with the window rule
 BATCH_SIZE write while a batch is open         The open batch keeps its size
-BATCH_SIZE write of 0 or above 128             Ignored, acknowledged
+BATCH_SIZE write outside 1 to 128              Ignored, acknowledged
 CONTROL write clearing in_enable               No beat is accepted after ``cfg_ack`` rises until
                                                in_enable is set again
-CONTROL write clearing out_enable              No beat is offered after ``cfg_ack`` rises. An offered
-                                               beat is withdrawn and offered again later
-Counter read while it counts                   The value in cycle P, bounded as in Register map
+CONTROL write clearing out_enable              No beat is offered after ``cfg_ack`` rises. An
+                                               offered beat is withdrawn and offered again later
+Counter read while it counts                   The value in cycle P before its increment, bounded
+                                               as in Register map
 STATUS read while it changes                   The value in cycle P
 Register access and core reset                 As in Core reset alone
 Register access and cfg reset                  As in Cfg reset alone
 Core and cfg resets together                   As in Both resets together
 Core reset in mid-lookup                       The partial lookup is discarded and the distributor
                                                restarts with a first beat
-Core reset in mid-row                          The rest of the row is lost, and the next row starts at
-                                               beat 0
+Core reset in mid-row                          The rest of the row is lost, and the next row starts
+                                               at beat 0
 Access in the first cycle after a reset ends   Served normally
-=============================================  ===========================================================
+=============================================  ====================================================
 
 Scan and modes
 ==============

@@ -32,8 +32,8 @@ Sort key
 Each lookup gets the 47-bit key ``{index[31:0], slot[7:0], arrival[6:0]}``, compared as one
 unsigned number. The arrival field is the position of the lookup in its batch (0 to 127). Ties
 on the index are broken by the slot and then by the arrival. The order is therefore total and
-the sort stable. For example, the lookup at position 9 of its batch with index 5 and slot 2 has the key
-0x28109 (5 shifted left by 15, plus 2 shifted left by 7, plus 9).
+the sort stable. For example, the lookup at position 9 of its batch with index 5 and slot 2 has
+the key 0x28109 (5 shifted left by 15, plus 2 shifted left by 7, plus 9).
 
 Row value
 ---------
@@ -78,8 +78,6 @@ Gradients in key order (BF16)         FP32 sum        Output
 In the first row 1 + 2^-24 lies halfway between 1.0 and the next FP32 value and rounds to the
 even one. The second and third rows are ties in the BF16 output rounding.
 
-The reference model computes these rules, and the testbench compares rows with it bit for bit.
-
 Data flow
 =========
 
@@ -94,8 +92,8 @@ u_sort            egc_sort           4-key network, 4-wide merge, pass control, 
 u_gather          egc_gather         reads the sorted keys, marks segments and reads the
                                      parked beats into the pipes or the bypass
 u_pipe0, u_pipe1  egc_pipe           LANES lanes each, FP32 sum plus BF16 gradient
-u_acc             egc_acc            16 x 128-bit accumulator file with ports R0, R1, R2, W0,
-                                     W1 and the drain
+u_acc             egc_acc            16 x 128-bit accumulator file with read ports R0, R1
+                                     and R2 (the drain) and write ports W0 and W1
 u_egress          egc_egress         rounds to BF16, stages beats, runs the output ring and
                                      drives the row port
 u_regs, u_cfg     egc_regs, egc_cfg  registers and counters on core_clk, register port on
@@ -104,11 +102,12 @@ u_regs, u_cfg     egc_regs, egc_cfg  registers and counters on core_clk, registe
 
 A lookup takes this path. Its four beats land in a parking slot while its key goes to the sort.
 When the batch has closed and its keys are sorted, the gather walks the sorted list, finds where
-the index changes and reads the beats of each lookup back out of parking. A segment of one lookup goes
-straight to the egress on the bypass. A longer segment passes through the two reduction pipes,
-which keep its sums in the accumulator file, and its row is drained to the egress after its last
-lookup. The egress rounds the row, writes it into the output ring at the row number the gather
-gave it, and sends rows in ring order with the index that it reads back from the sorted list.
+the index changes and reads the beats of each lookup back out of parking. A segment of one
+lookup goes straight to the egress on the bypass. A longer segment passes through the two
+reduction pipes, which keep its sums in the accumulator file, and its row is drained to the
+egress after its last lookup. The egress rounds the row, writes it into the output ring at the
+row number the gather gave it, and sends rows in ring order with the index that it reads back
+from the sorted list.
 
 Everything except u_cfg runs on ``core_clk``. A flop ``phase`` in the top toggles each cycle
 and is 0 during reset. It shares the single-port SRAMs between their writer and reader. In a
@@ -128,9 +127,9 @@ Cycles              Batch k
 ==================  ===================================================================
 0 to 511            lands in parking pair k mod 2, and the run former writes a run of
                     four keys every 16 cycles
-about 516 to 880    merge passes in the runs SRAMs (five for a full batch)
-about 880 to 1400   the gather reads the sorted list and reduces at one beat per cycle
-from about 890      rows leave through the ring and the row port
+512 to about 890    merge passes in the runs SRAMs (five for a full batch)
+about 890 to 1400   the gather reads the sorted list and reduces at one beat per cycle, and
+                    rows leave through the ring and the row port a few cycles behind it
 ==================  ===================================================================
 
 Batch k+1 lands in the other pair from cycle 512, and batch k+2 comes back to pair k mod 2 at
@@ -139,7 +138,7 @@ Each pair keeps a 128-bit busy map instead. The ingress takes the lowest free sl
 frees a slot once it has read the slot's fourth beat. Both sides move one lookup every four
 cycles. Batch k+2 therefore lands in slots that batch k has already given back, and the ingress
 does not wait as long as the gather starts on batch k before cycle 1024. That leaves the sort
-about 500 cycles after the last key, well above its plan (see Sort).
+about 500 cycles after the last key, and Merge passes shows that it needs fewer than 400.
 
 Each batch also owns one half of each runs SRAM, chosen by its parity (batches alternate 0, 1, 0
 from reset). Three batches can be in flight at once, one being read, one sorting and one landing,
@@ -160,18 +159,20 @@ At LANES = 2 the reduction side takes one beat every two cycles, and a batch the
 Ingress and parking
 ===================
 
-The ingress inputs go into a register stage at the west edge before any logic, and
-``in_ready`` is a flop. Since the ingress sees a beat one cycle after it was accepted and its
-ready takes another cycle to fall, a two-beat skid buffer holds the beats accepted while
-``in_ready`` falls. The same buffer aligns beats to the phase. A lookup's beats 0 and 2 go to
-SRAM 2p of pair p and beats 1 and 3 to SRAM 2p+1, at word ``{slot[6:0], beat[1]}``, and the
-ingress may write SRAM j only when phase = j. A lookup whose first beat arrives in the wrong
-phase waits one cycle in the buffer, after which the beats of back-to-back lookups stay in phase.
+The ingress pins go into an input register at the west edge, and ``in_ready`` is a flop. A
+lookup's beats 0 and 2 go to SRAM 2p of pair p and beats 1 and 3 to SRAM 2p+1, at word
+``{slot[6:0], beat[1]}``, and the ingress may write SRAM j only when phase = j. A beat that
+reaches the input register in the wrong phase moves into one holding register and is written in
+the next cycle. We need no more than that one register, because the beats of a lookup alternate
+in parity just as the phase does. Once one beat has waited, the following beats of back-to-back
+lookups wait one cycle too, and the held beat always leaves in the next cycle.
 
-At the first beat of a lookup the ingress takes the lowest free slot of pair p from the busy map.
-A first beat that would open a batch also needs ``runs_free[p]``. While either is missing,
-``in_ready`` is held low for that first beat. An accepted first beat can then always proceed,
-and a batch opens at the acceptance of its first beat. When the fourth beat has been written,
+The ingress makes its batch decisions in the cycle after a beat is accepted, when the beat is in
+the input register. At a first beat it opens a batch if none is open and takes the lowest free
+slot of pair p from the busy map. Because ``in_ready`` is a flop, the ingress decides it a cycle
+ahead for any beat that could be a first beat. It holds ``in_ready`` low while the pair of that
+beat's batch has no free slot, or while the beat would open a batch and ``runs_free[p]`` is 0.
+An accepted first beat can then always proceed. When the fourth beat has been written,
 the ingress sends the key with its parking slot to the sort (``key_valid``, ``key``) and pulses
 ``lookup_done`` for the LOOKUPS counter.
 
@@ -217,10 +218,12 @@ Merge passes
 ------------
 
 The merge passes run with run lengths of 1, 2, 4, 8 and 16 words while the run length is below
-the word count, alternating SRAM 0 to SRAM 1, SRAM 1 to SRAM 0 and so on. We always make the pass
-count odd by adding one copy pass where it would be even. The copy pass moves the words
-unchanged, and the sort unit may run it first or last. A sorted list therefore always ends in
-SRAM 1 (``u_runs1``) half p, while the runs of the batch are formed in SRAM 0 half p.
+the word count, alternating SRAM 0 to SRAM 1, SRAM 1 to SRAM 0 and so on. The sort stops only
+after an odd-numbered pass. Where the merges alone would need an even number of passes, it runs
+one more pass at a run length that covers the whole list. That pass finds a single run and copies
+it unchanged, so the copy pass always comes last, and a list of one word gets only the copy pass.
+A sorted list therefore always ends in SRAM 1 (``u_runs1``) half p, while the runs of the batch
+are formed in SRAM 0 half p.
 
 ===========  ==========  ============  =========  ==========
 Batch size   Words       Merge passes  Copy pass  Pass count
@@ -241,16 +244,18 @@ indices from it. With ``out_ready`` held low that happens for batch sizes 64, 16
 Merge step
 ----------
 
-The merge is 4 keys wide. It holds four keys H, starting with the first word of the first chosen
-run, which produces no output. Each step chooses the run whose next word has the smaller first
-key (an exhausted run counts as all ones), merges H with that word in a bitonic network (H[i]
-against W[3-i], then two more levels), writes the lower four keys and keeps the upper four as the
-new H. At the end of a pair of runs H itself is written. A step takes two cycles, because the
+The merge is 4 keys wide and holds four keys H. Each step chooses the run whose next word W has
+the smaller first key (an exhausted run is not chosen), merges H with W in a bitonic network
+(H[i] against W[3-i], then two more levels), writes the lower four keys and keeps the upper four
+as the new H. The first step of each pair of runs loads W into H unmerged and writes the old H
+instead, which is the last word of the previous pair (nothing at the first pair of a pass). A
+closing step at the end of the pass writes the last H. A step takes two cycles, because the
 48-bit compares and the 55-bit steers of the choice and the three network levels cost about
 300 ps a level at the slow corner and the loop does not close in one cycle.
 
-A pass over w words takes about 2w cycles plus a few cycles at each pair of runs. Five passes over
-32 words come to about 360 cycles after the last key, which the sort unit test measures.
+A pass over n words takes 2n + 10 cycles whatever its run length, because a run that is used up
+spends its read slot on the first word of the same run of the next pair. In the sort unit test a
+lone full batch of 128 was sorted 376 cycles after its close, in five passes over 32 words.
 
 SRAM ports
 ----------
@@ -272,9 +277,9 @@ Pass control
 ------------
 
 ``runs_free[p]`` is cleared when the ingress opens a batch of parity p and set when that batch's
-last pass has written its last word. An internal ``list_busy[p]`` is set when a batch's first pass
-starts and cleared when both ``gather_release`` and ``egress_release`` for it have arrived. The first
-pass of a batch starts when all three hold:
+last pass has written its last word. An internal ``list_busy[p]`` is set when a batch's first
+pass starts and cleared when both ``gather_release`` and ``egress_release`` for it have arrived.
+The first pass of a batch starts when all three hold:
 
 * its close has been seen and all its runs are written,
 * the passes of the previous batch are done,
@@ -286,11 +291,18 @@ gather (``sorted_valid``, ``sorted_count``, ``sorted_parity``, ``sorted_ready``)
 Gather
 ======
 
-The gather takes descriptors in order and reads the batch's sorted list through its list port.
-Keys enter a small FIFO with two flags computed on the way in. Key i is first when i = 0 or its
-index differs from key i-1, and last when i = count-1 or the index of key i+1 differs. The
-segment decision for the next lookup is then only the flag lookup and a steer, which fits in one
-cycle with room to spare, while the 32-bit compare itself was done as the key entered the FIFO.
+The gather takes descriptors in order. As it takes one, it offers it to the egress
+(``egress_batch_valid``, ``egress_batch_count``, ``egress_batch_parity``), which queues up to
+two, and it takes the next only after the egress has accepted it and the list has been read. The
+list is read a word at a time through the gather's list port into a queue of eight keys, and a
+word is asked for only when the queue has room for it and for the words already asked for. When
+the last word has arrived, the gather pulses ``gather_release``, before the batch's lookups have
+all been issued.
+
+Two flags are computed as the keys enter the queue. Key i is first when i = 0 or its index
+differs from key i-1, and last when i = count-1 or the index of key i+1 differs. The last key of
+a word is held back until the next word has settled its flag. The segment decision for the next
+lookup is then only the flag lookup and a steer, which fits in one cycle with room to spare.
 Because the count bounds the batch, no segment spans two batches and the last lookup of a batch
 does not wait for a key of the next batch.
 
@@ -298,12 +310,15 @@ A segment with first and last both set is a single. It is issued to the bypass o
 ``bypass_credit`` is 1, and the gather pulses ``bypass_reserve`` as it issues it. Longer segments
 alternate between accumulator slots 0 and 1, and the first lookup of a long segment waits until
 ``slot_ready`` of its slot is 1. Each segment takes the next ring row from a 7-bit counter and
-one credit from ``rows_free``. That counter starts at 128, is decremented at each segment's first
-issue and is incremented by ``row_freed`` from the egress.
+one credit from ``rows_free``, which starts at 128, is decremented at each segment's first issue
+and is incremented by ``row_freed`` from the egress.
 
-The gather reads the parked beats in order 0 to 3 with the reader phase rule, one beat per cycle
-at LANES = 4 and one every two cycles at LANES = 2, and drives the beat bus. Its signals are flops
-in u_gather:
+A lookup is issued in a phase-0 cycle, so that its beat 0 is read in phase 1. At LANES = 4 its
+four beats are read in the next four cycles and the next lookup can follow at once. At LANES = 2
+a lookup takes eight cycles. Its beats are read at steps 0, 3, 4 and 7 to keep the phase rule,
+and the even beats wait one more cycle in the data register, so the beats reach the bus two
+cycles apart. A beat is on the bus three cycles after its read at the earliest (the SRAM, the
+parking data register and the bus flops). The beat bus signals are flops in u_gather:
 
 =================  ====  =============================================================
 Signal             Bits  Meaning
@@ -317,10 +332,6 @@ beat_last          1     last lookup of a long segment
 beat_bypass        1     the lookup is a single
 beat_row           7     ring row of the segment
 =================  ====  =============================================================
-
-After reading the last word of the list of a batch the gather pulses ``gather_release`` and passes the
-descriptor on to the egress (``egress_batch_valid``, ``egress_batch_count``,
-``egress_batch_parity``), which queues up to two.
 
 Reduction and accumulator file
 ==============================
@@ -348,9 +359,9 @@ gradient, including both zeros, so the first lookup needs no separate path.
 
 The write-back lands at the end of the third cycle after stage R. On a repeated row at LANES = 4,
 a pipe comes back to the same entry four cycles after stage R and reads the new value without a
-bypass. At LANES = 2 the two halves of an entry are written in consecutive cycles from the same
-read. Each 64-bit half therefore has a write enable and clock gate of its own, and the second
-write does not undo the first.
+bypass. At LANES = 2 the two halves of a beat pass stage R in consecutive cycles and are written
+at the ends of cycles R + 3 and R + 4. Each 64-bit half therefore has a write enable and clock
+gate of its own, and the second write does not undo the first.
 
 Accumulator file
 ----------------
@@ -359,6 +370,8 @@ The file has 16 entries of 128 bits in standard-cell flops, numbered ``{slot, pi
 [32e+31:32e] of an entry hold the FP32 sum of element e of the pipe's four. The 16 entries hold
 two open segments, one per slot. Only pipe p reads and writes bank p of eight entries, and the
 drain reads both banks. Each entry (each half at LANES = 2) sits behind a clock gate of its own.
+The entries have no reset, because a segment's first lookup writes all eight entries of its slot
+before anything reads them.
 
 The drain port R2 is an 8:1 mux beside each bank, bit-sliced with that bank's R0 or R1 mux.
 ``drain_bank0`` and ``drain_bank1`` carry the selected entry of each bank, and the egress does the
@@ -378,15 +391,14 @@ drain needs. The drain therefore keeps up at full rate.
 Slot hand-over
 --------------
 
-``slot_ready[s]`` is 1 while slot s is idle or once its drain has started. A new long segment
-can therefore issue into a slot while the slot is still being drained. This is safe because the
-drain reads each entry before the new segment's first write to it.
+``slot_ready[s]`` falls when a long segment's first beat enters slot s and rises again in the
+cycle D in which the drain reads the slot's first entry. A new long segment can therefore issue
+into a slot while the slot is still being drained. This is safe because the drain reads each
+entry before the new segment's first write to it.
 
-At LANES = 4, let D be the cycle in which the drain reads the slot's first entry and
-``slot_ready`` rises. The gather sees it in cycle D and loads the beat bus at the end of that
-cycle, so beat b of the new segment is in stage R no earlier than D + 1 + b and its first write
-to entry (b, p) lands at the end of cycle D + b + 4 or later. The drain reads that entry in cycle
-D + 2b + p.
+The file itself needs only that beat b of the new segment reaches stage R no earlier than
+D + 1 + b at LANES = 4. Its first write to entry (b, p) then lands at the end of cycle D + b + 4
+or later, while the drain reads that entry in cycle D + 2b + p.
 
 =====  ====  ===============  =====================  ======
 Beat   Pipe  Drain reads in   First write at end of  Margin
@@ -401,16 +413,22 @@ Beat   Pipe  Drain reads in   First write at end of  Margin
 3      1     D + 7            D + 7                  0
 =====  ====  ===============  =====================  ======
 
-The margin is 4 - b - p cycles. Entry (beat 3, pipe 1) is read in the very cycle whose closing
-edge writes it, which is still safe because the egress registers the old value at that edge. Any
-extra cycle in the drain path, or a ``slot_ready`` that rises before the drain's first read,
-would break it. At LANES = 2 the new segment's beat b reaches stage R no earlier than
-D + 1 + 2b, and the margin grows to at least 3.
+The margin is 4 - b - p cycles. Entry (beat 3, pipe 1) can be read in the very cycle whose
+closing edge writes it, which is still safe because the egress registers the old value at that
+edge. Any extra cycle in the drain path, or a ``slot_ready`` that rose before the drain's first
+read, would break it. At LANES = 2 beat b reaches stage R no earlier than D + 1 + 2b, and the
+margin is at least 3.
 
-The rule matters when rows occur in pairs. With each index twice, segment j issues from
-cycle 8j into slot j mod 2, its drain starts at D = 8j + 11, and segment j+2 may start at
-8j + 16. If a slot had to be idle, segment j+2 could not start before 8j + 20, and a batch of 64
-pairs would take 640 cycles instead of 512.
+The gather leaves more room than the file needs. It can issue the new segment in cycle D at the
+earliest, and its beat b is on the bus no earlier than D + 4 + b, so in the block the margin is at
+least 3 cycles at either LANES.
+
+The rule matters when rows occur in pairs. With each index twice, segment j has its beats in
+stage R from cycle 8j, in slot j mod 2, its drain starts at D = 8j + 11, and segment j+2 may
+start at 8j + 16. If a slot had to be idle, segment j+2 could not start before about 8j + 20, and
+a batch of 64 pairs would take about 640 cycles instead of 512. The reduction unit test drives
+such an all-pairs stream straight onto the beat bus. The closest first write after the drain
+read of the same entry was 4 cycles at LANES = 4 and 15 at LANES = 2.
 
 Egress
 ======
@@ -420,15 +438,15 @@ Staging
 
 The egress registers the drain select, rounds the four FP32 sums with four rounders and assembles
 beats, with pipe 0 giving elements 0 to 3 and pipe 1 elements 4 to 7. A drained beat is complete
-every two cycles. Bypass beats come straight from the beat bus flops when ``beat_bypass`` is 1.
-Their elements have subnormals flushed to zero of their sign and NaN made 0x7FC0.
+every two cycles. It waits in one register for the writer's phase, which comes within two
+cycles, and it has priority at the writer, so the drain needs no FIFO.
 
-Two FIFOs stand in front of the ring writer. The drain FIFO of two beats cannot fill, because the
-drain delivers one beat every two cycles and has priority at the writer. The bypass FIFO is
-guarded by ``bypass_credit``. It stays 1 while the FIFO has room for four more beats beyond all
-those already reserved. The drain and the bypass can both produce beats at once after a long
-segment, and the bypass FIFO is sized from the drain latency so that the gather waits only
-briefly in that case.
+Bypass beats come straight from the beat bus flops when ``beat_bypass`` is 1. Their elements have
+subnormals flushed to zero of their sign and NaN made 0x7FC0, and they wait in a bypass FIFO of
+16 entries. ``bypass_credit`` stays 1 while the FIFO has room for four more beats beyond all those
+reserved by ``bypass_reserve``. The drain and the bypass both produce beats after a long segment,
+and the depth was set in the workload run. With 12 entries it took 534 cycles a batch, 22 of
+them credit stalls while a drain held the ring writer. With 16 it meets its limit (Verification).
 
 Ring
 ----
@@ -440,24 +458,28 @@ written. Because rows are numbered in sorted order, a single row that is ready b
 long segment's drain cannot take its place.
 
 The reader follows a row counter of its own. When the next row is complete it reads beats 0 to 3
-in cycles with phase != b[0] into an output FIFO, clears the row's bit and pulses ``row_freed``
-after beat 3. The output FIFO feeds the ``out_*`` flops and absorbs the cycle lost to registering
-``out_ready``. Each beat-3 handshake at the port pulses ``row_sent`` for the ROWS counter.
+in cycles with phase != b[0] into a skid FIFO of four beats, clears the row's bit at the read of
+beat 3 and pulses ``row_freed`` in the next cycle. It reads only while the skid FIFO has room,
+counting a read still landing, and the port can still send a beat in each cycle. ``out_ready``
+drives only the load enables of the port registers and the skid FIFO, because its input budget
+leaves little room for logic. Each beat-3 handshake at the port pulses ``row_sent`` for the ROWS
+counter.
 
 Index read-back
 ---------------
 
 The ring holds data only. The egress reads the index of each row back from the sorted list of
 the batch through its list port, key by key, skipping repeated indices and stopping at the count.
-It puts ``{index, last row of batch}`` into a small FIFO that drives ``out_index`` and
-``out_batch_end``, and pulses ``egress_release`` after scanning the last key of the batch. The list of
-batch k therefore stays in SRAM 1 until the index of its last row has been read. If the port is held
-off for long, the first merge pass of batch k+2 waits for it.
+It puts ``{index, last row of batch}`` into a four-entry FIFO that drives ``out_index`` and
+``out_batch_end``, and pulses ``egress_release`` after scanning the last key of the batch. The list
+of batch k therefore stays in SRAM 1 until the index of its last row is queued, at most four rows
+before that row leaves. If the port is held off for long, the first merge pass of batch k+2 waits
+for it.
 
 Back-pressure
 -------------
 
-When ``out_ready`` stays low, the output FIFO fills, the reader stops, ring rows stay complete and
+When ``out_ready`` stays low, the skid FIFO fills, the reader stops, ring rows stay complete and
 no ``row_freed`` arrives. The gather runs out of ``rows_free`` and stops issuing, parking slots are
 no longer freed, and the ingress finally drops ``in_ready``. A long segment's slot is only reused
 under the hand-over rule above. Nothing is overwritten or dropped on the way.
@@ -472,7 +494,7 @@ pattern:
 Unit                       Work for a batch of 128             Cycles it needs
 =========================  ==================================  =================================
 Ingress, parking writes    512 beats                           512
-Sort                       five passes over 32 words           about 360, slack to about 500
+Sort                       five passes over 32 words           under 400 (Merge passes)
 Gather, parking reads      512 beats                           512
 Pipes                      up to 512 beats                     512 with the slot hand-over
 Drain                      up to 64 long segments of 8 reads   512 at most
@@ -485,17 +507,16 @@ SRAM 1, phase 1            32 gather and 32 egress reads       64 of 256
 The sustained throughput is measured by the workload run of the testbench, which prints
 ``FIGURE batch_cycles N`` (cycles per batch of 128 in steady state, over at least eight
 back-to-back batches) and ``FIGURE lanes N``. The limit on it is
-batch_cycles x LANES / 2048 at most 1.0.
+batch_cycles x LANES / 2048 at most 1.0, and the results are under Verification.
 
 Registers
 =========
 
 u_regs holds all registers in the core domain and is reset by the core reset only. It drives the
-``flush`` pulse, the CONTROL enables and the batch size, and counts ``lookup_done``,
-``row_sent`` and ``batch_closed``. STATUS bit 1 is the OR of the ``busy`` outputs
-of u_ingress, u_park, u_sort, u_gather, u_acc and u_egress. u_cfg runs the port on ``cfg_clk``.
-The register map and the transfer are in the interface specification (Register map and Register
-transfer).
+``flush`` pulse, the CONTROL enables and the batch size, and counts ``lookup_done``, ``row_sent``
+and ``batch_closed``. STATUS bit 1 is the OR of the ``busy`` outputs of u_ingress, u_park, u_sort,
+u_gather, u_acc and u_egress. u_cfg runs the port on ``cfg_clk``, as the interface specification
+(Register transfer) describes.
 
 Clocks and resets
 =================
@@ -514,10 +535,10 @@ Only three things cross between the domains. The first two are the two level fla
 register transfer, ``request`` and ``acknowledge``, each through an ``egc_sync``. The third is the
 data they qualify, which is held stable while it crosses. The cfg side's holding registers of
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` have no reset, so a cfg reset cannot change them
-mid-crossing. The core side's held read data is loaded only by a read and has no reset either,
-because the cfg side may still be loading it when a core reset arrives. Each crossing path is
-bounded by a maximum delay of one core_clk period with its hold check cut. Clock groups are not
-used.
+mid-crossing. The core side's held read data is loaded at each access, with 0 for a write, and
+has no reset either, because the cfg side may still be loading it when a core reset arrives.
+Each crossing path is bounded by a maximum delay of one core_clk period with its hold check cut.
+Clock groups are not used.
 
 Reset structure
 ---------------
@@ -526,7 +547,9 @@ Each reset pin goes through a two-flop ``egc_sync`` in its own domain (``u_core_
 ``u_cfg_reset_sync``). The inverted output (``core_reset``, ``cfg_reset``) is used only as a
 synchronous reset. Internally a reset asserts at the second rising edge after its pin falls and
 releases at the second rising edge after the pin rises. Each clock gate ORs its domain's
-synchronized reset into its enable, and flops behind a closed gate still see their reset.
+synchronized reset into its enable, and flops behind a closed gate still see their reset. The two
+gates in front of the holding registers without reset take no reset, so that a reset cannot load
+them.
 
 A core reset alone clears everything in flight: the partial lookup, parked batches, keys and
 lists, open segments, ring rows and the core side of the register handshake. While it is asserted,
@@ -537,7 +560,9 @@ affected.
 
 A cfg reset alone returns u_cfg to idle with ``cfg_ack`` at 0 and ignores ``cfg_req`` while it is
 asserted. Traffic and registers in the core domain go on undisturbed. An access cut by it is
-either performed once or not at all, and it is not acknowledged.
+not acknowledged. It is performed once if the cfg side had already raised ``request``, because
+the request then stays high for at least one cfg_clk cycle (4 ns), which covers the core's
+synchronizer, and it is not performed if the cfg side had not yet registered it.
 
 The outcome of each reset for a transfer in each state, and of both together, is in the
 interface specification (Resets).
@@ -557,14 +582,14 @@ Logic alone                                             4
 Handshake settles after a cfg reset drops ``request``   5 (cfg_clk)
 ======================================================  ================
 
-The handshake line needs a word of explanation. When a cfg reset drops ``request``, the core may
-just have seen it and be about to acknowledge. That acknowledge rises and falls within about five
-core_clk cycles, and the cfg side needs up to three cfg_clk cycles after that to see it low. From
-the reset edge this is about 17 ns, or five cfg_clk cycles. If the cfg reset ended sooner, the
-cfg side could take that late acknowledge for the first access after the reset.
+When a cfg reset drops ``request``, the core may just have seen it and be about to acknowledge.
+That acknowledge rises and falls within about five core_clk cycles, and the cfg side needs up to
+three cfg_clk cycles after that to see it low. From the reset edge this is about 17 ns, or five
+cfg_clk cycles. If the cfg reset ended sooner, the cfg side could take that late acknowledge for
+the first access after the reset.
 
 Because the pin is sampled asynchronously, a pulse of N cycles gives at least N - 1 cycles of
-internal reset. We set the minimum at 8 cycles of the domain's clock for each pin (7.5 ns for
+internal reset. We set the minimum at 8 cycles of the domain's clock for each pin (7.53 ns for
 core_rst_n, 32 ns for cfg_rst_n). This covers the handshake with two cycles to spare and is
 twice what the logic alone needs. The reset runs of the testbench use this length.
 
@@ -606,7 +631,8 @@ pins stay horizontal.
 ==============================  ==============================================================
 Region                          Contents
 ==============================  ==============================================================
-West strip, above the runs      ingress input stage and skid, next to the west pins and pair A
+West strip, above the runs      ingress input and holding registers, next to the west pins and
+                                pair A
 North row and its channels      parking SRAMs and ring SRAMs. The channels hold only the
                                 registers at the SRAM pins and count as halo
 South-west                      runs SRAMs, with the sort logic east of their channel
@@ -626,21 +652,23 @@ gets a placement blockage and routing blockages on M1 to M4, and the power grid 
 layers. Signals use M1 to M7, while M8 and M9 belong to the top.
 
 A single band of logic under the macro row is too small at 52% (design review, R8). The
-floorplan is therefore checked against the density of each region at placement, not only the total. Macros
-are moved (for example the output pair to the east edge) where the data flow allows. The outline
-is fixed at RTL freeze from the scan-inserted netlist, as Area and outline derives.
+floorplan is therefore checked against the density of each region at placement, not only the
+total. Macros are moved (for example the output pair to the east edge) where the data flow
+allows. The outline is fixed at RTL freeze from the scan-inserted netlist, as Area and outline
+derives.
 
 Clocking
 ========
 
-``core_clk`` enters at the south edge and gets one tree for about 10,000 flops and the eight macro
-clock pins. ``cfg_clk`` also enters at the south edge and has a small tree for u_cfg.
+``core_clk`` enters at the south edge and gets one tree for all the core flops and the eight
+macro clock pins. ``cfg_clk`` also enters at the south edge and has a small tree for u_cfg.
 
 Clock gates are instantiated through ``egc_clock_gate``, which holds the kit's ICG cell
-with enable = (enable OR reset) and test enable = ``scan_en``. There is one gate for each
-accumulator entry (each half at LANES = 2), one for each group of SRAM-side registers and one for
-each unit that can sit idle. A gate serves at least 16 flops with a common enable, and the flops
-behind it then write on each gated edge.
+with enable = (enable OR reset) and test enable = ``scan_en``. A gate stands in front of each
+group of 16 or more flops that share a load enable: the accumulator entries (halves at LANES = 2),
+the lane stages, the FIFO entries and port registers of the egress, the data registers at the
+SRAM outputs, the input register, the counters and the holding registers of the register port.
+The flops behind a gate write on each gated edge.
 
 The macro clock pins are clocked slightly early to meet the SRAM hold time without padding the
 inputs, as SRAM timing derives.
@@ -655,8 +683,8 @@ belong to the top. Macros take their M4 supply pins through M5 straps over them.
 Static IR drop is analysed with feed points on the M7 straps where the top's M8 straps cross, and
 must stay within 2% per rail (the requirements, Targets). Each 256x128 macro is counted at 2.0 mW
 and each 64x256 at 1.2 mW, which gives 14.4 mW for the eight. The top's mesh adds its own drop,
-so the grid is designed for about 1% in the block. The power of the logic is taken from the activity
-of the workload run.
+so the grid is designed for about 1% in the block. The power of the logic is taken from the
+activity of the workload run.
 
 Test
 ====
@@ -665,42 +693,66 @@ The block has full scan with eight chains, seven on ``core_clk`` and one on ``cf
 flop is swapped to its scan twin after the floorplan, including the synchronizers and the
 registers without reset, and the chains are stitched by placement after the first global
 placement. DFFHQx4 is kept out at synthesis, because the kit has no scan flop of its output
-polarity. Until the chains are
-stitched, ``scan_out`` is tied to 0 in the RTL.
+polarity. Until the chains are stitched, ``scan_out`` is tied to 0 in the RTL.
 
 Verification
 ------------
 
 The reference model and its test cases come before the RTL. The self-checking top-level
 testbench is written from this specification and the interface specification and compares each
-row with the model. Its runs are:
+row with the model. It has twelve runs:
 
 =============  ===================================================================
-Run            What it covers
+Run            What it does
 =============  ===================================================================
-workload       back-to-back full batches, throughput figures and power activity
-distinct       batches in which all indices differ
-same           two batches of one index back to back
-pairs          each index twice at full rate, and long and single segments
+workload       twelve full batches back to back at full rate, for throughput and power
+distinct       three batches of distinct indices, then two batches of one index
+pairs          each index twice at full rate, then long and single segments
                alternating
-short          batch sizes 1, 16, 127, 4 and 64 back to back, and ignored sizes
-flush          flushes inside and at the end of lookups, with no batch open, and
-               after 200 lookups at size 128
-backpressure   batch sizes 128, 64, 16 and 4 with ``out_ready`` low for long, then
-               random
+short          batch sizes 1, 16, 127, 4, 64, 64 and 8 back to back, with a size
+               written inside a batch and the ignored sizes 200 and 129
+flush          flushes inside and at the end of lookups, a flush that finds no
+               batch open, and 200 lookups at size 128
+backpressure   batch sizes 128, 64, 16, 4 and 8 with ``out_ready`` low for the
+               first 6,000 cycles, then random
 fp             the arithmetic corner cases of Row value
-registers      all registers, unmapped addresses, counters and mid-batch size writes
-reset_core     core reset alone in mid-traffic at the minimum length
-reset_cfg      cfg reset alone in mid-traffic and inside a register transfer
-reset_both     both resets together in each cycle of a transfer, from a random start
-idle           one batch of one index followed by no traffic
-lanes2         repeated rows, with the testbench built at LANES = 2
+registers      reset values, unmapped and read-only addresses, the BATCH_SIZE
+               range, a size written inside a batch, counters read during
+               traffic, and both enables held off
+reset_core     core resets in mid-traffic and in each cycle of a transfer, with
+               accesses during, across and in the first cycle after each reset,
+               from a random start
+reset_cfg      cfg resets in mid-traffic and in each cycle of a transfer, while the
+               traffic runs on
+reset_both     both resets together in the same way, from a random start
+idle           one batch of one index followed by 2,000 idle cycles, then
+               repeated rows of 2 to 32 lookups
 =============  ===================================================================
 
-Runs may be combined to keep the testbench within its run count. The units also have
-testbenches of their own (front, sort, reduction and back). A short four-state simulation checks
-that no control output is unknown after reset, and a scan shift simulation runs through all eight
-chains.
+At commit a68d28a all twelve runs pass at LANES = 4, and again with the testbench built at
+LANES = 2. Together they take 0.7 s to simulate. The workload run printed batch_cycles 512 at
+LANES = 4 and 1023 at LANES = 2, and the pairs run also held 512.
+
+The units are also tested alone, in four testbenches: front (ingress, parking and gather), sort,
+reduction and back (egress, registers and register port). The back unit test cut a transfer
+with each kind of reset at 170 offsets (510 trials), half of them writes of BATCH_SIZE, at the
+minimum reset length. The writes ended as follows:
+
+============  ================================  ============================  ==============
+Reset         Not acknowledged, not performed   Not acknowledged, performed   Acknowledged
+                                                                              and performed
+============  ================================  ============================  ==============
+core alone    0                                 0                             85
+cfg alone     4                                 13                            68
+both          7 or 8                            9 or 10                       68
+============  ================================  ============================  ==============
+
+For both resets together the split between the first two outcomes moved by one between runs.
+
+The synthesized and placed netlists have not been simulated yet, and coverage, mutants, the
+four-state reset simulation and the scan shift simulation (which needs the stitched chains) have
+not been run. The make target for the LANES = 2 build is not in place, and the layout items of
+the design review (R8 to R11) wait for the first recorded run of the flow.
 
 Sizes and margins
 =================
@@ -709,27 +761,33 @@ Cells
 -----
 
 LANES may be 2 or 4. Three would leave lanes idle, since a pipe handles 16 elements of each
-lookup. The first synthesis sets LANES to come nearest 48,000 placed cells.
+lookup. LANES is chosen to come nearest 48,000 placed cells.
 
-=================================  ============  ============  ======================================
-Unit                               Flops, plan   Cells, plan   Cells, synthesized
-=================================  ============  ============  ======================================
-Ingress and parking control        1,500         5,500         to be measured at the first synthesis
-Sort                               2,200         9,000         to be measured at the first synthesis
-Gather                             600           2,000         to be measured at the first synthesis
-Pipes, LANES = 4                   1,400         9,000         to be measured at the first synthesis
-Accumulator file                   2,048         8,000         to be measured at the first synthesis
-Egress                             1,800         6,000         to be measured at the first synthesis
-Registers and crossings            600           2,500         to be measured at the first synthesis
-Clock gates, resets, scan, repair                6,000         to be measured at the first synthesis
-Total                              about 10,000  about 48,000  to be measured at the first synthesis
-=================================  ============  ============  ======================================
+=================================  ============  ============
+Unit                               Flops, plan   Cells, plan
+=================================  ============  ============
+Ingress and parking control        1,500         5,500
+Sort                               2,200         9,000
+Gather                             600           2,000
+Pipes, LANES = 4                   1,400         9,000
+Accumulator file                   2,048         8,000
+Egress                             1,800         6,000
+Registers and crossings            600           2,500
+Clock gates, resets, scan, repair                6,000
+Total                              about 10,000  about 48,000
+=================================  ============  ============
 
-=================  ==========  ======================================
-Figure             Plan        Chosen
-=================  ==========  ======================================
-LANES              4           to be measured at the first synthesis
-=================  ==========  ======================================
+A synthesis of the whole design at the slow corner, at LANES = 4 and before scan and layout,
+gave the figures below. The exact figures and the choice of LANES will be entered from the first
+recorded run of the flow.
+
+=========================  ============  ==========================================
+Figure                     Plan          Measured
+=========================  ============  ==========================================
+Cells after synthesis                    about 39,000
+Registers                  about 10,000  about 11,100
+Placed cells               about 48,000  to be entered from the first recorded run
+=========================  ============  ==========================================
 
 Area and outline
 ----------------
@@ -778,14 +836,16 @@ Timing budgets
 --------------
 
 The slow corner is SS, 0.63 V, 100 C, with 5% OCV derates early and late, and hold is also
-checked at the fast corner (FF). Setup uncertainty is 28 ps and hold uncertainty 8 ps. Read from the slow LVT library at a typical slew and load, a scan
-flop has about 90 ps from clock to output and about 30 ps of setup.
+checked at the fast corner (FF). Setup uncertainty is 28 ps and hold uncertainty 8 ps. Read from
+the slow LVT library at a typical slew and load, a scan flop has about 90 ps from clock to output
+and about 30 ps of setup.
 
 =============================  ============================================  ==============
 Path                           Derivation                                    Budget
 =============================  ============================================  ==============
 Ingress pin to first flop      941 - 376 input delay - 28                    537 ps
 Last flop to egress pin        941 - 470 output delay - 28                   443 ps
+out_ready to load enables      941 - 470 input delay - 28                    443 ps
 Register port, in and out      4,000 - 1,800 - 28                            2,172 ps
 Flop to flop                   941 - 28 - 90 - 30 - 47 OCV (5%) - 200 wire   about 550 ps
                                and skew                                      of logic
@@ -797,8 +857,10 @@ Segment decision               flag lookup and steer, compare done earlier   1 c
 Crossings                      maximum delay, hold cut                       941 ps at most
 =============================  ============================================  ==============
 
-The port budgets are why each ingress input is registered at the west edge, each egress output
-comes straight from a flop near the east edge, and ``out_ready`` goes into a flop before any logic.
+The port budgets are why each ingress input is registered at the west edge and each egress output
+comes straight from a flop near the east edge. ``out_ready`` is the one input that meets logic
+before a flop. It passes a few gates into the load enables of the port registers and the skid
+FIFO, including their clock gate enables, and must stay next to them at the east edge.
 After an SRAM output we allow only about 200 ps of logic, leaving the rest for the wire from the
 pin wall across the channel and for the fan-out of 128 or 256 bits. The sort therefore registers
 the runs SRAM output before any compare.
