@@ -1,0 +1,37 @@
+# Tool commands of the flow, included by the top-level Makefile
+
+THREADS ?= 4
+comma := ,
+space := $(subst ,, )
+
+# Synthesis
+SYNTH_TOOL    := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+run_synth      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+run_reference  = $(SYNTH_TOOL) ref --top egc --threads $(THREADS) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out -o $(1) $(2)
+
+# Layout
+LAYOUT_TOOL   := laypnr
+run_layout     = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Equivalence of a placed netlist ($(2)) with the RTL, in folder $(1). The checker refuses
+# links and inputs in its own folder, and compares in functional mode without the scan outputs.
+EQUIV_TOOL    := eqcheck
+EQUIV_JOB     := tools/eqcheck/placed.yaml
+define run_equiv
+rm -rf $(1) && mkdir -p $(1)/in
+$(call run_reference,$(1)/in/reference.v,$(RTL_FILES)) > $(1)/reference.log 2>&1
+sed -z -e 's/,\n *scan_out);/);/' -e 's/\n *output \[7:0\] scan_out;//' -e 's/\n *assign scan_out\[[0-9]*\] = [^;]*;//g' \
+  $(2) > $(1)/in/placed.v
+cp -r $(3) $(1)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),"$(lib)"))|' -e 's|@THREADS@|$(THREADS)|' \
+  $(EQUIV_JOB) > $(1)/job.yaml
+cd $$(realpath $(1)) && status=0 && { $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; }; tail -1 equiv.log; exit $$status
+endef
+
+# Simulation
+SIM_TOOL      := poppy
+run_sim        = $(SIM_TOOL) sim --top $(1) --seed $(2) -f $(3)
+
+# Versions recorded beside each stage
+tool_versions  = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version; } 2>&1
