@@ -164,15 +164,20 @@ def case_short(rng):
     lookups += batch
     lookups += random_batch(rng, mixed_lengths(rng, 4))
 
-    lookups += mark(random_batch(rng, mixed_lengths(rng, 64)), batch_size=64)
+    lookups += mark(random_batch(rng, mixed_lengths(rng, 68)), batch_size=68)
 
-    # Sizes above 128 are ignored, so the register stays at 64
-    batch = mark(random_batch(rng, mixed_lengths(rng, 64)), batch_size=200)
+    # Sizes above 128 are ignored, so the register stays at 68
+    batch = mark(random_batch(rng, mixed_lengths(rng, 68)), batch_size=200)
     set_size_at(batch, 20, 129)
     lookups += batch
 
+    # Word counts that are not powers of two. Sizes 37 and 45 (10 and 12 words) and then 9 and 11 (3 words)
+    # need a copy pass, and each follows a larger batch of its parity whose words are still in the runs SRAM.
+    for size in (37, 45, 9, 11, 21, 5):
+        lookups += mark(random_batch(rng, mixed_lengths(rng, size)), batch_size=size)
+
     lookups += mark(random_batch(rng, mixed_lengths(rng, 8)), batch_size=128, flush=True)
-    return lookups, [1, 16, 127, 4, 64, 64, 8]
+    return lookups, [1, 16, 127, 4, 68, 68, 37, 45, 9, 11, 21, 5, 8]
 
 
 def case_flush(rng):
@@ -322,6 +327,110 @@ def spread_gradient(rng, low, high, zero_share=0.0, subnormal_share=0.0):
     return tuple(elements)
 
 
+def bf16(exponent, fraction=0, negative=False):
+    return (0x8000 if negative else 0) | ((exponent + 127) << 7) | fraction
+
+
+def negate(value):
+    return value ^ 0x8000
+
+
+def sum_side_sequences(rng):
+    """Sums with one low bit b that the larger gradient G aligns onto the round position or just below it.
+
+    The sum A + B is built first, G is added, and then G and A are taken away again, so that only the
+    rounding of A + B + G is left in the output. Additions round at aligned bit 2 and subtractions, which
+    lose the leading bit, at aligned bit 1. The sum's bit b lands on aligned bit b + 3 - d for an exponent
+    difference d, so d = b + 1 (add) and d = b + 2 (subtract) put it on the round bit, while d = 24 and 25
+    leave A on the round bit and b alone in the sticky bit.
+    """
+    sequences = []
+    for subtract in (False, True):
+        for bit in range(22):
+            for difference in (bit + 2 if subtract else bit + 1, 25 if subtract else 24):
+                if not subtract and difference == 24 and bit > 20:
+                    continue
+                exponent = rng.randint(-40, 40)
+                negative = bool(rng.getrandbits(1))
+                first = bf16(exponent, 0, negative)
+                large = bf16(exponent + difference, 0, negative != subtract)
+                sequences.append([first, bf16(exponent - 23 + bit, 0, negative), large, negate(large), negate(first)])
+    return sequences
+
+
+def gradient_side_sequences(rng):
+    """A gradient below a power-of-two sum, with its leading bit and one more bit k around the round position.
+
+    Bit k of the gradient lands on aligned bit 19 + k - d. With d = 24 (add) or 25 (subtract) the leading
+    bit is the round bit and bit k alone is lost to sticky. With d = 17 + k bit k is the round bit itself
+    and nothing lies below it.
+    """
+    sequences = []
+    for bit in range(6):
+        patterns = [(25, True), (17 + bit, False)]
+        if bit < 5:
+            patterns.append((24, False))
+        for difference, subtract in patterns:
+            exponent = rng.randint(-40, 40)
+            negative = bool(rng.getrandbits(1))
+            first = bf16(exponent, 0, negative)
+            sequences.append([first, bf16(exponent - difference, 1 << bit, negative != subtract), negate(first)])
+    return sequences
+
+
+def difference_sweep(rng):
+    """Exponent differences 0 to 40 both ways with random low bits, made visible by taking A away again."""
+    sequences = []
+    for difference in range(41):
+        for sign in (1, -1):
+            exponent = rng.randint(-40, 40)
+            first = bf16(exponent, rng.getrandbits(7), bool(rng.getrandbits(1)))
+            other = bf16(exponent - sign * difference, rng.getrandbits(7), bool(rng.getrandbits(1)))
+            sequences.append([first, other, negate(first)])
+    return sequences
+
+
+def rounder_sequences(rng):
+    """FP32 sums whose BF16 rounding is a tie broken by exactly one of the 15 bits below the round bit.
+
+    Element e goes to drain rounder e mod 4. Each sign and parity group takes two rows, which give every
+    rounder bits 0 to 14 and a plain tie. Odd sums start from 1 + 2^-7 and round up in every case.
+    """
+    rows = []
+    for odd in (False, True):
+        for negative in (False, True):
+            for half in range(2):
+                columns = []
+                for element in range(ELEMENTS):
+                    bit = 8 * half + element // 4
+                    exponent = rng.randint(-40, 40)
+                    column = [bf16(exponent, 0, negative)]
+                    if odd:
+                        column.append(bf16(exponent - 7, 0, negative))
+                    column.append(bf16(exponent - 8, 0, negative))
+                    column.append(bf16(exponent - 23 + bit, 0, negative) if bit < 15 else NEGATIVE_ZERO)
+                    columns.append(column)
+                rows.append([tuple(column[step] for column in columns) for step in range(len(columns[0]))])
+    return rows
+
+
+def lane_rows(sequences, lanes=8, stride=5):
+    """Rows that give every sequence once to each of the eight lanes (element mod 8) of the two pipes.
+
+    All sequences of one call must have the same length.
+    """
+    count = len(sequences)
+    per_row = ELEMENTS // lanes
+    rows = []
+    for row in range((count + per_row - 1) // per_row):
+        columns = []
+        for element in range(ELEMENTS):
+            lane = element % lanes
+            columns.append(sequences[(row * per_row + element // lanes + lane * stride) % count])
+        rows.append([tuple(column[step] for column in columns) for step in range(len(columns[0]))])
+    return rows
+
+
 def case_fp(rng):
     scenarios = fp_scenarios()
     indices = iter(distinct_indices(rng, 256))
@@ -352,7 +461,26 @@ def case_fp(rng):
     for _ in range(3):
         segments.append((next(indices), [special_single(rng)], "ascending"))
     second = mark(batch_of_segments(rng, segments), flush=True)
-    return lookups + second, [128, len(second)]
+
+    # Third batch: alignment at the round and sticky bits in every lane, filled up with singles
+    indices = iter(distinct_indices(rng, 128))
+    segments = []
+    for gradients in lane_rows(sum_side_sequences(rng)) + lane_rows(gradient_side_sequences(rng)):
+        segments.append((next(indices), gradients, rng.choice(["ascending", "equal"])))
+    used = sum(len(gradients) for _, gradients, _ in segments)
+    for _ in range(128 - used):
+        segments.append((next(indices), [random_gradient(rng)], "ascending"))
+    third = batch_of_segments(rng, segments)
+
+    # Fourth batch: the difference sweep and the BF16 ties broken by one low bit, closed by a flush
+    indices = iter(distinct_indices(rng, 128))
+    segments = []
+    for gradients in lane_rows(difference_sweep(rng)) + rounder_sequences(rng):
+        segments.append((next(indices), gradients, rng.choice(["ascending", "equal"])))
+    for _ in range(3):
+        segments.append((next(indices), [special_single(rng)], "ascending"))
+    fourth = mark(batch_of_segments(rng, segments), flush=True)
+    return lookups + second + third + fourth, [128, len(second), 128, len(fourth)]
 
 
 def case_lanes2(rng):
@@ -375,11 +503,17 @@ def case_idle(rng):
 def case_backpressure(rng):
     lookups = []
     lookups += mark(random_batch(rng, [1] * 128), batch_size=128)
+
+    # The batch of one is in before the full odd batch is sorted, so the next odd batch asks for its
+    # parking pair while all 128 slots are still taken
+    lookups += random_batch(rng, [1] * 128)
+    lookups += mark(random_batch(rng, [1]), batch_size=1)
+
     lookups += mark(random_batch(rng, mixed_lengths(rng, 64, 0.75)), batch_size=64)
     lookups += mark(random_batch(rng, mixed_lengths(rng, 16)), batch_size=16)
     lookups += mark(random_batch(rng, [1] * 4), batch_size=4)
     lookups += mark(random_batch(rng, mixed_lengths(rng, 8)), batch_size=128, flush=True)
-    return lookups, [128, 64, 16, 4, 8]
+    return lookups, [128, 128, 1, 64, 16, 4, 8]
 
 
 def case_reset(rng):
