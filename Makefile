@@ -100,6 +100,7 @@ $(2)/$(1).odb: $(3)
 	rm -rf $(2).tmp && mkdir -p $(2).tmp
 	STAGE_IN=$(ROOT)/$(3) STAGE_OUT=$(ROOT)/$(2).tmp \
 	  $$(call run_layout,flow/$(1).tcl,$(2).tmp/$(1).log) > /dev/null || { tail -30 $(2).tmp/$(1).log; exit 1; }
+	$$(call check_stage_log,$(2).tmp/$(1).log)
 	rm -rf $(2) && mv $(2).tmp $(2)
 	ln -sfn $$(notdir $(2)) $$(dir $(2))latest
 endef
@@ -127,9 +128,25 @@ checks: $(EARLY_DIR)/write_early_def.odb
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
 	python3 scripts/vt_mix.py $(EARLY_DEF)
 
-# The LANES = 2 testbench build belongs to the verification flow
+# Testbench at LANES = 2, every run of design.json (finding R7 shows only at two lanes)
+LANES2_DIR := build/lanes2
+bench_runs  = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
 lanes2-sim:
-	@echo "lanes2-sim: not set up in this Makefile yet" >&2; exit 1
+	rm -rf $(LANES2_DIR) && mkdir -p $(LANES2_DIR)
+	sed 's/LANES = 4;/LANES = 2;/' rtl/egc_config_pkg.sv > $(LANES2_DIR)/egc_config_pkg.sv
+	grep -q 'LANES = 2;' $(LANES2_DIR)/egc_config_pkg.sv
+	{ echo $(LANES2_DIR)/egc_config_pkg.sv; ls rtl/*.sv | grep -v egc_config_pkg; ls models/*.sv; echo tb/egc_tb.sv; } > $(LANES2_DIR)/files.f
+	$(call run_bench_build,egc_tb,$(LANES2_DIR)/obj,$(LANES2_DIR)/files.f)
+	passed=0; failed=0; \
+	while read -r run; do \
+	  log=$(LANES2_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  timeout 120 $(LANES2_DIR)/obj/bench $$run +period_ns=0.941 > $$log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "lanes2: $$run failed, see $$log"; fi; \
+	done < <($(bench_runs)); \
+	grep -h 'FIGURE' $(LANES2_DIR)/*.log; \
+	echo "lanes2: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
 clean:
 	rm -rf $(BUILD)
