@@ -14,6 +14,11 @@ run_reference  = $(SYNTH_TOOL) ref --top egc --threads $(THREADS) $(foreach lib,
 LAYOUT_TOOL   := laypnr
 run_layout     = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
+# Stage log messages that stop the flow: a constraint that matches nothing or does nothing,
+# an unconstrained endpoint, an unclocked register, a loop
+stage_log_errors := 'STA-036[0-9]\]|STA-0471\]|does nothing|unconstrained endpoint|unclocked|combinational loop'
+check_stage_log   = if grep -E $(stage_log_errors) $(1); then echo "$(1): stopped on the lines above"; exit 1; fi
+
 # Equivalence of a placed netlist ($(2)) with the RTL, in folder $(1). The checker refuses
 # links and inputs in its own folder, and compares in functional mode without the scan outputs.
 EQUIV_TOOL    := eqcheck
@@ -32,6 +37,8 @@ endef
 # Simulation
 SIM_TOOL      := poppy
 run_sim        = $(SIM_TOOL) sim --top $(1) --seed $(2) -f $(3)
+run_bench_build = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1) \
+                  --Mdir $(2) -o bench -j $(THREADS) -f $(3) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 # Versions recorded beside each stage
 tool_versions  = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version; } 2>&1
