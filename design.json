@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/egc_func.sdc",
-      "constraints/egc_shift.sdc"
+      "constraints/egc_func.sdc"
     ]
   },
   "goal": {

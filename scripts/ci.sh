@@ -1,0 +1,34 @@
+#!/bin/bash
+# Runs every check of the continuous integration in order and counts them
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -3 "build/ci/$name.log"
+  else
+    failed=$((failed + 1))
+    tail -40 "build/ci/$name.log"
+    echo "ci: $name failed, see build/ci/$name.log"
+  fi
+}
+
+step model_tests python3 -m pytest -q model
+step cases_current python3 model/gen_cases.py --check
+step cases_model python3 model/egc_model.py
+step function signoff run signoff/egc.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step lanes2 make lanes2-sim
+step place make place
+step checks make checks
+step equiv make equiv
+step early make early
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
