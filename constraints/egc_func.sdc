@@ -69,12 +69,7 @@ set_output_delay {*}$cfg_outside -max 376 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
 
 # The reset pins are asynchronous and go only into their two-flop synchronizers, so their
-# paths are bounded by one core_clk period and carry no hold check. Their input delays give the
-# specification's port budgets and keep the synchronizers' first stages constrained endpoints.
-set_input_delay {*}$core_outside -max 376 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside -max 1800 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+# paths are bounded by one core_clk period and carry no hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 

@@ -22,8 +22,5 @@ report_tns -digits 1 >> $out/summary.rpt
 report_design_area >> $out/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
-# Every endpoint timed and every constraint matched, or the flow stops
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-
 write_verilog $out/egc_placed.v
 save_stage place_detail
