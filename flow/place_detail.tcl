@@ -22,5 +22,24 @@ report_tns -digits 1 >> $out/summary.rpt
 report_design_area >> $out/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
+# Every endpoint timed and every clock pin clocked, or the flow stops. The reset synchronizers'
+# first stages are reached only by the one-period bound on the asynchronous reset pins.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $out/check_setup.rpt
+set report [open $out/check_setup.rpt]
+set gaps {}
+foreach line [split [read $report] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {![string match {u_*_reset_sync.stage1*/D} $line]} {
+    lappend gaps $line
+  }
+}
+close $report
+if {[llength $gaps] > 0} {
+  error "constraint gaps after placement: [lrange $gaps 0 9]"
+}
+
 write_verilog $out/egc_placed.v
 save_stage place_detail
