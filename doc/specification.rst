@@ -749,10 +749,9 @@ both          7 or 8                            9 or 10                       68
 
 For both resets together the split between the first two outcomes moved by one between runs.
 
-The synthesized and placed netlists have not been simulated yet, and coverage, mutants, the
-four-state reset simulation and the scan shift simulation (which needs the stitched chains) have
-not been run. The make target for the LANES = 2 build is not in place, and the layout items of
-the design review (R8 to R11) wait for the first recorded run of the flow.
+The twelve runs also pass with the testbench built at LANES = 2 by ``make lanes2-sim``. The
+synthesized and placed netlists have not been simulated yet, and the four-state reset simulation
+and the scan shift simulation have not been run on them.
 
 Sizes and margins
 =================
@@ -777,17 +776,21 @@ Clock gates, resets, scan, repair                6,000
 Total                              about 10,000  about 48,000
 =================================  ============  ============
 
-A synthesis of the whole design at the slow corner, at LANES = 4 and before scan and layout,
-gave the figures below. The exact figures and the choice of LANES will be entered from the first
-recorded run of the flow.
+Both values of LANES were taken through synthesis and placement with scan (run 004). LANES = 4
+comes nearest 48,000 placed cells and is the build's setting.
 
-=========================  ============  ==========================================
-Figure                     Plan          Measured
-=========================  ============  ==========================================
-Cells after synthesis                    about 39,000
-Registers                  about 10,000  about 11,100
-Placed cells               about 48,000  to be entered from the first recorded run
-=========================  ============  ==========================================
+=========================  ============  ==============  ==============
+Figure                     Plan          LANES = 4       LANES = 2
+=========================  ============  ==============  ==============
+Cells after synthesis                    39,050          34,852
+Registers                  about 10,000  11,134          10,593
+Placed cells, taps in      about 48,000  46,001          41,612
+Taps and end caps                        4,887           4,887
+=========================  ============  ==============  ==============
+
+The synthesized counts include the eight macros. At placement, with ideal clocks at the slow
+corner, LANES = 4 had a worst setup slack of +30.5 ps and LANES = 2 of -11.8 ps (an egress index
+counter). LANES = 2 has not been taken further.
 
 Area and outline
 ----------------
