@@ -150,3 +150,8 @@ lanes2-sim:
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
