@@ -151,6 +151,9 @@ lanes2-sim:
 clean:
 	rm -rf $(BUILD)
 
+# Gate-level scan shift and four-state reset runs
+include scripts/netlist_sims.mk
+
 # Continuous integration, the README's test command
 .PHONY: ci
 ci:
