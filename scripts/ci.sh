@@ -28,6 +28,8 @@ step lanes2 make lanes2-sim
 step place make place
 step checks make checks
 step equiv make equiv
+step scan_shift make scan-sim
+step reset_xstate make xstate-sim
 step early make early
 
 echo "ci: $passed passed, $failed failed"
