@@ -1,4 +1,4 @@
-# Poplar-EGC build: synthesis through global placement, checks and early sign-off
+# Poplar-EGC build: synthesis, layout, hand-off views and sign-off
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -23,9 +23,17 @@ slow_libs = $(foreach vt,$(call vt_long,$(VTS)), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+fast_libs = $(foreach vt,$(call vt_long,$(VTS)), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 MACROS     := fakeram_256x128 fakeram7_64x256
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIB_FILES  := $(slow_libs) $(MACRO_LIBS)
+FAST_LIB_FILES := $(fast_libs) $(MACRO_LIBS)
+RC_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 LEF_FILES  := $(TECH_LEF) $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
@@ -37,8 +45,10 @@ DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRH
 # Sources
 RTL_FILES ?= rtl/egc_config_pkg.sv $(filter-out rtl/egc_config_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC  := constraints/egc_func.sdc
+SHIFT_SDC := constraints/egc_shift.sdc
 SETTINGS  := flow/settings.tcl
 COMMON    := $(SETTINGS) flow/common.tcl
+CORNERS   := $(COMMON) flow/corners.tcl
 
 # Each stage lives in a folder named after the hash of its inputs' contents and of the stage
 # before it, so a fresh checkout with new file dates rebuilds nothing that is unchanged.
@@ -52,6 +62,15 @@ GLOBAL_KEY    := $(call content_key,flow/place_global.tcl $(COMMON),$(PDN_KEY))
 STITCH_KEY    := $(call content_key,flow/scan_stitch.tcl $(COMMON),$(GLOBAL_KEY))
 DETAIL_KEY    := $(call content_key,flow/place_detail.tcl $(COMMON),$(STITCH_KEY))
 EARLY_KEY     := $(call content_key,flow/write_early_def.tcl $(COMMON),$(DETAIL_KEY))
+CTS_KEY       := $(call content_key,flow/cts.tcl $(COMMON) $(CTS_HOOK),$(DETAIL_KEY))
+REPAIR_KEY    := $(call content_key,flow/repair_timing.tcl $(CORNERS),$(CTS_KEY) $(FAST_LIB_FILES))
+GROUTE_KEY    := $(call content_key,flow/route_global.tcl $(CORNERS),$(REPAIR_KEY))
+DROUTE_KEY    := $(call content_key,flow/route_detail.tcl $(CORNERS),$(GROUTE_KEY))
+ECO_KEY       := $(call content_key,flow/eco.tcl $(CORNERS),$(DROUTE_KEY) $(RC_RULES))
+FILL_KEY      := $(call content_key,flow/fill.tcl $(COMMON),$(ECO_KEY))
+FINAL_KEY     := $(call content_key,flow/final.tcl $(CORNERS),$(FILL_KEY) $(RC_RULES))
+GDS_KEY       := $(call content_key,flow/gds.py,$(FINAL_KEY))
+VIEWS_KEY     := $(call content_key,flow/views.tcl $(SETTINGS) $(SHIFT_SDC),$(FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
 
 SYNTH_DIR     := $(BUILD)/synth/$(SYNTH_KEY)
 FLOORPLAN_DIR := $(BUILD)/floorplan/$(FLOORPLAN_KEY)
@@ -61,18 +80,32 @@ GLOBAL_DIR    := $(BUILD)/place_global/$(GLOBAL_KEY)
 STITCH_DIR    := $(BUILD)/scan_stitch/$(STITCH_KEY)
 DETAIL_DIR    := $(BUILD)/place_detail/$(DETAIL_KEY)
 EARLY_DIR     := $(BUILD)/early/$(EARLY_KEY)
+CTS_DIR       := $(BUILD)/cts/$(CTS_KEY)
+REPAIR_DIR    := $(BUILD)/repair_timing/$(REPAIR_KEY)
+GROUTE_DIR    := $(BUILD)/route_global/$(GROUTE_KEY)
+DROUTE_DIR    := $(BUILD)/route_detail/$(DROUTE_KEY)
+ECO_DIR       := $(BUILD)/eco/$(ECO_KEY)
+FILL_DIR      := $(BUILD)/fill/$(FILL_KEY)
+FINAL_DIR     := $(BUILD)/final/$(FINAL_KEY)
+GDS_DIR       := $(BUILD)/gds/$(GDS_KEY)
+VIEWS_DIR     := $(BUILD)/views/$(VIEWS_KEY)
 
 NETLIST := $(SYNTH_DIR)/egc.v
 PLACED  := $(DETAIL_DIR)/place_detail.odb
 EARLY_DEF := $(EARLY_DIR)/egc_placed.def
+FINAL_DEF := $(FINAL_DIR)/egc.def
+GDS       := $(GDS_DIR)/egc.gds
+PICTURE   := runs/egc_layout.png
 
 export THREADS PLATFORM_DIR
 export SYNTH_LIB_FILES := $(LIB_FILES)
-export LIB_FILES LEF_FILES TECH_LEF DONT_USE_CELLS
+export LIB_FILES FAST_LIB_FILES LEF_FILES TECH_LEF DONT_USE_CELLS RC_RULES
 export FLOW_SETTINGS := $(ROOT)/$(SETTINGS)
 export FLOW_SDC := $(ROOT)/$(FUNC_SDC)
+export SHIFT_SDC_FILE := $(ROOT)/$(SHIFT_SDC)
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place early equiv checks lanes2-sim clean keys
+.PHONY: cts repair_timing route_global route eco fill final gds views picture signoff signoff-quick
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
@@ -81,9 +114,20 @@ pdn: $(PDN_DIR)/pdn.odb
 place_global: $(GLOBAL_DIR)/place_global.odb
 scan_stitch: $(STITCH_DIR)/scan_stitch.odb
 place: $(PLACED)
+cts: $(CTS_DIR)/cts.odb
+repair_timing: $(REPAIR_DIR)/repair_timing.odb
+route_global: $(GROUTE_DIR)/route_global.odb
+route: $(DROUTE_DIR)/route_detail.odb
+eco: $(ECO_DIR)/eco.odb
+fill: $(FILL_DIR)/fill.odb
+final: $(FINAL_DIR)/final.odb
+gds: $(GDS)
+views: $(VIEWS_DIR)/views.done
+picture: $(PICTURE)
 
 keys:
 	@echo "synth $(SYNTH_DIR)"; echo "floorplan $(FLOORPLAN_DIR)"; echo "place $(DETAIL_DIR)"
+	@echo "route $(DROUTE_DIR)"; echo "final $(FINAL_DIR)"; echo "gds $(GDS_DIR)"; echo "views $(VIEWS_DIR)"
 
 # Synthesis
 $(NETLIST):
@@ -112,6 +156,61 @@ $(eval $(call layout_stage,place_global,$(GLOBAL_DIR),$(PDN_DIR)/pdn.odb))
 $(eval $(call layout_stage,scan_stitch,$(STITCH_DIR),$(GLOBAL_DIR)/place_global.odb))
 $(eval $(call layout_stage,place_detail,$(DETAIL_DIR),$(STITCH_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,write_early_def,$(EARLY_DIR),$(PLACED)))
+$(eval $(call layout_stage,cts,$(CTS_DIR),$(PLACED)))
+$(eval $(call layout_stage,repair_timing,$(REPAIR_DIR),$(CTS_DIR)/cts.odb))
+$(eval $(call layout_stage,route_global,$(GROUTE_DIR),$(REPAIR_DIR)/repair_timing.odb))
+$(eval $(call layout_stage,route_detail,$(DROUTE_DIR),$(GROUTE_DIR)/route_global.odb))
+$(eval $(call layout_stage,eco,$(ECO_DIR),$(DROUTE_DIR)/route_detail.odb))
+$(eval $(call layout_stage,fill,$(FILL_DIR),$(ECO_DIR)/eco.odb))
+$(eval $(call layout_stage,final,$(FINAL_DIR),$(FILL_DIR)/fill.odb))
+
+# The routers run on 8 threads, every other stage on 4
+$(GROUTE_DIR)/route_global.odb $(DROUTE_DIR)/route_detail.odb $(ECO_DIR)/eco.odb: private THREADS := 8
+
+# GDS merge of the final DEF with the cells' layouts, by KLayout
+$(GDS): $(FINAL_DIR)/final.odb flow/gds.py
+	rm -rf $(GDS_DIR).tmp && mkdir -p $(GDS_DIR).tmp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd out=$(GDS_DIR).tmp/egc.gds \
+	  -rd lefs="$(LEF_FILES)" -rd gds="$(CELL_GDS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(GDS_DIR).tmp/gds.log 2>&1 || { tail -30 $(GDS_DIR).tmp/gds.log; exit 1; }
+	rm -rf $(GDS_DIR) && mv $(GDS_DIR).tmp $(GDS_DIR)
+	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
+
+# Hand-off views: each corner's Liberty is written in a session of its own
+VIEW_STEPS := lef_netlist sdc_shift liberty_slow liberty_fast
+$(VIEWS_DIR)/views.done: $(FINAL_DIR)/final.odb flow/views.tcl
+	rm -rf $(VIEWS_DIR).tmp && mkdir -p $(VIEWS_DIR).tmp
+	for step in $(VIEW_STEPS); do \
+	  VIEW_STEP=$$step STAGE_IN=$(ROOT)/$(FINAL_DIR)/final.odb STAGE_OUT=$(ROOT)/$(VIEWS_DIR).tmp \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR).tmp/$$step.log) > /dev/null || { tail -30 $(VIEWS_DIR).tmp/$$step.log; exit 1; }; \
+	done
+	cp $(FINAL_DEF) $(FINAL_DIR)/egc.v $(VIEWS_DIR).tmp/
+	touch $(VIEWS_DIR).tmp/views.done
+	rm -rf $(VIEWS_DIR) && mv $(VIEWS_DIR).tmp $(VIEWS_DIR)
+	ln -sfn $(VIEWS_KEY) $(BUILD)/views/latest
+
+# Layout picture from the final DEF, drawn by OpenROAD without a display
+$(PICTURE): $(FINAL_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(ROOT)/$(FINAL_DEF) PICTURE_OUT=$(ROOT)/$(BUILD)/picture.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	cp $(BUILD)/picture.png $@
+
+# Own checks on the placed layout and the Vt mix of the final one, then the whole sign-off run.
+# The configuration reads the latest links, so they are pointed at this build first. After a
+# change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE)
+	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
+	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
+	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
+	python3 scripts/vt_mix.py $(FINAL_DEF)
+	signoff run signoff/egc.toml $(SIGNOFF_ARGS) --out build/signoff/full
+
+# Timing and electrical checks alone, between layouts
+signoff-quick: $(FINAL_DIR)/final.odb
+	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
+	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
+	signoff run signoff/egc.toml --only slack,electrical --out build/signoff/quick
 
 # Sign-off of constraints and taps on the placed layout
 early: $(EARLY_DIR)/write_early_def.odb
@@ -147,6 +246,12 @@ lanes2-sim:
 	done < <($(bench_runs)); \
 	grep -h 'FIGURE' $(LANES2_DIR)/*.log; \
 	echo "lanes2: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# Open tools of the layout steps
+OPENROAD   ?= openroad
+KLAYOUT    ?= klayout
+PYTHON_EXE ?= python3
+CELL_GDS   := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 clean:
 	rm -rf $(BUILD)

@@ -60,3 +60,29 @@ set utilization_margin 0.03
 set regfile_cells {u_acc.*}
 set regfile_users {u_pipe0.* u_pipe1.*}
 set regfile_density_limit 0.70
+
+# Clock tree, skew in ps
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_levels 2
+
+# Timing repair, in ps
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 5
+set hold_margin 5
+set hold_buffer_percent 30
+
+# Routing
+set route_adjustment 0.20
+set route_iterations 64
+
+# Fill: decaps and fillers of both flavors close every gap in the rows, as the sign-off DRC wants
+set filler_masters {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

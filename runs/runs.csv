@@ -2,3 +2,6 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 002,full RTL,detailed placement,41114,7094,52.3,30.5,0.0,-7.5,not routed,not routed,"slow corner, ideal clocks, placement estimates; area is placed standard cells without taps; global placement density overflow 0.0998"
 003,full RTL,equivalence of the placed netlist,41114,7094,52.3,,,,,,"proved equal in 11 s, reset held 8 cycles, x free"
 004,full RTL LANES=2,detailed placement,36725,,,-11.8,-11.8,-7.5,not routed,not routed,"LANES = 2 for the choice of LANES; LANES = 4 is the same as run 002 (46,001 placed cells with taps)"
+005,full RTL,routed ECO,49573,7881,57.0,124.9,0.0,7.4,2 gcell edges over the adjusted capacity,0,"flow timing on extracted wires, slow setup and fast hold; area is placed cells without taps and fill; utilization of the 13,835 um2 free area; every overflowed edge has free tracks"
+006,full RTL,whole sign-off (first),52635,8131,58.8,46.7,0.0,7.2,6 gcell edges over the adjusted capacity,0,"sign-off figures; failed electrical (3 ports without a buffer), clocks (port register skew 63 ps) and record; IR drop 1.45%, power 58.3 mW at TT"
+006,full RTL,whole sign-off (second),49573,7881,57.0,61.7,0.0,7.0,2 gcell edges over the adjusted capacity,0,"sign-off figures; SIGNOFF PASS; IR drop 1.47%, power 57.8 mW at TT, port register skew 18 ps, clock skew 31 ps"

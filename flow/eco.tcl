@@ -1,0 +1,34 @@
+# Routed ECO: repair of the last violations on extracted timing, then an incremental route
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+load_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set out $::env(STAGE_OUT)
+
+# Extracted parasitics, for both corners from the kit's one set of rules
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+extract $out/routed.spef
+puts "routed: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/setup_paths_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/hold_paths_before.rpt
+
+# Repair, and route again only the nets that it touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+# Extraction drops the router's patches, so the database is saved first
+save_stage eco
+extract $out/eco.spef
+report_corners $out

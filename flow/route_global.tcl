@@ -1,0 +1,68 @@
+# Global route, then repair at both corners on the routes
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+load_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set out $::env(STAGE_OUT)
+set block [ord::get_db_block]
+
+# The floorplan's default M4 tracks lie 9 nm off the SRAM pins, which leaves the router no
+# access point on any of them. The M4 grid is moved onto the pins here, and the
+# block's own M4 pins follow it by the same few nanometres. Nothing moves once the tracks agree.
+set m4 [[ord::get_db_tech] findLayer M4]
+set grid [$block findTrackGrid $m4]
+lassign [$grid getGridPatternX 0] x_origin x_count x_step
+lassign [$grid getGridPatternY 0] y_origin y_count y_step
+set pin_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm ce_in] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+}
+set shift [expr {($pin_y - $y_origin) % $y_step}]
+if {$shift > $y_step / 2} {
+  set shift [expr {$shift - $y_step}]
+}
+if {$shift != 0} {
+  odb::dbTrackGrid_destroy $grid
+  make_tracks M4 -x_offset [ord::dbu_to_microns $x_origin] -x_pitch [ord::dbu_to_microns $x_step] \
+    -y_offset [ord::dbu_to_microns [expr {$y_origin + $shift}]] -y_pitch [ord::dbu_to_microns $y_step]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m4} {
+          continue
+        }
+        set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $m4 {*}$corners
+        incr moved
+      }
+    }
+  }
+  puts "M4 tracks moved by $shift database units onto the SRAM pins, with $moved block pins"
+}
+
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "on global routes: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
+
+# Repair in an incremental session, so that only the nets it touches are routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners $out
+
+save_stage route_global
