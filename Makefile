@@ -204,6 +204,7 @@ signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE)
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
 	python3 scripts/vt_mix.py $(FINAL_DEF)
+	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v NETSIM_DIR=$(BUILD)/netsim_final
 	signoff run signoff/egc.toml $(SIGNOFF_ARGS) --out build/signoff/full
 
 # Timing and electrical checks alone, between layouts

@@ -6,9 +6,10 @@ set row_height 0.270
 set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_L
 
-# Floorplan
-set core_width 193.0
-set core_height 161.0
+# Floorplan. The core is sized so that the routed cells fill 52% of the area left after
+# macros, halos and the keep-out (specification, Area and outline).
+set core_width 197.1
+set core_height 164.3
 set core_margin 2.16
 set pin_halo 8.0
 set macro_halo 1.0
