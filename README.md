@@ -4,8 +4,10 @@ Poplar-EGC is the embedding-gradient coalescer of a recommendation training acce
 flat block (`egc`) on ASAP7 at 1.0625 GHz (941 ps). It takes the gradient rows of one
 embedding-table shard in batches of up to 128 lookups, sorts each batch by row index, adds the
 gradients of lookups that share a row in FP32, and streams one BF16 row per distinct index to the
-sparse-update engine. The die carries 32 copies. The block holds about 46,000 placed cells and
-eight SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
+sparse-update engine. The die carries 32 copies. The block holds 50,670 placed cells and eight
+SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
+
+![Routed layout of egc](runs/egc_layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
@@ -13,44 +15,58 @@ the review findings in `doc/design_review.rst` and the notes for chip integratio
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Sign-off figures are from run 007 (commit 016631f) unless another run is named.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per batch of 128 | 512 at LANES = 4 | 512 | testbench workload run, a68d28a |
-| Throughput with every row twice | 512 | 512 | testbench pairs run, a68d28a |
-| Placed cells | about 48,000 | 46,001 with taps (LANES = 4) | run 004, 75f0f89 |
-| core_clk setup at SS, placed, ideal clocks | 941 ps, WNS near 0 | WNS +30.5 ps, TNS 0 | run 002, d859e3d |
-| Utilization of the area left after macros, halos, keep-out | 52% | 52.3% at placement | run 002, d859e3d |
-| Register file peak bin density (10 x 10 um) | at most 70% | 63.9% | run 002, d859e3d |
-| SLVT share | at most 35% | 12.8% | `make checks`, 6631a4b |
-| Placed netlist equal to the RTL | proved | proved | run 003, d859e3d |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 22 | sign-off mutants, 3f0f5c9 |
-| Coverage, lines and branches | 90% | passed | sign-off coverage, a68d28a |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 007 |
+| core_clk setup, SS with OCV | 941 ps, slack at least 0 | +22.0 ps (func), +492.9 ps (shift) | 007 |
+| Hold, FF | slack at least 0 | +9.1 ps in both modes | 007 |
+| Throughput, cycles per batch of 128 | 512 at LANES = 4 | 512, also with every row twice | testbench workload and pairs runs |
+| Placed cells | about 48,000 | 50,670 (taps and fill aside) | 007 |
+| Utilization of the area left after macros, halos, keep-out | 52% | 52.3% routed, 47.2% placed | 007 |
+| Outline, 1.2 to 1 | fixed at RTL freeze | core 197.1 x 164.43 um, die 201.42 x 168.75 um (33,990 um2) | 007 |
+| Static IR drop per rail | at most 2% | 1.64% VDD, 1.56% VSS | 007 |
+| Power at workload activity | | 58.2 mW at TT (38.7 mW macros, estimate) | 007 |
+| Register file peak bin density (10 x 10 um) | at most 70% | 61.9% | 007, `make checks` |
+| SLVT share | at most 35% | 1.0% routed, 7.4% placed | 007, `make signoff` |
+| Keep-out, layers, pin sides, macro orientation | as specified | floorplan check passes | 007, `make checks` |
+| Port-register skew, core_clk | at most 47 ps | 17.6 ps | 007 |
+| Router violations, DRC, LVS | none | 0, 0 beyond the stock markers, clean | 007 |
+| Coverage, lines and branches | 90% | 100% and 100% | 007 |
+| Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 90% | 007 |
 
-## What is closed and what is open
+## Status
 
-Closed: the RTL with its testbench (twelve runs pass at LANES = 4 and LANES = 2), the reference
-model and its cases, constraints for both modes, and the flow from synthesis through detailed
-placement with scan chains, with the floorplan, register-file and Vt checks and the early sign-off
-passing on the placed layout.
+The block is signed off at 1.0625 GHz inside the outline fixed at RTL freeze, with the Vt mix and
+the keep-out intact: `make signoff` rebuilds it from a clean checkout to GDS and ends with
+SIGNOFF PASS. RTL freeze was declared at commit 016631f. From then on an RTL change needs a reason
+from a report, a review or a failing test, recorded with it.
 
-Open: the clock tree, routing, GDS and a whole sign-off run. The block is not signed off.
-Items not met stand in `signoff/pending` and `tb/pending`.
+Still open: the flow's own slack report is about 100 ps more optimistic than the sign-off's on
+the same layout (run 007); nine in ten of the hold buffers sit in the scan chains (run 005); the
+IR feed points assume the top's M8 straps at a 43.2 um pitch; SRAM timing and power rest on
+typical-only views and are estimates; LANES = 2 is simulated but not taken through layout.
+`signoff/pending` and `tb/pending` are empty.
 
 ## Tools
 
 The sign-off is the installed `signoff` command, which is required: only its SIGNOFF PASS signs
 the block off. Synthesis, layout, simulation and equivalence tools, their versions and which one
 runs each step are listed in `tools/README.rst`. The flow also uses the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout for the picture and the GDS merge,
+Verilator and Python 3.
 
 ## Test command
 
     make ci
 
 This runs the model's tests, checks the committed cases against the model, runs the sign-off's
-lock, design, bench and mutant checks, the LANES = 2 testbench build, the flow through detailed
-placement, the floorplan, register-file and Vt checks, equivalence of the placed netlist with the
-RTL, and the early sign-off on the placed DEF. `.ci/run` installs what it needs and calls it.
+lock, design, bench, coverage and mutant checks, the LANES = 2 testbench build, the flow through
+detailed placement, the floorplan, register-file and Vt checks, equivalence of the placed netlist
+with the RTL, the scan shift and four-state reset runs, and the early sign-off on the placed DEF.
+`.ci/run` installs what it needs and calls it.
 
-Other targets: `make place` (flow through detailed placement), `make checks`, `make equiv`,
-`make early`, `make lanes2-sim`.
+Other targets: `make signoff` (the whole block to GDS, the hand-off views and the whole sign-off
+run), `make signoff-quick` (slack and electrical only), `make place`, `make checks`, `make equiv`,
+`make early`, `make lanes2-sim`, `make scan-sim`, `make xstate-sim`.
