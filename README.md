@@ -47,7 +47,7 @@ Still open: the flow's own slack report is about 100 ps more optimistic than the
 the same layout (run 007); nine in ten of the hold buffers sit in the scan chains (run 005); the
 IR feed points assume the top's M8 straps at a 43.2 um pitch; SRAM timing and power rest on
 typical-only views and are estimates; LANES = 2 is simulated but not taken through layout.
-`signoff/pending` and `tb/pending` are empty.
+The list of open sign-off items, `tb/pending`, is empty.
 
 ## Tools
 
