@@ -46,7 +46,7 @@ from a report, a review or a failing test, recorded with it.
 Still open: the flow's own slack report is about 100 ps more optimistic than the sign-off's on
 the same layout (run 007); nine in ten of the hold buffers sit in the scan chains (run 005); the
 IR feed points assume the top's M8 straps at a 43.2 um pitch; SRAM timing and power rest on
-typical-only views and are estimates; LANES = 2 is simulated but not taken through layout.
+typical-only views and are estimates; LANES = 2 is simulated but not taken through layout; global routing leaves one gcell edge one track over its capacity less the 20% reserve on M6 at (65, 11) um, where both runs SRAMs' read buses meet their shared select (free physical tracks remain and detailed routing is clean).
 The list of open sign-off items, `tb/pending`, is empty.
 
 ## Tools
