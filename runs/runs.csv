@@ -6,3 +6,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 006,full RTL,whole sign-off (first),52635,8131,58.8,46.7,0.0,7.2,6 gcell edges over the adjusted capacity,0,"sign-off figures; failed electrical (3 ports without a buffer), clocks (port register skew 63 ps) and record; IR drop 1.45%, power 58.3 mW at TT"
 006,full RTL,whole sign-off (second),49573,7881,57.0,61.7,0.0,7.0,2 gcell edges over the adjusted capacity,0,"sign-off figures; SIGNOFF PASS; IR drop 1.47%, power 57.8 mW at TT, port register skew 18 ps, clock skew 31 ps"
 007,full RTL,whole sign-off at the frozen outline,50670,7994,52.3,22.0,0.0,9.1,1 gcell edge over the adjusted capacity,0,"core 197.1 x 164.43 um, die 33,990 um2; SIGNOFF PASS; IR drop 1.64%, power 58.2 mW at TT"
+008,full RTL,global route trials of the sort channel,,,,,,,"1 edge (20 um), 2 edges (30 um), 1 edge (40 um)",,"trials only; run 007 stays the signed-off layout"
