@@ -5,7 +5,7 @@ Poplar-EGC design review
 The architecture plan was reviewed before any design work, by reviewers who had no part in it and
 worked only from the requirements and the plan. Each finding below was shown with a failing case
 and has been fixed in the specification. A line is closed when the run that covers it passes.
-The status given is that of commit a68d28a.
+The status given is that of RTL freeze at commit 016631f, signed off in run 007.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,8 @@ The status given is that of commit a68d28a.
      - ``egc_clock_gate`` ORs the domain's synchronized reset into the enable, beside ``scan_en``.
        The minimum reset length counts the gate's latch.
      - testbench runs reset_core, reset_cfg and reset_both (reset_core and reset_both from a
-       random start state), four-state reset simulation
-     - runs passed, four-state simulation not yet run
+       random start state), four-state reset simulation of the routed netlist
+     - passed
    * - R7
      - At LANES = 2 two half-entry writes undo each other. On a repeated row the writes three and
        four cycles after stage R each write the whole 128-bit entry from the same stale read, and
@@ -89,32 +89,35 @@ The status given is that of commit a68d28a.
        the pin channels counted as free area hold no logic.
      - serious
      - Pin channels count as halo and hold only the registers at the SRAM pins. The outline is
-       sized from the scan-inserted netlist with a repair allowance and checked at global
-       placement region by region (specification, Area and outline).
-     - floorplan check in CI, placement density map at global placement
-     - not yet run
+       sized from the placed scan-inserted cells with the growth measured up to routing
+       (specification, Area and outline).
+     - floorplan check in CI, register-file report, run 007
+     - passed. 52.3% routed, peak bin density 61.9% in the accumulator file
    * - R9
      - A single 16:1 drain mux overflows the tracks around the accumulator file. One 25 um face of
        a bank has about 1,100 usable horizontal tracks for 2,048 flop outputs.
      - serious
      - The drain port is an 8:1 mux beside each bank, bit-sliced with R0 or R1, followed by one
        128-bit 2:1 mux in the egress, so 256 nets leave the file.
-     - global-route congestion map at the first routed run, register-file report
-     - not yet run
+     - global and detailed route of run 007
+     - passed. 1 gcell edge over the adjusted capacity, with free tracks, and no router
+       violations
    * - R10
      - The block takes the whole 2% IR-drop limit, while the top's M8 and M9 add their own drop.
      - serious
      - The limit stays at 2%, as the requirements give it for this block. The grid is designed for
        about 1% so that the top has room, and the integration notes state the measured drop.
-     - sign-off IR check with feed points at the top's M8 crossings
-     - not yet run
+     - sign-off IR check with feed points at the top's M8 crossings, run 007
+     - passed at 1.64%, above the 1% aim and inside the 2% limit. The top's share is 0.36
+       points
    * - R11
      - Sizing the outline from the synthesized netlist leaves no room for scan and repair, which
        has grown blocks in this kit by 8 to 24%.
      - minor
-     - Folded into R8 with a 24% allowance.
-     - as R8
-     - not yet run
+     - Folded into R8. The allowance is the growth from placement to routing, measured on the
+       full design.
+     - runs 002 and 006
+     - passed. The growth measured 11.1%
 
 R1, R2 and R6 were each found twice. The review also recomputed the macro sizes and pin walls
 against the macro abstracts, the SRAM timing against its Liberty view, the port budgets, the
@@ -178,11 +181,15 @@ covered by a test.
        LANES = 4 and 2)
      - settled, passed
 
-Not covered yet
-===============
+Still open
+==========
 
-No simulation of the synthesized or placed netlist has been run, and neither coverage nor
-mutants have been measured. The four-state reset simulation and the scan shift simulation are
-still to come, the latter once the chains are stitched. The make target that builds the
-testbench at LANES = 2 is not in place, although the runs at LANES = 2 pass. The layout findings
-R8 to R11 stay open until the flow records its first run on the full design.
+All findings pass at RTL freeze. These points remain open after run 007:
+
+* The layout flow's own slack at its final stage is more optimistic than the sign-off's on the
+  same layout, and the gap has not been looked into (integration notes, Sign-off).
+* Nine in ten of the hold buffers sit in the scan chains (specification, Test).
+* The IR feed points rest on an assumed pitch of the top's M8 straps until the top's grid is
+  drawn (integration notes, Power and IR drop).
+* SRAM timing and power rest on typical-only views and are estimates.
+* The build at LANES = 2 passes the testbench but has not been taken through layout.

@@ -5,7 +5,9 @@ Poplar-EGC integration notes
 Each copy of ``egc`` serves one embedding-table shard, and the die carries 32 of them. The lookup
 distributor abuts the block's west edge, the sparse-update engine sits across a channel to the
 east, and the register port faces south. These notes say what the top must provide and what it
-gets back. Figures not yet measured are marked with the step that will give them.
+gets back. The block is signed off at 1.0625 GHz in the outline fixed at RTL freeze (run 007).
+The outline and the pin sides are given in the specification (Area and outline, Floorplan), and
+the abstract LEF carries both.
 
 Clocks and resets
 =================
@@ -52,6 +54,10 @@ cfg_*      1.8 ns (45%)   1.8 ns (45%)   5 fF         register port on cfg_clk
 scan_*     4 ns in shift  4 ns in shift  5 fF         376 ps in functional mode
 =========  =============  =============  ===========  ===============================
 
+The port registers of ``core_clk`` lie within 17.6 ps of that mean arrival in run 007, against a
+limit of 47 ps. Each input port goes into one BUFx2 first, and each output gets a BUFx2 unless
+its driver is already a buffer of its own. Outputs tied to a constant get none.
+
 ``out_ready`` is the one input that meets logic before a flop. It drives the load enables of the
 row port registers, whose budget is in the specification (Timing budgets). The reset pins have no
 input delay. They go only into their synchronizers, and their paths are bounded at one core_clk
@@ -61,20 +67,71 @@ The register handshake and the two reset synchronizers are the only crossings be
 Each crossing path is bounded at one core_clk period, and the top needs no exception of its
 own for them.
 
+Sign-off
+========
+
+The block was signed off by ``make signoff``, which rebuilds it from a clean checkout to GDS and
+the hand-off views and then runs the whole sign-off in both modes. Run 007 ended with SIGNOFF PASS
+and 28 checks passed. Six checks did not apply: frozen, rebuilt, levels and faults have nothing
+to check in this block, ASAP7 has no antenna rules, and the record check had no earlier row to
+compare with and wrote it.
+
+Worst slack by mode and corner, in ps:
+
+=======  ======  ==========  ==========
+Mode     Corner  Setup       Hold
+=======  ======  ==========  ==========
+func     SS      +22.0       +28.1
+func     TT      +139.6      +15.4
+func     FF      +199.3      +9.1
+shift    SS      +492.9      +28.1
+shift    TT      +624.5      +15.4
+shift    FF      +698.1      +9.1
+=======  ======  ==========  ==========
+
+The worst setup path at SS is in the alignment stage of the lane adders, and the next is
+``out_ready`` into the egress index counter at +23.3 ps. Paths through the SRAMs rest on their
+typical-only timing views, so their slacks are estimates. For the same layout the layout flow's
+own report at its final stage read +119.7 ps at SS, about 100 ps more optimistic than the
+sign-off. We have not looked into that gap yet, so only the sign-off figures should be used.
+
+=====================================  ==========================================================
+Check                                  Result in run 007
+=====================================  ==========================================================
+Router violations                      0
+DRC                                    0 markers outside the 11 rules that stock blocks also
+                                       break. The 31,977 markers in those rules are not judged
+LVS                                    clean. ASAP7 has no LVS deck, so the metal and vias of the
+                                       GDS are traced to the cell pins
+Global route                           1 gcell edge over the adjusted capacity after repair, with
+                                       free physical tracks
+=====================================  ==========================================================
+
+The sign-off runs the DRC deck on a sample of windows, 72 of the die's 357 in this run. The SRAMs
+are black boxes in DRC and LVS, taken as their LEF pins.
+
 Power and IR drop
 =================
 
 The block uses M1 to M7. Its supply pins are on the M7 top straps, and M8 and M9 belong to the
-top. Static IR drop in the block is analysed with feed points on the M7 straps where the top's M8
-straps cross, and must stay within 2% per rail. The grid is designed for about 1% so that the
-top's mesh has room for its own drop, since the two add.
+top. Static IR drop in the block is analyzed with feed points on the M7 straps where the top's M8
+straps cross. The top's grid is not drawn yet, so its M8 straps are assumed at a pitch of 43.2 um,
+twice the M7 pitch.
+
+The limit is 2% per rail, and the top's mesh adds its own drop to the block's. The grid was
+designed for about 1% in the block. In run 007 it measures 1.64% on VDD and 1.56% on VSS, so the
+top gets 0.36 points of the 2%.
 
 ========================================  ==================================================
-Figure                                    Value
+Figure (run 007)                          Value
 ========================================  ==================================================
-Static IR drop in the block, worst rail   to be measured at sign-off
-Block power at workload activity          to be measured at sign-off, from the workload run
+Power at workload activity, TT            58.2 mW
+Of it, the macros                         38.7 mW, as their typical-only views state
+Of it, leakage                            1.1 mW
 ========================================  ==================================================
+
+The macro figures are estimates, and so are the drop and the total that include them. The
+activity comes from a simulation without cell delays, so glitch power is left out.
 
 Keep-out
 ========
@@ -87,27 +144,24 @@ and wires may cross it.
 Hand-off views
 ==============
 
-=====================================  ============================================
-View                                   Status
-=====================================  ============================================
-GDS                                    to be built from the first routed database
-Abstract LEF                           to be built from the first routed database
-Netlist                                to be built from the first routed database
-Extracted parasitics, slow and fast    to be built from the first routed database
-Liberty timing views, slow and fast    to be built from the first routed database
-SDC, modes func and shift              to be built from the first routed database
-Register-file report                   to be built from the first routed database
-=====================================  ============================================
+``make views`` builds the views from the final layout into ``build/flow/views/latest``, and
+``make gds`` builds the GDS into ``build/flow/gds/latest``. ``make signoff`` builds both before it
+signs off.
 
-The macros have typical-corner timing views only, so any timing figure that rests on them is an
-estimate.
+=====================================  ==========================================================
+View                                   Contents
+=====================================  ==========================================================
+GDS                                    the final DEF merged with the cell layouts
+Abstract LEF                           outline, pins and obstructions (``egc.lef``)
+Netlist                                the final netlist (``egc.v``), with the final DEF
+Extracted parasitics                   SPEF at the slow and the fast corner. ASAP7 has one RC rule
+                                       set, so the two files are nearly the same
+Liberty timing views                   slow and fast corner, in functional mode, each written in a
+                                       session of its own
+SDC                                    modes func and shift
+Register-file report                   printed by ``make checks`` for the placed layout
+=====================================  ==========================================================
 
-========================================  ==================================================
-Figure                                    Value
-========================================  ==================================================
-Outline and pin positions                 to be measured at RTL freeze
-Worst setup and hold slack per corner     to be measured at sign-off
-Clock arrival at the port registers       to be measured at clock tree synthesis
-Cycles per batch of 128 (batch_cycles)    measured in the workload run, given in the
-                                          specification (Verification)
-========================================  ==================================================
+Each Liberty view is written with only its own corner's libraries loaded, because with both
+loaded the fast view took the slow clock-to-output delays. The Liberty views include the SRAMs'
+typical-only timing, so arcs through them are estimates.

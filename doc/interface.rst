@@ -42,7 +42,7 @@ cfg_ack         out  1      cfg       acknowledge
 cfg_rdata       out  32     cfg       read data, valid while cfg_ack is 1 after a read
 scan_en         in   1                scan shift enable, 0 in functional mode
 scan_in         in   8                chain inputs, chains 0 to 6 on core_clk, 7 on cfg_clk
-scan_out        out  8                chain outputs, 0 until the chains are stitched
+scan_out        out  8                chain outputs, chains 0 to 6 on core_clk, 7 on cfg_clk
 ==============  ===  =====  ========  ===========================================================
 
 Lookup stream

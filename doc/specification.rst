@@ -621,21 +621,25 @@ Floorplan
 =========
 
 The six 256x128 macros (16.72 x 84 um, pins on one long side on M4) stand in a row along the north
-edge in back-to-back pairs, with their pin sides facing vertical channels. Parking pair A is in the
-west, pair B in the middle and the output pair in the east, ending at the west edge of the
-keep-out. The two 64x256 macros (33.25 x 46.8 um, 521 signal pins on M4 along one side) stand
-against the west edge at the south-west corner, one above the other, mirrored so that their pins
-face east into a wide channel toward the sort logic. Macros keep orientations in which their M4
-pins stay horizontal.
+edge in back-to-back pairs, each pair with its two pin walls facing outward. Parking pair A is in
+the west, pair B in the middle and the output pair in the east, a pin channel short of the
+keep-out. The two 64x256 macros (33.25 x 46.8 um, 521 signal pins on M4 along one side) stand on
+the south edge near the west corner, side by side and mirrored so that their pins face each other
+across a 20 um channel for the sort logic. A 10 um strip between them and the west edge is left
+for the ingress registers. Macros keep orientations in which their M4 pins stay horizontal.
+
+Each pin wall has an 8 um channel in front of it (``pin_halo`` in the flow settings). The channel
+is a soft placement blockage, so only the registers at the SRAM pins and repair buffers land
+there, and it counts as halo. The other macro faces toward the logic get a halo of 1 um.
 
 ==============================  ==============================================================
 Region                          Contents
 ==============================  ==============================================================
-West strip, above the runs      ingress input and holding registers, next to the west pins and
+West edge, below the row        ingress input and holding registers, next to the west pins and
                                 pair A
-North row and its channels      parking SRAMs and ring SRAMs. The channels hold only the
-                                registers at the SRAM pins and count as halo
-South-west                      runs SRAMs, with the sort logic east of their channel
+North row and its channels      parking SRAMs and ring SRAMs, with the registers at their pins
+South-west                      runs SRAMs, with the sort logic in and around the channel
+                                between them
 Centre, below the row           gather, pipes and accumulator file. Each pipe's adders sit
                                 beside its bank, with the drain mux on the east side
 East, below the output pair     egress, with the row port stage in the column under the
@@ -643,7 +647,7 @@ East, below the output pair     egress, with the row port stage in the column un
 South edge                      register port logic, clock and reset entry
 ==============================  ==============================================================
 
-Pins are placed by edge. The ``in_*`` pins are on the west edge above the runs macros, the
+Pins are placed by edge. The ``in_*`` pins are on the west edge below the macro row, the
 ``out_*`` pins on the east edge below the keep-out, and the ``cfg_*``, clock, reset and ``scan_*``
 pins on the south edge.
 
@@ -651,17 +655,18 @@ The keep-out is 20 x 20 um at the north-east corner for the die's process and th
 gets a placement blockage and routing blockages on M1 to M4, and the power grid leaves it on those
 layers. Signals use M1 to M7, while M8 and M9 belong to the top.
 
-A single band of logic under the macro row is too small at 52% (design review, R8). The
-floorplan is therefore checked against the density of each region at placement, not only the
-total. Macros are moved (for example the output pair to the east edge) where the data flow
-allows. The outline is fixed at RTL freeze from the scan-inserted netlist, as Area and outline
-derives.
+A single band of logic under the macro row is too small at 52% (design review, R8), which is why
+the outline is sized from the measured cells (Area and outline). The floorplan check holds the
+utilization of the free area to the 52% target plus a margin of 3 points, and the register-file
+report holds every 10 um bin of the accumulator file to 70%.
 
 Clocking
 ========
 
-``core_clk`` enters at the south edge and gets one tree for all the core flops and the eight
-macro clock pins. ``cfg_clk`` also enters at the south edge and has a small tree for u_cfg.
+``core_clk`` enters at the south edge and gets one tree for all the core flops. ``cfg_clk`` also
+enters at the south edge and has a small tree for u_cfg. The trees are built from LVT buffers, and
+the tree builder aims at 30 ps of skew. In run 007 the sign-off measured 32.8 ps of clock skew and
+a largest clock slew of 24.5 ps at TT, against a limit of 60 ps.
 
 Clock gates are instantiated through ``egc_clock_gate``, which holds the kit's ICG cell
 with enable = (enable OR reset) and test enable = ``scan_en``. A gate stands in front of each
@@ -670,30 +675,42 @@ the lane stages, the FIFO entries and port registers of the egress, the data reg
 SRAM outputs, the input register, the counters and the holding registers of the register port.
 The flops behind a gate write on each gated edge.
 
-The macro clock pins are clocked slightly early to meet the SRAM hold time without padding the
-inputs, as SRAM timing derives.
+The eight macro clock pins are taken off ``core_clk`` before the tree is built, because the tree
+builder would otherwise balance them on a branch of their own. Each pin then gets a BUFx8 of its
+own, fed from the tree net two levels above the leaf buffer nearest the pin. A single tree net
+must not carry several macro clock pins, because their load slowed a leaf buffer and skewed the
+port registers behind it by 63 ps (run 006). The macros are clocked 10 to 35 ps before their flops
+(run 006), which meets the SRAM hold time without padding the inputs, as SRAM timing derives.
 
 Power
 =====
 
-Standard cells are LVT, and SLVT is allowed on at most 35% of cells. Rails run on M1 and M2 and
-straps on M5 and M6. The block's top straps are on M7 and carry its supply pins, because M8 and M9
-belong to the top. Macros take their M4 supply pins through M5 straps over them.
+Standard cells are LVT, and SLVT is allowed on at most 35% of cells. The placed layout of run 007
+has 7.4% SLVT. Rails run on M1 and M2 and straps on M5 and M6. The block's top straps are on M7 and
+carry its supply pins, because M8 and M9 belong to the top. Macros take their M4 supply pins
+through M5 straps over them.
 
-Static IR drop is analysed with feed points on the M7 straps where the top's M8 straps cross, and
-must stay within 2% per rail (the requirements, Targets). Each 256x128 macro is counted at 2.0 mW
-and each 64x256 at 1.2 mW, which gives 14.4 mW for the eight. The top's mesh adds its own drop,
-so the grid is designed for about 1% in the block. The power of the logic is taken from the
-activity of the workload run.
+Static IR drop must stay within 2% per rail (the requirements, Targets). The top's mesh adds its
+own drop, so the block's grid is designed for about 1%. The measured drop and the share it leaves
+the top are in the integration notes (Power and IR drop). The power of the logic is taken from the
+activity of the workload run. The macros' power is what their typical-only Liberty views state,
+so the power and the drop are estimates.
 
 Test
 ====
 
 The block has full scan with eight chains, seven on ``core_clk`` and one on ``cfg_clk``. Each
 flop is swapped to its scan twin after the floorplan, including the synchronizers and the
-registers without reset, and the chains are stitched by placement after the first global
-placement. DFFHQx4 is kept out at synthesis, because the kit has no scan flop of its output
-polarity. Until the chains are stitched, ``scan_out`` is tied to 0 in the RTL.
+registers without reset, and the chains are stitched in placement order after the first global
+placement. The seven ``core_clk`` chains hold 1,577 to 1,579 flops each and the ``cfg_clk`` chain
+holds 88. DFFHQx4 is kept out at synthesis, because the kit has no scan flop of its output
+polarity. ``scan_out`` is tied to 0 in the RTL and driven by the chains once they are stitched.
+
+In a chain each flop's QN drives the next flop's SI with no logic between, and neighbours in
+placement order often hang on different leaves of the clock tree. Hold repair therefore added
+7,566 buffers at and after the tree in run 005, nine in ten of them in the chains. Stitching the
+chains by clock leaf after the tree would save most of them, about a tenth of the cell area, and
+has not been tried.
 
 Verification
 ------------
@@ -729,9 +746,9 @@ idle           one batch of one index followed by 2,000 idle cycles, then
                repeated rows of 2 to 32 lookups
 =============  ===================================================================
 
-At commit a68d28a all twelve runs pass at LANES = 4, and again with the testbench built at
-LANES = 2. Together they take 0.7 s to simulate. The workload run printed batch_cycles 512 at
-LANES = 4 and 1023 at LANES = 2, and the pairs run also held 512.
+The RTL has not changed since commit a68d28a. There all twelve runs pass at LANES = 4, and again
+with the testbench built at LANES = 2 by ``make lanes2-sim``. The workload run printed
+batch_cycles 512 at LANES = 4 and 1023 at LANES = 2, and the pairs run also held 512.
 
 The units are also tested alone, in four testbenches: front (ingress, parking and gather), sort,
 reduction and back (egress, registers and register port). The back unit test cut a transfer
@@ -749,9 +766,24 @@ both          7 or 8                            9 or 10                       68
 
 For both resets together the split between the first two outcomes moved by one between runs.
 
-The twelve runs also pass with the testbench built at LANES = 2 by ``make lanes2-sim``. The
-synthesized and placed netlists have not been simulated yet, and the four-state reset simulation
-and the scan shift simulation have not been run on them.
+Run 007, the whole sign-off at RTL freeze, checked the netlists and the testbench as follows.
+The scan shift and four-state reset runs are scripts of our own, which ``make signoff`` runs on
+the routed netlist before the sign-off command.
+
+================================  =============================================================
+Check                             Result
+================================  =============================================================
+Testbench, synthesized netlist    pass, all twelve runs
+Testbench, routed netlist         pass, all twelve runs
+Scan shift, routed netlist        pass through all eight chains
+Four-state reset, routed netlist  pass. No control output is unknown from four cycles after the
+                                  release, and the registers read their reset values
+Equivalence, routed netlist       proved equal to the synthesized netlist and to the RTL, with
+                                  ``scan_en`` at 0
+Line and branch coverage          100% and 100% (limit 90%)
+Mutants caught                    26 of 30 (86.7%) over all modules and 90% in the control
+                                  logic (limits 85% and 70%)
+================================  =============================================================
 
 Sizes and margins
 =================
@@ -792,48 +824,53 @@ The synthesized counts include the eight macros. At placement, with ideal clocks
 corner, LANES = 4 had a worst setup slack of +30.5 ps and LANES = 2 of -11.8 ps (an egress index
 counter). LANES = 2 has not been taken further.
 
+The clock trees, hold and port buffers and timing repair bring the signed-off block to 50,670
+placed cells, taps and fill aside (run 007). The sign-off counts 39,042 cells after synthesis,
+which is the figure of run 004 without the eight macros.
+
 Area and outline
 ----------------
 
-A scan flop (SDFHx1) takes 0.36 um2 and other cells average about 0.09 um2. Scan insertion and
-repair have grown blocks in this kit by 8 to 24%, and we allow the upper end.
+The outline was fixed at RTL freeze so that the routed cells fill 52% of the free area, which is
+the core less the macros, their pin channels and halos, and the keep-out. We sized it from the
+first-run core of 193.0 x 160.9 um, where the placed scan-inserted cells (run 002) grew by 11.1%
+on the way to the routed block (run 006). That growth is the allowance for the clock trees, hold
+and port buffers and repair.
 
-=============================================================  ==========
-Item                                                           um2
-=============================================================  ==========
-Flops, 10,000 x 0.36                                           3,600
-Other cells, 38,000 x 0.09                                     3,420
-Logic before repair                                            7,020
-Allowance for scan and repair, 24%                             1,685
-Logic to place                                                 8,705
-Area left for logic at 52% utilization (8,705 / 0.52)          16,740
-Six 256x128 macros, 16.72 x 84 each                            8,427
-Two 64x256 macros, 33.25 x 46.8 each                           3,112
-Pin channels of the 256x128 macros, 3.5 um x 84 um each        1,764
-Pin channels of the 64x256 macros, 5 um x 46.8 um each         468
-Halo of 1 um on the other macro faces toward the logic         134
-Keep-out, 20 x 20                                              400
-Core                                                           31,045
-=============================================================  ==========
+===============================================================  ==========
+Item                                                             um2
+===============================================================  ==========
+Placed scan-inserted cells (run 002)                             7,094
+Growth to the routed block, 11.1% (run 006)                      787
+Routed cell area                                                 7,881
+Free area at 52% (7,881 / 0.52)                                  15,156
+Macros, pin channels, halos and keep-out of the first-run core   17,222
+Core                                                             32,378
+===============================================================  ==========
 
-At 1.2 to 1 this gives a core of 193 x 161 um (31,073 um2). The macro row with its six channels
-is 6 x 16.72 + 6 x 3.5 = 121.3 um wide and ends at x = 173 um, the west edge of the keep-out,
-which leaves a strip of about 52 um on the west. The row is 84 um tall and leaves 77 um below it.
-The two runs macros stacked at the south-west take 93.6 um of the west edge, leaving 67 um above
-them for the ingress pins.
+At 1.2 to 1 this is a core of 197.1 x 164.3 um, which the floorplan snaps to 197.1 x 164.43 um
+(609 rows). With a margin of 2.16 um on each side (8 rows and 40 sites, the grid on which the
+macros are placed) the die is 201.42 x 168.75 um, 33,990 um2, 1.2 to 1 wider than tall. This
+replaces the plan's estimate, which allowed 24% for growth and pin channels of 3.5 and 5 um.
 
-The outline is fixed at RTL freeze from the scan-inserted netlist with this allowance, and the 52%
-is checked at global placement, region by region.
+Run 007 measured the fixed outline as follows:
 
-================================================  =========================================
-Figure                                            Value
-================================================  =========================================
-Core outline at RTL freeze                        to be measured at RTL freeze
-Utilization at global placement                   to be measured at the first global
-                                                  placement
-Peak density in the accumulator file region       to be measured at the first global
-(at most 70% in every 10 x 10 um bin)             placement
-================================================  =========================================
+===============================================================  ==================
+Figure                                                           Run 007
+===============================================================  ==================
+Free area (floorplan check)                                      15,273 um2
+Utilization at placement                                         47.2%
+Routed cell area, taps and fill aside                            7,994 um2
+Utilization routed                                               52.3%
+Peak density of the accumulator file at placement, 10 um bins    61.9% (limit 70%)
+===============================================================  ==================
+
+RTL freeze
+----------
+
+RTL freeze was declared at commit 016631f, which also fixed the outline above. From then on an
+RTL change needs a reason from a report, a review or a failing test, and the reason is recorded
+with the change.
 
 Timing budgets
 --------------
@@ -868,6 +905,11 @@ After an SRAM output we allow only about 200 ps of logic, leaving the rest for t
 pin wall across the channel and for the fan-out of 128 or 256 bits. The sort therefore registers
 the runs SRAM output before any compare.
 
+The register-file report (``make checks``) times the accumulator loop on the placed layout. In
+run 007 it gave +667 ps from the file to the adders and +123 ps from the adders back into the
+file. The slack of the signed-off block by mode and corner is in the integration notes
+(Sign-off).
+
 SRAM timing
 -----------
 
@@ -889,15 +931,4 @@ The hold time needs care. With 8 ps of hold uncertainty an input needs 63 ps aft
 the fast corner, while a scan flop gives about 40 ps from clock to output there. Rather than pad
 about 1,350 macro inputs (six macros of 138 and two of 264), the clock tree delivers the macro
 clock pins about 30 ps early, which costs the same 30 ps of setup on the input side, as the
-Timing budgets table includes.
-
-=================================================  ===========================================
-Figure                                             Value
-=================================================  ===========================================
-Worst setup slack, slow corner                     to be measured at the first global
-                                                   placement
-Early arrival at the macro clock pins              to be measured at clock tree synthesis
-Read-to-adder and adder-to-write slack in the      to be measured at the first global
-accumulator file                                   placement
-Static IR drop, worst rail                         to be measured at sign-off
-=================================================  ===========================================
+Timing budgets table includes. The arrival measured at the macro clock pins is under Clocking.
