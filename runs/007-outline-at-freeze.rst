@@ -63,3 +63,8 @@ gives +667 ps into the adders, +123 ps back into the file and a peak bin density
 
 The scan shift run passes on the routed netlist through all eight chains, and the four-state
 reset run passes there too.
+
+A fresh clone at commit e8a152d, with an empty build folder, ran ``make signoff`` in 10.5 minutes
+on 8 threads and ended ``SIGNOFF PASS egc: 28 passed``, its ``record`` check finding all 18
+figures equal to ``runs/signoff.csv``. The lock check was not applicable there, because the
+clone had no locked files beside it.
