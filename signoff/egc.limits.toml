@@ -97,3 +97,8 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram7_64x256 = 1.2 }
 figure = "batch_cycles_vs_plan"
 value = "bench_batch_cycles * bench_lanes / 2048"
 max = 1.0
+
+# Outline fixed at RTL freeze: 52% of the area left after macros, halos and the keep-out, 1.2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 33990.0
