@@ -19,9 +19,10 @@ run_layout     = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $
 stage_log_errors := 'STA-036[0-9]\]|STA-0471\]|does nothing|unconstrained endpoint|unclocked|combinational loop'
 check_stage_log   = if grep -E $(stage_log_errors) $(1); then echo "$(1): stopped on the lines above"; exit 1; fi
 
-# Tree builder options, sourced by flow/cts.tcl
+# Tree builder options, sourced by flow/cts.tcl, and timer settings, sourced with the constraints
 CTS_HOOK      := $(ROOT)/tools/hooks/cts.tcl
-export CTS_HOOK
+TIMER_HOOK    := $(ROOT)/tools/hooks/timer.tcl
+export CTS_HOOK TIMER_HOOK
 
 # Equivalence of a placed netlist ($(2)) with the RTL, in folder $(1). The checker refuses
 # links and inputs in its own folder, and compares in functional mode without the scan outputs.
