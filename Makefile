@@ -17,22 +17,18 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 VTS          ?= L SL
 vt_long       = $(patsubst L,LVT,$(patsubst SL,SLVT,$(1)))
 
-slow_libs = $(foreach vt,$(call vt_long,$(VTS)), \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-fast_libs = $(foreach vt,$(call vt_long,$(VTS)), \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+# Cell libraries of one corner (SS, TT or FF) for the Vt flavors in use
+corner_cell_libs = $(foreach vt,$(call vt_long,$(VTS)), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 MACROS     := fakeram_256x128 fakeram7_64x256
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-LIB_FILES  := $(slow_libs) $(MACRO_LIBS)
-FAST_LIB_FILES := $(fast_libs) $(MACRO_LIBS)
+LIB_FILES  := $(call corner_cell_libs,SS) $(MACRO_LIBS)
+FAST_LIB_FILES := $(call corner_cell_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIB_FILES := $(call corner_cell_libs,TT) $(MACRO_LIBS)
 RC_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 LEF_FILES  := $(TECH_LEF) $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -47,7 +43,7 @@ RTL_FILES ?= rtl/egc_config_pkg.sv $(filter-out rtl/egc_config_pkg.sv,$(sort $(w
 FUNC_SDC  := constraints/egc_func.sdc
 SHIFT_SDC := constraints/egc_shift.sdc
 SETTINGS  := flow/settings.tcl
-COMMON    := $(SETTINGS) flow/common.tcl
+COMMON    := $(SETTINGS) flow/common.tcl $(TIMER_HOOK)
 CORNERS   := $(COMMON) flow/corners.tcl
 
 # Each stage lives in a folder named after the hash of its inputs' contents and of the stage
@@ -212,6 +208,39 @@ signoff-quick: $(FINAL_DIR)/final.odb
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	signoff run signoff/egc.toml --only slack,electrical --out build/signoff/quick
+
+# The flow's timer on the final layout against the sign-off's, at the sign-off's 100 worst setup
+# and hold endpoints of each mode and corner. It reads the timing reports of the last whole
+# sign-off run, which must be of this layout.
+SIGNOFF_TIMING ?= build/signoff/full/timing
+CORRELATION_DIR := $(BUILD)/correlation
+CORRELATION_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+CORRELATION_PATHS ?=
+corner_libs_SS := $(LIB_FILES)
+corner_libs_TT := $(TYPICAL_LIB_FILES)
+corner_libs_FF := $(FAST_LIB_FILES)
+mode_sdc_func  := $(ROOT)/$(FUNC_SDC)
+mode_sdc_shift := $(ROOT)/$(SHIFT_SDC)
+split_run = $(word $(2),$(subst _, ,$(1)))
+
+.PHONY: correlation
+correlation: $(FINAL_DIR)/final.odb
+	rm -rf $(CORRELATION_DIR) && mkdir -p $(CORRELATION_DIR)
+	for run in $(CORRELATION_RUNS); do \
+	  python3 scripts/correlation.py ends $(SIGNOFF_TIMING)/$${run/_//}/sta.tsv > $(CORRELATION_DIR)/$$run.ends; \
+	done
+	$(MAKE) $(addprefix $(CORRELATION_DIR)/,$(addsuffix .slack,$(CORRELATION_RUNS)))
+	python3 scripts/correlation.py compare $(SIGNOFF_TIMING) $(CORRELATION_DIR) $(CORRELATION_RUNS) \
+	  | tee $(CORRELATION_DIR)/correlation.txt
+
+$(CORRELATION_DIR)/%.slack:
+	STAGE_IN=$(ROOT)/$(FINAL_DIR)/final.odb FINAL_SPEF=$(ROOT)/$(FINAL_DIR)/egc.spef \
+	  MODE_SDC=$(mode_sdc_$(call split_run,$*,1)) CORNER_LIB_FILES="$(corner_libs_$(call split_run,$*,2))" \
+	  CORRELATION_ENDS=$(ROOT)/$(CORRELATION_DIR)/$*.ends CORRELATION_OUT=$(ROOT)/$@.tmp \
+	  CORRELATION_PATHS='$(CORRELATION_PATHS)' \
+	  $(call run_layout,flow/correlate.tcl,$(CORRELATION_DIR)/$*.log) > /dev/null || { tail -20 $(CORRELATION_DIR)/$*.log; exit 1; }
+	mv $@.tmp $@
+	if [ -e $@.tmp.paths ]; then mv $@.tmp.paths $@.paths; fi
 
 # Sign-off of constraints and taps on the placed layout
 early: $(EARLY_DIR)/write_early_def.odb

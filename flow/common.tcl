@@ -11,17 +11,24 @@ proc read_libraries {} {
   }
 }
 
+proc read_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 # Scan enable stays free in the layout so that repairs see the shift paths too
 proc read_constraints {} {
   set ::egc_scan_en_free 1
   read_sdc $::env(FLOW_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::env(TIMER_HOOK)]} {
+    source $::env(TIMER_HOOK)
+  }
 }
 
 proc load_stage {} {
   read_libraries
   read_db $::env(STAGE_IN)
+  read_wire_values
   read_constraints
 }
 

@@ -2,21 +2,14 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-load_corners
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set out $::env(STAGE_OUT)
-
-# Extracted parasitics, for both corners from the kit's one set of rules
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $spef
-  read_spef $spef
+load_corners {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  extract $out/routed.spef
 }
-
-extract $out/routed.spef
 puts "routed: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/setup_paths_before.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/hold_paths_before.rpt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/setup_paths_before.rpt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/hold_paths_before.rpt
 
 # Repair, and route again only the nets that it touched
 global_route -start_incremental

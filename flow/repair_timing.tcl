@@ -2,11 +2,11 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-load_corners
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_corners {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+}
 set out $::env(STAGE_OUT)
-
-estimate_parasitics -placement
 puts "before repair: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
 
 # A buffer at every port that meets logic or several loads directly, so that the outside sees

@@ -2,8 +2,10 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-load_corners
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_corners {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+}
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set out $::env(STAGE_OUT)
 set block [ord::get_db_block]
@@ -48,7 +50,7 @@ if {$shift != 0} {
   puts "M4 tracks moved by $shift database units onto the SRAM pins, with $moved block pins"
 }
 
-global_route -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_report_file $out/congestion.rpt -guide_file $out/first.guide -verbose
 
 estimate_parasitics -global_routing
 puts "on global routes: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
@@ -59,7 +61,25 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -end_incremental
+
+# A full route of the repaired netlist, so that detailed routing starts from a route whose
+# overflow is known. The markers of the first route are cleared before it, because a route
+# without overflow stores none of its own, and writes no report either.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
+global_route -congestion_report_file $out/congestion_final.rpt -guide_file $out/route.guide -verbose
+set category [$block findMarkerCategory "Global route"]
+set overflow [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+if {![file exists $out/congestion_final.rpt]} {
+  close [open $out/congestion_final.rpt w]
+}
+puts "global route after repair: $overflow gcell edges over capacity"
+if {$overflow > 0} {
+  error "detailed routing would start from $overflow gcell edges over capacity"
+}
 
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -24,6 +24,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # which would otherwise count the slow BUFx2 into every arc of the model.
 proc read_mode {sdc drivers} {
   set ::clock_tree_built 1
+  if {[info exists ::env(TIMER_HOOK)]} {
+    source $::env(TIMER_HOOK)
+  }
   if {$drivers} {
     read_sdc $sdc
     return
@@ -59,8 +62,8 @@ switch $step {
   }
   liberty_slow - liberty_fast {
     set corner [lindex [split $step _] 1]
-    read_mode $::env(FLOW_SDC) 0
     extract $out/egc_$corner.spef
+    read_mode $::env(FLOW_SDC) 0
     write_timing_model -library_name egc_$corner $out/egc_$corner.lib
   }
 }
