@@ -98,7 +98,8 @@ foreach pair $park_pairs {
 }
 
 # South-west: the runs macros face each other across the sort channel, with a strip for the
-# ingress registers left free along the west edge.
+# ingress registers left free along the west edge. The channel holds the merge datapath and the
+# list-read registers, which read and write both SRAMs, so that no bus passes over a macro.
 set runs_west [find_macro [lindex $runs_macros 0] fakeram7_64x256]
 set runs_east [find_macro [lindex $runs_macros 1] fakeram7_64x256]
 set runs_width [macro_width $runs_west]

@@ -14,7 +14,7 @@ set core_margin 2.16
 set pin_halo 8.0
 set macro_halo 1.0
 set ingress_strip 10.0
-set runs_channel 20.0
+set runs_channel 50.0
 set keepout_size 20.0
 set keepout_layers {M1 M2 M3 M4}
 set pin_layer_horizontal M4
