@@ -59,7 +59,8 @@ STITCH_KEY    := $(call content_key,flow/scan_stitch.tcl $(COMMON),$(GLOBAL_KEY)
 DETAIL_KEY    := $(call content_key,flow/place_detail.tcl $(COMMON),$(STITCH_KEY))
 EARLY_KEY     := $(call content_key,flow/write_early_def.tcl $(COMMON),$(DETAIL_KEY))
 CTS_KEY       := $(call content_key,flow/cts.tcl $(COMMON) $(CTS_HOOK),$(DETAIL_KEY))
-REPAIR_KEY    := $(call content_key,flow/repair_timing.tcl $(CORNERS),$(CTS_KEY) $(FAST_LIB_FILES))
+ORDER_KEY     := $(call content_key,flow/scan_order.tcl $(COMMON),$(CTS_KEY))
+REPAIR_KEY    := $(call content_key,flow/repair_timing.tcl $(CORNERS),$(ORDER_KEY) $(FAST_LIB_FILES))
 GROUTE_KEY    := $(call content_key,flow/route_global.tcl $(CORNERS),$(REPAIR_KEY))
 DROUTE_KEY    := $(call content_key,flow/route_detail.tcl $(CORNERS),$(GROUTE_KEY))
 ECO_KEY       := $(call content_key,flow/eco.tcl $(CORNERS),$(DROUTE_KEY) $(RC_RULES))
@@ -77,6 +78,7 @@ STITCH_DIR    := $(BUILD)/scan_stitch/$(STITCH_KEY)
 DETAIL_DIR    := $(BUILD)/place_detail/$(DETAIL_KEY)
 EARLY_DIR     := $(BUILD)/early/$(EARLY_KEY)
 CTS_DIR       := $(BUILD)/cts/$(CTS_KEY)
+ORDER_DIR     := $(BUILD)/scan_order/$(ORDER_KEY)
 REPAIR_DIR    := $(BUILD)/repair_timing/$(REPAIR_KEY)
 GROUTE_DIR    := $(BUILD)/route_global/$(GROUTE_KEY)
 DROUTE_DIR    := $(BUILD)/route_detail/$(DROUTE_KEY)
@@ -101,7 +103,7 @@ export FLOW_SDC := $(ROOT)/$(FUNC_SDC)
 export SHIFT_SDC_FILE := $(ROOT)/$(SHIFT_SDC)
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place early equiv checks lanes2-sim clean keys
-.PHONY: cts repair_timing route_global route eco fill final gds views picture signoff signoff-quick
+.PHONY: cts scan_order repair_timing route_global route eco fill final gds views picture signoff signoff-quick
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
@@ -111,6 +113,7 @@ place_global: $(GLOBAL_DIR)/place_global.odb
 scan_stitch: $(STITCH_DIR)/scan_stitch.odb
 place: $(PLACED)
 cts: $(CTS_DIR)/cts.odb
+scan_order: $(ORDER_DIR)/scan_order.odb
 repair_timing: $(REPAIR_DIR)/repair_timing.odb
 route_global: $(GROUTE_DIR)/route_global.odb
 route: $(DROUTE_DIR)/route_detail.odb
@@ -153,7 +156,8 @@ $(eval $(call layout_stage,scan_stitch,$(STITCH_DIR),$(GLOBAL_DIR)/place_global.
 $(eval $(call layout_stage,place_detail,$(DETAIL_DIR),$(STITCH_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,write_early_def,$(EARLY_DIR),$(PLACED)))
 $(eval $(call layout_stage,cts,$(CTS_DIR),$(PLACED)))
-$(eval $(call layout_stage,repair_timing,$(REPAIR_DIR),$(CTS_DIR)/cts.odb))
+$(eval $(call layout_stage,scan_order,$(ORDER_DIR),$(CTS_DIR)/cts.odb))
+$(eval $(call layout_stage,repair_timing,$(REPAIR_DIR),$(ORDER_DIR)/scan_order.odb))
 $(eval $(call layout_stage,route_global,$(GROUTE_DIR),$(REPAIR_DIR)/repair_timing.odb))
 $(eval $(call layout_stage,route_detail,$(DROUTE_DIR),$(GROUTE_DIR)/route_global.odb))
 $(eval $(call layout_stage,eco,$(ECO_DIR),$(DROUTE_DIR)/route_detail.odb))
@@ -200,7 +204,8 @@ signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE)
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
 	python3 scripts/vt_mix.py $(FINAL_DEF)
-	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v NETSIM_DIR=$(BUILD)/netsim_final
+	$(MAKE) final-checks
+	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final
 	signoff run signoff/egc.toml $(SIGNOFF_ARGS) --out build/signoff/full
 
 # Timing and electrical checks alone, between layouts
@@ -256,6 +261,13 @@ checks: $(EARLY_DIR)/write_early_def.odb
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/floorplan_check.tcl,$(DETAIL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
 	python3 scripts/vt_mix.py $(EARLY_DEF)
+
+# Own checks on the final layout, with the accumulator file timed on its extracted wires
+.PHONY: final-checks
+final-checks: $(FINAL_DIR)/final.odb
+	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb $(call run_layout,scripts/floorplan_check.tcl,$(FINAL_DIR)/floorplan_check.log)
+	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(FINAL_DIR)/egc.spef \
+	  $(call run_layout,scripts/regfile_report.tcl,$(FINAL_DIR)/regfile_report.log)
 
 # Testbench at LANES = 2, every run of design.json (finding R7 shows only at two lanes)
 LANES2_DIR := build/lanes2

@@ -83,3 +83,28 @@ proc clock_source {net} {
   }
   error "no clock port found behind net [$start getName]"
 }
+
+# Scan inputs that a net reaches through the buffers and inverters that repair may put on a
+# shift path, with the ports on the way and the names of those cells
+proc scan_step {net} {
+  set next {}
+  set ports {}
+  set cells {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $inst
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+        lappend cells [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $next $ports $cells
+}

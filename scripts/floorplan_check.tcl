@@ -225,9 +225,10 @@ foreach blockage [$block getBlockages] {
 set cell_area 0.0
 set flops 0
 set plain_flops 0
+# Decaps and fillers of a final layout are left out, as they only close the gaps in the rows
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getName] in $filler_masters} {
     continue
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -242,35 +243,11 @@ set utilization [expr {$cell_area / $free_area}]
 result [expr {$utilization <= $utilization_target + $utilization_margin}] \
   [format "utilization %.1f%% of %.0f um2 free (target %.0f%%)" [expr {100 * $utilization}] $free_area [expr {100 * $utilization_target}]]
 
-# Scan chains, traced from each scan_in port through any buffers that repair has added
-proc is_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
-proc scan_step {net} {
-  set next ""
-  set ports {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach bterm [$current getBTerms] {
-      lappend ports [$bterm getName]
-    }
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $inst
-      } elseif {[is_buffer $inst] && ![$iterm isOutputSignal]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  list $next $ports
-}
-
+# Scan chains, traced from each scan_in port through any buffers and inverters on the way
 result [expr {$plain_flops == 0}] "every flip-flop is a scan flop ($plain_flops plain)"
 set chained 0
 set split_synchronizers {}
+set forks {}
 set chain_count [expr {$scan_chains_core + $scan_chains_cfg}]
 for {set index 0} {$index < $chain_count} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -280,9 +257,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set ports {}
   while {$net ne "NULL" && $length <= $flops} {
     lassign [scan_step $net] next ports
-    if {$next eq ""} {
+    if {[llength $next] != 1} {
+      if {[llength $next] > 1} {
+        lappend forks [$net getName]
+      }
       break
     }
+    set next [lindex $next 0]
     set clocks [lsort -unique [concat $clocks [clock_source [[$next findITerm CLK] getNet]]]]
     if {$last ne "" && [string match $sync_first_stage [$last getName]]} {
       set second [string map {.stage1 .stage2} [$last getName]]
@@ -302,6 +283,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   incr chained $length
 }
 result [expr {$chained == $flops}] "chains hold all $flops scan flops ($chained)"
+result [expr {![llength $forks]}] "no shift path reaches two scan inputs ([llength $forks] nets)"
 result [expr {![llength $split_synchronizers]}] "each synchronizer's first stage shifts into its second ([llength $split_synchronizers] apart)"
 
 puts "floorplan check: $failures failed"

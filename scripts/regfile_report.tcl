@@ -2,8 +2,18 @@
 source [file dirname [info script]]/../flow/common.tcl
 read_libraries
 read_db $::env(CHECK_DB)
-read_constraints
-estimate_parasitics -placement
+read_wire_values
+
+# A routed layout is timed on its extracted wires behind its clock tree, a placed one on estimates
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+} else {
+  read_constraints
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 if {[info exists ::env(REGFILE_CELLS)]} {
@@ -86,8 +96,10 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   spread row_area [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $bin
 }
+# Decaps and fillers of the final layout close every gap in the rows, so they are left out
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] in $filler_masters} {
     continue
   }
   set box [$inst getBBox]
