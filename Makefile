@@ -67,7 +67,7 @@ ECO_KEY       := $(call content_key,flow/eco.tcl $(CORNERS),$(DROUTE_KEY) $(RC_R
 FILL_KEY      := $(call content_key,flow/fill.tcl $(COMMON),$(ECO_KEY))
 FINAL_KEY     := $(call content_key,flow/final.tcl $(CORNERS),$(FILL_KEY) $(RC_RULES))
 GDS_KEY       := $(call content_key,flow/gds.py,$(FINAL_KEY))
-VIEWS_KEY     := $(call content_key,flow/views.tcl $(SETTINGS) $(SHIFT_SDC),$(FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
+VIEWS_KEY     := $(call content_key,flow/views.tcl $(SETTINGS) $(SHIFT_SDC) $(TIMER_HOOK),$(FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
 
 SYNTH_DIR     := $(BUILD)/synth/$(SYNTH_KEY)
 FLOORPLAN_DIR := $(BUILD)/floorplan/$(FLOORPLAN_KEY)
@@ -177,7 +177,7 @@ $(GDS): $(FINAL_DIR)/final.odb flow/gds.py
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
 
 # Hand-off views: each corner's Liberty is written in a session of its own
-VIEW_STEPS := lef_netlist sdc_shift liberty_slow liberty_fast
+VIEW_STEPS := lef_netlist sdc_shift liberty_func_slow liberty_func_fast liberty_shift_slow liberty_shift_fast
 $(VIEWS_DIR)/views.done: $(FINAL_DIR)/final.odb flow/views.tcl
 	rm -rf $(VIEWS_DIR).tmp && mkdir -p $(VIEWS_DIR).tmp
 	for step in $(VIEW_STEPS); do \
@@ -199,12 +199,11 @@ $(PICTURE): $(FINAL_DIR)/final.odb flow/picture.tcl
 # The configuration reads the latest links, so they are pointed at this build first. After a
 # change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE)
+signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE) handoff-views
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
 	python3 scripts/vt_mix.py $(FINAL_DEF)
-	$(MAKE) final-checks
 	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final
 	signoff run signoff/egc.toml $(SIGNOFF_ARGS) --out build/signoff/full
 
@@ -268,6 +267,29 @@ final-checks: $(FINAL_DIR)/final.odb
 	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb $(call run_layout,scripts/floorplan_check.tcl,$(FINAL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(FINAL_DIR)/egc.spef \
 	  $(call run_layout,scripts/regfile_report.tcl,$(FINAL_DIR)/regfile_report.log)
+	sed -n '/^Accumulator file report/,$$p' $(FINAL_DIR)/regfile_report.log > $(FINAL_DIR)/regfile_report.txt
+
+# Hand-off folder: every view of the final layout, then a manifest that names the commit and
+# the sign-off run of this layout. The LEF and Liberty are also committed under views/, and
+# the sign-off holds those copies to the ones built here.
+HANDOFF_DIR    := build/handoff
+HANDOFF_REPORT ?= build/signoff/full/report.json
+HANDOFF_VIEWS   = layout=$(GDS) placement=$(FINAL_DEF) abstract=$(VIEWS_DIR)/egc.lef \
+  routed_netlist=$(FINAL_DIR)/egc.v logic_netlist=$(VIEWS_DIR)/egc_logic.v \
+  parasitics_slow=$(VIEWS_DIR)/egc_slow.spef parasitics_fast=$(VIEWS_DIR)/egc_fast.spef \
+  timing_func_slow=$(VIEWS_DIR)/egc_func_slow.lib timing_func_fast=$(VIEWS_DIR)/egc_func_fast.lib \
+  timing_shift_slow=$(VIEWS_DIR)/egc_shift_slow.lib timing_shift_fast=$(VIEWS_DIR)/egc_shift_fast.lib \
+  constraints_func=$(VIEWS_DIR)/egc_func.sdc constraints_shift=$(VIEWS_DIR)/egc_shift.sdc \
+  regfile_report=$(FINAL_DIR)/regfile_report.txt
+
+.PHONY: handoff handoff-views
+handoff-views: $(GDS) $(VIEWS_DIR)/views.done final-checks
+	rm -rf $(HANDOFF_DIR)
+	python3 scripts/handoff.py views $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+
+handoff: handoff-views
+	python3 scripts/handoff.py manifest $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
+	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
 
 # Testbench at LANES = 2, every run of design.json (finding R7 shows only at two lanes)
 LANES2_DIR := build/lanes2

@@ -50,9 +50,11 @@ proc extract {spef} {
   read_spef $spef
 }
 
+# The netlist for the top's tools leaves out the cells that only fill the rows
 switch $step {
   lef_netlist {
     write_abstract_lef -bloat_occupied_layers $out/egc.lef
+    write_verilog -remove_cells [concat $filler_masters $tap_master] $out/egc_logic.v
     read_mode $::env(FLOW_SDC) 1
     write_sdc -map_hpins $out/egc_func.sdc
   }
@@ -60,10 +62,10 @@ switch $step {
     read_mode $::env(SHIFT_SDC_FILE) 1
     write_sdc -map_hpins $out/egc_shift.sdc
   }
-  liberty_slow - liberty_fast {
-    set corner [lindex [split $step _] 1]
+  liberty_func_slow - liberty_func_fast - liberty_shift_slow - liberty_shift_fast {
+    lassign [split $step _] - mode corner
     extract $out/egc_$corner.spef
-    read_mode $::env(FLOW_SDC) 0
-    write_timing_model -library_name egc_$corner $out/egc_$corner.lib
+    read_mode [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(SHIFT_SDC_FILE)}] 0
+    write_timing_model -library_name egc_${mode}_$corner $out/egc_${mode}_$corner.lib
   }
 }

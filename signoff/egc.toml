@@ -32,6 +32,15 @@ sdc = ["constraints/egc_func.sdc"]
 name = "shift"
 sdc = ["constraints/egc_shift.sdc"]
 
+# Hand-off views committed under views/, held to the ones that make handoff builds from this layout
+[[rebuilt]]
+committed = "views/egc.lef"
+built = "build/handoff/egc.lef"
+
+[[rebuilt]]
+committed = "views/egc_*.lib"
+built = "build/handoff/egc_*.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
