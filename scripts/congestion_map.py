@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Picture of routing demand per gcell from the global router's guides.
 
-Each guide box adds one to every gcell it covers on its layer. The picture shows that count over
-the tracks that the layer adjustment leaves in a gcell, for one layer or the busiest of several,
-with the macros outlined and the edges of the congestion report marked.
+Each net adds one to every gcell that one of its guide boxes covers on a layer. The picture shows
+that count over the tracks that the layer adjustment leaves in a gcell, for one layer or the
+busiest of several, with the macros outlined and the edges of the congestion report marked.
 """
 import argparse
 import re
@@ -14,12 +14,15 @@ import zlib
 
 def read_guides(path, layers):
     boxes = []
+    net = 0
     with open(path) as guides:
         for line in guides:
             fields = line.split()
-            if len(fields) == 5 and fields[4] in layers:
+            if len(fields) == 1 and fields[0] not in "()":
+                net += 1
+            elif len(fields) == 5 and fields[4] in layers:
                 x1, y1, x2, y2 = (int(value) for value in fields[:4])
-                boxes.append((x1, y1, x2, y2, fields[4]))
+                boxes.append((x1, y1, x2, y2, fields[4], net))
     if not boxes:
         sys.exit(f"{path}: no guide on {', '.join(layers)}")
     return boxes
@@ -121,10 +124,13 @@ def main():
         last_column, last_row = min(columns, -(-x2 // arguments.gcell)), min(rows, -(-y2 // arguments.gcell))
 
     demand = {layer: [[0] * columns for _ in range(rows)] for layer in arguments.layers}
-    for x1, y1, x2, y2, layer in boxes:
+    counted = {layer: [[0] * columns for _ in range(rows)] for layer in arguments.layers}
+    for x1, y1, x2, y2, layer, net in boxes:
         for row in range(y1 // arguments.gcell, min(rows, -(-y2 // arguments.gcell))):
             for column in range(x1 // arguments.gcell, min(columns, -(-x2 // arguments.gcell))):
-                demand[layer][row][column] += 1
+                if counted[layer][row][column] != net:
+                    counted[layer][row][column] = net
+                    demand[layer][row][column] += 1
 
     capacity = {}
     for layer in arguments.layers:
