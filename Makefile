@@ -291,6 +291,13 @@ handoff: handoff-views
 	python3 scripts/handoff.py manifest $(HANDOFF_DIR) --report $(HANDOFF_REPORT) \
 	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
 
+# Release: the whole flow and the sign-off at the release bars, where nothing may stand open,
+# then the hand-off folder with a manifest of that run
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) handoff
+
 # Testbench at LANES = 2, every run of design.json (finding R7 shows only at two lanes)
 LANES2_DIR := build/lanes2
 bench_runs  = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
