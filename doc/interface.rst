@@ -137,7 +137,8 @@ The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 them stable until ``cfg_ack`` is 1. It then drops ``cfg_req`` and must not raise it again until
 ``cfg_ack`` has fallen. The block raises ``cfg_ack``, with ``cfg_rdata`` for a read, holds it while
 ``cfg_req`` is 1 and drops it after ``cfg_req`` has fallen and its internal handshake has finished.
-A write returns ``cfg_rdata`` = 0.
+A write returns ``cfg_rdata`` = 0. ``cfg_rdata`` changes only in the cycle in which ``cfg_ack``
+rises and keeps its value between transfers. A cfg reset clears it to 0.
 
 Inside, the cfg side samples ``cfg_req`` into a flop. At the next ``cfg_clk`` edge, if it is idle,
 it registers ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and passes a level ``request`` to the core

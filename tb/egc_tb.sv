@@ -409,8 +409,10 @@ module egc_tb;
       if (cfg_ack === 1'b0 && last_ack && last_req) begin
         fail("cfg_ack fell before cfg_req fell");
       end
-      if (cfg_ack === 1'b1 && last_ack && request_is_read && cfg_rdata !== last_rdata) begin
-        fail("cfg_rdata changed while cfg_ack was high");
+      // Read data is loaded only as cfg_ack rises and holds between transfers, valid or not
+      if (cfg_rdata !== last_rdata && !(cfg_ack === 1'b1 && !last_ack)) begin
+        fail($sformatf("cfg_rdata changed from %h to %h with cfg_ack %0d, not as cfg_ack rose", last_rdata, cfg_rdata,
+                       cfg_ack));
       end
     end
     last_req = cfg_req;
@@ -494,6 +496,9 @@ module egc_tb;
     acknowledged = 1'b1;
     read_data = cfg_rdata;
     ack_time = $realtime;
+    if (write && cfg_rdata !== 32'h0) begin
+      fail($sformatf("the write of address %h returned cfg_rdata %h", address, cfg_rdata));
+    end
     if (write && address == ADDRESS_CONTROL) begin
       in_ready_must_be_low = !data[0];
       out_valid_must_be_low = !data[1];
