@@ -89,21 +89,21 @@ Every register endpoint agrees within 10 ps, and the worst slack of each mode an
 less slack than the sign-off. They have at least 177 ps of slack at TT and FF and 489 ps in shift
 mode, so the residue costs nothing, but the target reports the miss.
 
-============  =======================  =====================  ========================
-Mode, corner  Before (run 007)         After (run 013)        After, flow / sign-off
-              flow / sign-off, setup   flow / sign-off, setup hold
-============  =======================  =====================  ========================
-func, SS      +119.7 / +22.0           +41.3 / +46.0          +30.6 / +29.3
-func, TT      not reported / +139.6    +177.6 / +179.4        +15.5 / +15.3
-func, FF      not reported / +199.3    +237.4 / +238.9        +8.6 / +8.4
-shift, SS     not reported / +492.9    +489.6 / +494.3        +30.6 / +29.3
-shift, TT     not reported / +624.5    +627.8 / +630.9        +15.5 / +15.3
-shift, FF     not reported / +698.1    +703.9 / +706.1        +8.6 / +8.4
-============  =======================  =====================  ========================
+============  =======================  =======================  ========================
+Mode, corner  Setup before (run 007)   Setup after (run 013)    Hold after (run 013)
+============  =======================  =======================  ========================
+func, SS      +119.7 / +22.0           +41.3 / +46.0            +30.6 / +29.3
+func, TT      not reported / +139.6    +177.6 / +179.4          +15.5 / +15.3
+func, FF      not reported / +199.3    +237.4 / +238.9          +8.6 / +8.4
+shift, SS     not reported / +492.9    +489.6 / +494.3          +30.6 / +29.3
+shift, TT     not reported / +624.5    +627.8 / +630.9          +15.5 / +15.3
+shift, FF     not reported / +698.1    +703.9 / +706.1          +8.6 / +8.4
+============  =======================  =======================  ========================
 
-Before the fix the flow reported only slow setup and fast hold, and its hold figure of run 007
-was not kept in the record. On run 007 the 100 worst func SS endpoints differed by -8.0 ps on
-average and by up to -17.6 ps, and 33 of them by more than 10 ps.
+Each cell gives the flow's figure and then the sign-off's. Before the fix the flow reported only
+slow setup and fast hold, and its hold figure of run 007 was not kept in the record. On run 007 the
+100 worst func SS endpoints differed by -8.0 ps on average and by up to -17.6 ps, and 33 of them by
+more than 10 ps.
 
 Paths side by side
 ------------------
@@ -123,8 +123,8 @@ SRAM read, ``u_park`` SRAM 0 ``rd_out[81]`` to         SS      +490.7 ps  +491.8
 ``park_read_data[81]``                                 setup
 SRAM address, ``u_sort.head_a[10]`` to ``u_runs0``     SS      +60.0 ps   +65.1 ps   -5.2
 ``addr_in[3]``                                         setup
-Scan chain, ``stage_high[142]`` to ``u_merge.high[86]  FF      +12.0 ps   +11.3 ps   +0.7
-/SI``                                                  hold
+Scan chain, ``stage_high[142]`` to                     FF      +12.0 ps   +11.3 ps   +0.7
+``u_merge.high[86]/SI``                                hold
 =====================================================  ======  =========  =========  ======
 
 Both timers read the same Liberty for each cell (LVT and SLVT at the corner, and the SRAMs'

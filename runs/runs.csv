@@ -7,3 +7,8 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 006,full RTL,whole sign-off (second),49573,7881,57.0,61.7,0.0,7.0,2 gcell edges over the adjusted capacity,0,"sign-off figures; SIGNOFF PASS; IR drop 1.47%, power 57.8 mW at TT, port register skew 18 ps, clock skew 31 ps"
 007,full RTL,whole sign-off at the frozen outline,50670,7994,52.3,22.0,0.0,9.1,1 gcell edge over the adjusted capacity,0,"core 197.1 x 164.43 um, die 33,990 um2; SIGNOFF PASS; IR drop 1.64%, power 58.2 mW at TT"
 008,full RTL,global route trials of the sort channel,,,,,,,"1 edge (20 um), 2 edges (30 um), 1 edge (40 um)",,"trials only; run 007 stays the signed-off layout"
+009,full RTL,timing correlation on the run 013 layout,44865,7497,49.1,41.3,0.0,8.6,0 gcell edges over the adjusted capacity,0,"flow timing against sign-off at the 100 worst endpoints of each mode and corner: registers within 10 ps, worst slack within 5 ps; 56 output ports 15 to 36 ps pessimistic in the flow"
+010,full RTL,global route trials of the sort channel,,,,,,,"0 edges at 20 um and at 50 um after repair; first route 12,974 against 5,322 tracks of overflow, tightest gcell 104% against 88%",,"20 um channel taken to global route only; 50 um kept"
+011,full RTL,final layout with and without the scan reorder,44865,7497,49.1,41.3,0.0,8.7,0 gcell edges over the adjusted capacity,0,"hold buffers 8,780 to 2,927 (shift paths 6,741 to 709); accumulator file peak density at the final layout 78.2% to 67.1%; flow figures"
+012,full RTL,mutant check after the register port monitor change,,,,,,,,,"26 of 30 and 19 of 20 caught; five survivors argued equivalent, not proved; proofs of three undecided"
+013,full RTL,whole sign-off after the closure work,44865,7497,49.1,46.0,0.0,8.4,0 gcell edges over the adjusted capacity,0,"clean clone at af2ecf0, 19 min 56 s; SIGNOFF PASS, 29 checks; IR drop 1.55% VDD, 1.54% VSS; power 57.7 mW at TT; port register skew 20.5 ps; clock skew 33.0 ps"
