@@ -5,7 +5,8 @@ Poplar-EGC design review
 The architecture plan was reviewed before any design work, by reviewers who had no part in it and
 worked only from the requirements and the plan. Each finding below was shown with a failing case
 and has been fixed in the specification. A line is closed when the run that covers it passes.
-The status given is that of RTL freeze at commit 016631f, signed off in run 007.
+The status given is that of run 013, the whole sign-off of the RTL frozen at commit 016631f with
+the closure work that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -91,24 +92,24 @@ The status given is that of RTL freeze at commit 016631f, signed off in run 007.
      - Pin channels count as halo and hold only the registers at the SRAM pins. The outline is
        sized from the placed scan-inserted cells with the growth measured up to routing
        (specification, Area and outline).
-     - floorplan check in CI, register-file report, run 007
-     - passed. 52.3% routed, peak bin density 61.9% in the accumulator file
+     - floorplan check in CI and on the final layout, register-file report on the placed and the
+       final layout, run 013
+     - passed. 49.1% routed, peak bin density 67.1% in the accumulator file on the final layout
    * - R9
      - A single 16:1 drain mux overflows the tracks around the accumulator file. One 25 um face of
        a bank has about 1,100 usable horizontal tracks for 2,048 flop outputs.
      - serious
      - The drain port is an 8:1 mux beside each bank, bit-sliced with R0 or R1, followed by one
        128-bit 2:1 mux in the egress, so 256 nets leave the file.
-     - global and detailed route of run 007
-     - passed. 1 gcell edge over the adjusted capacity, with free tracks, and no router
-       violations
+     - global and detailed route of run 013
+     - passed. No gcell edge over the adjusted capacity after repair, and no router violations
    * - R10
      - The block takes the whole 2% IR-drop limit, while the top's M8 and M9 add their own drop.
      - serious
      - The limit stays at 2%, as the requirements give it for this block. The grid is designed for
        about 1% so that the top has room, and the integration notes state the measured drop.
-     - sign-off IR check with feed points at the top's M8 crossings, run 007
-     - passed at 1.64%, above the 1% aim and inside the 2% limit. The top's share is 0.36
+     - sign-off IR check with feed points at the top's M8 crossings, run 013
+     - passed at 1.55%, above the 1% aim and inside the 2% limit. The top's share is 0.45
        points
    * - R11
      - Sizing the outline from the synthesized netlist leaves no room for scan and repair, which
@@ -181,14 +182,74 @@ covered by a test.
        LANES = 4 and 2)
      - settled, passed
 
+Findings after RTL freeze
+=========================
+
+These four were found by reading the repository at commit c8fc697, after run 007.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The layout flow's timer reads about 100 ps more slack than the sign-off on the same layout
+       (+119.7 against +22.0 ps at SS in run 007), so repair and ECOs spend margin that is not
+       there.
+     - serious
+     - The flow's summary takes the worst slack over all path groups, gates with one net on
+       several inputs are timed one input at a time, and the constraints are read after the
+       parasitics (run 009).
+     - ``make correlation`` on the 100 worst setup and hold endpoints of each mode and corner,
+       run 009 on the layout of run 013
+     - passed for every register endpoint (within 10 ps) and the worst slack of every mode and
+       corner (within 5 ps). Output ports read 15 to 36 ps pessimistic in the flow at TT, FF and
+       in shift mode, a residue with its cause in run 009
+   * - C2
+     - Detailed routing starts from a global route with one gcell edge over capacity on M6 at the
+       east runs SRAM's pin face (run 008).
+     - minor
+     - The sort channel is 50 um, so the logic that reads both runs SRAMs sits between their pin
+       faces (specification, Floorplan). Global routing now stops the flow if its route after
+       repair leaves any edge over capacity.
+     - global route of run 013, congestion pictures of run 010
+     - passed. No edge over capacity, tightest gcell at 88%
+   * - C3
+     - Six mutants survive (four of 30 over all modules, two of 20 in the control logic) and are
+       argued equivalent in the records without a proof.
+     - minor
+     - The register port monitor checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and
+       that a write returns 0, which catches the control mutant holding the cfg reset. For the
+       other five, run 012 argues from the RTL why no port sees them.
+     - mutant check of run 013, run 012
+     - open. 26 of 30 and 19 of 20 caught. Five survivors have no killing test and no proof,
+       because the equivalence proofs tried for three of them ended undecided
+   * - C4
+     - About 7,566 hold buffers were inserted, nine in ten in the scan chains, because the chains
+       are stitched in placement order before the clock tree exists.
+     - minor
+     - The chains are reordered by clock leaf after the tree (specification, Test). This was
+       planned after the release but taken up before it, because the hold buffers filled the
+       accumulator file's bins to 78.2% on the final layout, over the 70% limit.
+     - hold buffer count and register-file report on the final layout, run 011
+     - passed for the density (67.1%). 2,927 hold buffers remain, 709 of them on shift paths,
+       left to the area and power recovery work after release 1.0
+
 Still open
 ==========
 
-All findings pass at RTL freeze. These points remain open after run 007:
+All findings except C3 pass in run 013. These points remain open:
 
-* The layout flow's own slack at its final stage is more optimistic than the sign-off's on the
-  same layout, and the gap has not been looked into (integration notes, Sign-off).
-* Nine in ten of the hold buffers sit in the scan chains (specification, Test).
+* Five mutants survive without a test that kills them or a proof of equivalence (run 012).
+* 709 hold buffers remain on shift paths where a chain steps between clock leaves or gates
+  (specification, Test).
+* The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and
+  in shift mode (run 009).
 * The IR feed points rest on an assumed pitch of the top's M8 straps until the top's grid is
   drawn (integration notes, Power and IR drop).
 * SRAM timing and power rest on typical-only views and are estimates.

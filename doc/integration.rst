@@ -2,31 +2,179 @@
 Poplar-EGC integration notes
 ============================
 
-Each copy of ``egc`` serves one embedding-table shard, and the die carries 32 of them. The lookup
-distributor abuts the block's west edge, the sparse-update engine sits across a channel to the
-east, and the register port faces south. These notes say what the top must provide and what it
-gets back. The block is signed off at 1.0625 GHz in the outline fixed at RTL freeze (run 007).
-The outline and the pin sides are given in the specification (Area and outline, Floorplan), and
-the abstract LEF carries both.
+``egc`` is the embedding-gradient coalescer of one embedding-table shard. It takes lookups with
+their gradient rows from the lookup distributor, adds up the gradients of lookups that hit the
+same row and sends one BF16 row per distinct index to the sparse-update engine. The die carries
+32 copies, one per shard, each with the distributor abutting its west edge, the engine across a
+channel to the east and the register port facing south.
+
+The block is flat, on ASAP7, with eight SRAM macros, and runs ``core_clk`` at 941 ps
+(1.0625 GHz). These notes give what the top must provide and what it gets back. Figures are from
+run 013, the whole sign-off of the current layout, unless another source is named.
+
+Outline
+=======
+
+======================  ==================================================================
+Item                    Value
+======================  ==================================================================
+Die                     201.42 x 168.75 um (33,990 um2), 1.2 to 1 wider than tall
+Core                    197.1 x 164.43 um, 2.16 um inside the die on each side
+Layers                  M1 to M7 in the block. M8 and M9 belong to the top
+Signal pins             M4 on the west and east edges, M5 on the south edge. The north
+                        edge, along which the macro row runs, has none
+Supply pins             VDD and VSS straps on M7 over the full height (Power)
+Cells                   44,865 standard cells (7,496.5 um2) with taps, decaps and fill
+                        aside, and the eight macros
+Utilization             50.0% of the 15,273 um2 left after macros, halos and keep-out, as
+                        the floorplan check of the final layout reads it
+======================  ==================================================================
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.084 um into the die, at a pitch of 0.096 um or more.
+The bits of a bus are not in index order along the edge (``in_data[0]`` is at y = 73.692 um and
+``in_data[127]`` at y = 78.300 um), so the top takes each pin's position from the abstract. The
+table gives the pins from south to north on the side edges and from west to east on the south
+edge, in um from the die's lower-left corner.
+
+=====  =====  =====================  ============================================================
+Edge   Layer  Span (um)              Pins
+=====  =====  =====================  ============================================================
+West   M4     y 62.172 to 68.796     ``in_index`` and ``in_slot`` mixed, with ``in_valid``
+                                     (66.780) and ``in_ready`` (66.972) among them
+West   M4     y 68.892 to 81.084     ``in_data``
+East   M4     y 13.116 to 23.772     ``out_index``
+East   M4     y 61.788 to 62.748     ``out_valid``, ``out_ready``, ``out_beat[0]``,
+                                     ``out_beat[1]``, ``out_batch_end``
+East   M4     y 86.556 to 116.604    ``out_data``
+South  M5     x 0.816 to 1.296       ``scan_in[0]`` to ``scan_in[5]``
+South  M5     x 58.128               ``core_rst_n``
+South  M5     x 73.200               ``core_clk``
+South  M5     x 129.648 to 137.616   ``cfg_addr`` and ``cfg_wdata`` mixed, with ``cfg_we``
+                                     (133.296), ``scan_en`` (134.256), ``cfg_req`` (136.656),
+                                     ``cfg_clk`` (136.752) and ``cfg_ack`` (137.136) among them
+South  M5     x 138.384              ``cfg_rst_n``
+South  M5     x 139.728 to 149.712   ``cfg_rdata``, with ``scan_out[0]`` to ``scan_out[7]`` at
+                                     147.408 to 148.080 among them
+South  M5     x 200.304 to 200.400   ``scan_in[6]``, ``scan_in[7]``
+=====  =====  =====================  ============================================================
+
+Neighbours
+----------
+
+The lookup distributor abuts the west edge. Its pins must meet the block's ``in_*`` pins on M4
+at the same heights, so that the nets join at the common edge with no route between the blocks.
+The ``in_*`` budgets of 376 ps and 3 fF (Port budgets) assume that.
+
+The sparse-update engine sits across a channel to the east. The ``out_*`` pins spread over about
+100 um of the east edge, from ``out_index`` at 13 um to ``out_data`` at 117 um, and the top routes
+them through the channel to the engine. Their budgets of 470 ps and 10 fF were set for that wire.
+The keep-out at the north-east corner reaches the east and north edges of the die, so the top's
+wires to the monitor placed there come in through the channel or from the north.
+
+Power
+=====
+
+The block's grid has rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um, and top
+straps on M7 that carry the supply pins. The M7 straps run the full height of the die, 0.544 um
+wide, in pairs of VSS and VDD at a pitch of 21.6 um. Their centres, read from the final DEF:
+
+======  ==================================  ===============
+Net     x of the strap centres (um)         Straps
+======  ==================================  ===============
+VSS     4.160 + k x 21.6, up to 198.560     10, k = 0 to 9
+VDD     4.832 + k x 21.6, up to 199.232     10, k = 0 to 9
+======  ==================================  ===============
+
+The top's grid is not drawn yet. The sign-off's static IR analysis therefore holds the M7 straps
+at the ideal supply at the points where we assume the top's M8 straps cross, in pairs at a pitch
+of 43.2 um (twice the M7 pitch). That gives 36 feed points per rail. The easternmost pair
+(k = 9) has no feed point in the analysis.
+
+======  ======================================  ===================================
+Net     Feed rows, y (um)                       Straps fed
+======  ======================================  ===================================
+VDD     21.600, 64.800, 108.000, 151.200        k = 0 to 8, x = 4.832 to 177.632
+VSS     22.272, 65.472, 108.672, 151.872        k = 0 to 8, x = 4.160 to 176.960
+======  ======================================  ===================================
+
+For the block's drop to hold at the top, the top must meet two requirements:
+
+* The top's M8 straps must cross the block's M7 straps at least at these rows, VDD at
+  y = 21.6 + j x 43.2 um and VSS at y = 22.272 + j x 43.2 um (j = 0 to 3), with vias down to M7
+  at each crossing. A denser M8 pitch only lowers the block's drop. A sparser one, or rows at
+  other heights, needs the analysis run again with the top's positions.
+* The top's M8 and M9 must hold those crossings at the supply within what the block leaves of
+  the 2% limit per rail. The block's drop and the top's drop add up.
+
+The grid was designed for about 1% in the block, and run 013 measures somewhat more:
+
+=============================================  ==========================================
+Figure (run 013)                               Value
+=============================================  ==========================================
+Static IR drop, VDD                            1.55% (10.9 mV), near the west edge
+Static IR drop, VSS                            1.54% (10.7 mV), near the west edge
+Left for the top's mesh, worst rail            0.45 points of the 2%
+Power at workload activity, TT                 57.7 mW
+Of it, the macros                              38.7 mW, as their typical-only views state
+Of it, leakage                                 1.1 mW
+=============================================  ==========================================
+
+The macro power is what the SRAMs' typical-only Liberty views state, so the macro figure, the
+total and the drop that rests on them are estimates. The activity comes from the testbench's
+workload run without cell delays, so glitch power is left out.
+
+Keep-out
+========
+
+A keep-out of 20 x 20 um at the north-east corner of the core is left for the die's process and
+thermal monitor. Its placement blockage spans x = 179.26 to 199.26 um and y = 146.59 to
+166.59 um, and its routing blockages on M1 to M4 extend to the die edge (x = 179.26 to
+201.42 um, y = 146.59 to 168.75 um). The block has no cells, rows or rails there and no wiring on
+M1 to M4. Its M5 and M6 straps, the easternmost M7 pair and a few signal wires on M6 and M7 cross
+it.
+
+The top places the monitor in the keep-out and may route to it on M1 to M4. Note that the
+abstract obstructs M1 to M7 and the Vt implant layers over the whole outline, keep-out included.
+The top must therefore cut the keep-out out of the M1 to M4 obstructions (or use the DEF there)
+before it places the monitor.
 
 Clocks and resets
 =================
 
-==============  =============================================================================
+==============  ================================================================================
 Pin             What the top provides
-==============  =============================================================================
-core_clk        941 ps in functional mode, 10 ns in shift, entering at the south edge
+==============  ================================================================================
+core_clk        941 ps in functional mode, 10 ns in shift, at the south edge
 cfg_clk         4 ns in functional mode, 10 ns in shift, with no phase relation to core_clk
-core_rst_n      asynchronous, active low, at least the minimum length with the clock running.
-                The lookup distributor must be reset by the same signal
-cfg_rst_n       asynchronous, active low, at least the minimum length with the clock running.
-                The register requester should be reset by the same signal
+core_rst_n      asynchronous, active low, held for at least 8 core_clk cycles (7.53 ns) with the
+                clock running. The lookup distributor must be reset by the same signal
+cfg_rst_n       asynchronous, active low, held for at least 8 cfg_clk cycles (32 ns) with the
+                clock running. The register requester should be reset by the same signal
 scan_en         0 in functional mode, 1 for scan shift
-==============  =============================================================================
+==============  ================================================================================
 
-The minimum lengths and the order at power-up are in the interface specification (Resets). At
-power-up both resets must be applied, and the core reset must not end before the cfg reset has
-taken effect. After that either reset may be applied alone, or both together, at any time.
+Both resets are synchronized inside and act as synchronous resets, so the clocks must run while
+they are asserted. At power-up the state of both domains is random, and the core reset must end
+after the cfg reset has taken effect, at least three ``cfg_clk`` cycles after ``cfg_rst_n``
+falls. Holding both pins low together for at least 8 ``cfg_clk`` cycles meets this. Otherwise the
+core could perform a register access from the random holding registers of the cfg side. After
+power-up either reset may be applied alone, or both together, at any time. The interface
+specification (Resets) gives the outcome of each case for a register transfer in progress.
+
+The port budgets count from the mean clock arrival at the block's registers, so the top balances
+its clocks at the distributor and the engine against it:
+
+==========  ========  ========  ========
+Clock       SS        TT        FF
+==========  ========  ========  ========
+core_clk    249 ps    187 ps    152 ps
+cfg_clk     90 ps     66 ps     52 ps
+==========  ========  ========  ========
+
+The Liberty models carry the insertion delays as clock-tree-path arcs on both clock pins.
 
 The lookup distributor after a core reset
 -----------------------------------------
@@ -39,11 +187,12 @@ beat stable until the beat is accepted, as on any valid/ready stream.
 The engine should drop a row whose beats were cut off by a core reset. The next beat after the
 reset is beat 0 of a new row.
 
-Port timing budgets
-===================
+Port budgets
+============
 
-Budgets are counted from the mean clock arrival at the block's port registers. Inputs are driven
-through ``BUFx2_ASAP7_75t_L``.
+Budgets are counted from the mean clock arrival at the block's registers (Clocks and resets). The
+hand-off SDC writes each budget against the register clock pin nearest that mean
+(``-reference_pin``). Inputs are driven through ``BUFx2_ASAP7_75t_L``.
 
 =========  =============  =============  ===========  ===============================
 Ports      Input delay    Output delay   Load         Reason
@@ -54,9 +203,10 @@ cfg_*      1.8 ns (45%)   1.8 ns (45%)   5 fF         register port on cfg_clk
 scan_*     4 ns in shift  4 ns in shift  5 fF         376 ps in functional mode
 =========  =============  =============  ===========  ===============================
 
-The port registers of ``core_clk`` lie within 17.6 ps of that mean arrival in run 007, against a
-limit of 47 ps. Each input port goes into one BUFx2 first, and each output gets a BUFx2 unless
-its driver is already a buffer of its own. Outputs tied to a constant get none.
+The 359 port registers of ``core_clk`` lie within 20.5 ps of the mean arrival at SS (16.0 ps at
+TT, 13.4 ps at FF), against a limit of 47 ps. The 84 port registers of ``cfg_clk`` lie within
+2.3 ps. Each input port goes into one BUFx2 first, and each output gets a BUFx2 unless its driver
+is already a buffer of its own. The sign-off found no port that meets logic without a buffer.
 
 ``out_ready`` is the one input that meets logic before a flop. It drives the load enables of the
 row port registers, whose budget is in the specification (Timing budgets). The reset pins have no
@@ -67,101 +217,180 @@ The register handshake and the two reset synchronizers are the only crossings be
 Each crossing path is bounded at one core_clk period, and the top needs no exception of its
 own for them.
 
+Scan
+====
+
+The block has full scan in eight chains. The chains were reordered by clock net after the clock
+tree, and their record in ``build/flow/scan_order/latest`` gives these lengths:
+
+=====  ========  =====  ==============  ===============
+Chain  Clock     Flops  Input           Output
+=====  ========  =====  ==============  ===============
+0      core_clk  1,578  ``scan_in[0]``  ``scan_out[0]``
+1      core_clk  1,579  ``scan_in[1]``  ``scan_out[1]``
+2      core_clk  1,577  ``scan_in[2]``  ``scan_out[2]``
+3      core_clk  1,578  ``scan_in[3]``  ``scan_out[3]``
+4      core_clk  1,578  ``scan_in[4]``  ``scan_out[4]``
+5      core_clk  1,578  ``scan_in[5]``  ``scan_out[5]``
+6      core_clk  1,578  ``scan_in[6]``  ``scan_out[6]``
+7      cfg_clk   88     ``scan_in[7]``  ``scan_out[7]``
+=====  ========  =====  ==============  ===============
+
+The chains hold all 11,134 flops of the block. In shift mode both clock pins run at 10 ns and
+``scan_en`` is 1, which opens all clock gates. In functional mode ``scan_en`` must be 0,
+``scan_in`` is ignored and ``scan_out`` carries no function. The scan ports are timed on the clock
+of their chain in both modes, and ``scan_en`` on ``core_clk``.
+
+No chain mixes the two clocks, so the block needs no lockup latch. The top stitches each chain on
+its own clock, to the test controller or to chains of other blocks. Where it joins chain 7 to a
+chain on another clock, or one of chains 0 to 6 to a chain outside the ``core_clk`` domain, it
+must put a lockup latch between them.
+
 Sign-off
 ========
 
-The block was signed off by ``make signoff``, which rebuilds it from a clean checkout to GDS and
-the hand-off views and then runs the whole sign-off in both modes. Run 007 ended with SIGNOFF PASS
-and 28 checks passed. Six checks did not apply: frozen, rebuilt, levels and faults have nothing
-to check in this block, ASAP7 has no antenna rules, and the record check had no earlier row to
-compare with and wrote it.
+From a clean checkout ``make signoff`` builds the block to GDS and the hand-off views and then
+runs the whole sign-off in both modes. Run 013 ended with SIGNOFF PASS and 29 checks passed. Five
+checks did not apply: frozen, levels and faults have nothing to check in this block, ASAP7 has
+no antenna rules, and the record check wrote the run's figures as the new record.
 
 Worst slack by mode and corner, in ps:
 
 =======  ======  ==========  ==========
 Mode     Corner  Setup       Hold
 =======  ======  ==========  ==========
-func     SS      +22.0       +28.1
-func     TT      +139.6      +15.4
-func     FF      +199.3      +9.1
-shift    SS      +492.9      +28.1
-shift    TT      +624.5      +15.4
-shift    FF      +698.1      +9.1
+func     SS      +46.0       +29.3
+func     TT      +179.4      +15.3
+func     FF      +239.0      +8.4
+shift    SS      +494.3      +29.3
+shift    TT      +630.9      +15.3
+shift    FF      +706.1      +8.4
 =======  ======  ==========  ==========
 
-The worst setup path at SS is in the alignment stage of the lane adders, and the next is
-``out_ready`` into the egress index counter at +23.3 ps. Paths through the SRAMs rest on their
-typical-only timing views, so their slacks are estimates. For the same layout the layout flow's
-own report at its final stage read +119.7 ps at SS, about 100 ps more optimistic than the
-sign-off. We have not looked into that gap yet, so only the sign-off figures should be used.
+The worst setup path at SS lies in the sort network, and at TT and FF it runs from ``out_ready``
+into the egress index counter. The worst output port at SS is ``out_data[127]`` at +130.7 ps.
+
+The layout flow's own timer agrees with the sign-off within 10 ps on the 100 worst endpoints at
+SS (run 009). Output ports timed against their reference pin still read 15 to 36 ps pessimistic
+in the flow at TT and FF and in shift mode. For this layout the flow's final report reads
++41.3 ps of setup slack at SS.
 
 =====================================  ==========================================================
-Check                                  Result in run 007
+Check                                  Result in run 013
 =====================================  ==========================================================
 Router violations                      0
-DRC                                    0 markers outside the 11 rules that stock blocks also
-                                       break. The 31,977 markers in those rules are not judged
-LVS                                    clean. ASAP7 has no LVS deck, so the metal and vias of the
-                                       GDS are traced to the cell pins
-Global route                           1 gcell edge over the adjusted capacity after repair, with
-                                       free physical tracks
+Global route                           0 gcell edges over capacity after repair (layout flow)
+DRC                                    0 markers outside the 12 rules that stock blocks also
+                                       break. The 31,297 markers in those rules are not judged
+LVS                                    clean, 0 opens of 46,692 nets and 0 shorts. ASAP7 has no
+                                       LVS deck, so the metal and vias of the GDS are traced to
+                                       the cell pins
+Electrical                             0 pins over the slew and capacitance limits at any corner
+Equivalence                            routed netlist proved equal to the synthesized netlist
+                                       with ``scan_en`` at 0
+Gate-level simulation                  all twelve testbench runs pass on the synthesized and the
+                                       routed netlist
+Rebuilt views                          the committed abstract and Liberty models equal the built
+                                       ones
 =====================================  ==========================================================
 
 The sign-off runs the DRC deck on a sample of windows, 72 of the die's 357 in this run. The SRAMs
 are black boxes in DRC and LVS, taken as their LEF pins.
 
-Power and IR drop
-=================
+What the figures rest on
+------------------------
 
-The block uses M1 to M7. Its supply pins are on the M7 top straps, and M8 and M9 belong to the
-top. Static IR drop in the block is analyzed with feed points on the M7 straps where the top's M8
-straps cross. The top's grid is not drawn yet, so its M8 straps are assumed at a pitch of 43.2 um,
-twice the M7 pitch.
+The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C, and timing uses
+5% OCV derates early and late. The SRAM macros have one Liberty view, at the typical corner, which
+is used at every corner with a 10% derate. Figures that rest on it are estimates.
 
-The limit is 2% per rail, and the top's mesh adds its own drop to the block's. The grid was
-designed for about 1% in the block. In run 007 it measures 1.64% on VDD and 1.56% on VSS, so the
-top gets 0.36 points of the 2%.
-
-========================================  ==================================================
-Figure (run 007)                          Value
-========================================  ==================================================
-Power at workload activity, TT            58.2 mW
-Of it, the macros                         38.7 mW, as their typical-only views state
-Of it, leakage                            1.1 mW
-========================================  ==================================================
-
-The macro figures are estimates, and so are the drop and the total that include them. The
-activity comes from a simulation without cell delays, so glitch power is left out.
-
-Keep-out
-========
-
-A keep-out of 20 x 20 um at the block's north-east corner is left for the die's process and
-thermal monitor. The block places no cells or macros there and leaves M1 to M4 free of routing and
-power. The top places the monitor and may route to it on those layers. The block's M5 to M7 straps
-and wires may cross it.
+=============================  ==========================================  =========
+Figure                         Views and corners                           Estimate
+=============================  ==========================================  =========
+Setup and hold slack           cell libraries at SS, TT and FF, SPEF of    yes, on
+                               the one rules set, SRAM typical view        paths
+                                                                           through
+                                                                           the SRAMs
+Port-register skew             SS, TT and FF, worst at SS                  no
+Clock skew, 33.0 ps            SS, spread of the core_clk arrivals at      no
+                               its 11,046 register clock pins
+Clock slew, 28.7 ps            TT                                          no
+Power and its parts            TT, workload activity without cell          yes
+                               delays, SRAM typical view for the macros
+Static IR drop                 the TT power, 36 assumed feed points per    yes
+                               rail
+Liberty models of the block    SS or FF alone, with the SRAM typical view  yes, on
+                                                                           arcs
+                                                                           through
+                                                                           the SRAMs
+=============================  ==========================================  =========
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the final layout into ``build/flow/views/latest``, and
-``make gds`` builds the GDS into ``build/flow/gds/latest``. ``make signoff`` builds both before it
-signs off.
+``make handoff`` copies the views of the final layout into ``build/handoff`` and writes
+``manifest.tsv`` there, with each file's view, size and SHA-256, the commit, and the sign-off run
+whose DEF and GDS checksums match. The first line of each LEF, Liberty, SDC and Verilog file names
+the flow as its generator.
 
-=====================================  ==========================================================
-View                                   Contents
-=====================================  ==========================================================
-GDS                                    the final DEF merged with the cell layouts
-Abstract LEF                           outline, pins and obstructions (``egc.lef``)
-Netlist                                the final netlist (``egc.v``), with the final DEF
-Extracted parasitics                   SPEF at the slow and the fast corner. ASAP7 has one RC rule
-                                       set, so the two files are nearly the same
-Liberty timing views                   slow and fast corner, in functional mode, each written in a
-                                       session of its own
-SDC                                    modes func and shift
-Register-file report                   printed by ``make checks`` for the placed layout
-=====================================  ==========================================================
+=======================  ======================  ==================================================
+File                     Use at the top          How it was made
+=======================  ======================  ==================================================
+``egc.gds``              DRC and LVS of the      the final DEF merged with the standard cells'
+                         die, mask data          layouts. The SRAMs have no layout in the kit and
+                                                 stay as their LEF pins
+``egc.def``              extraction, checks of   the final layout as the layout tool wrote it
+                         the full layout
+``egc.lef``              placement and routing   abstract of the final layout: outline, pins, M7
+                                                 supply straps, and obstructions over the whole
+                                                 outline on M1 to M7 and the Vt layers
+``egc.v``                LVS, with the DEF and   routed netlist of the final layout, with taps,
+                         GDS                     decaps and fill
+``egc_logic.v``          flat timing,            the routed netlist without taps, decaps and fill
+                         simulation,
+                         equivalence
+``egc_slow.spef``        flat timing at SS       extraction of the final layout in the slow
+                                                 session
+``egc_fast.spef``        flat timing at FF       extraction of the final layout in the fast
+                                                 session
+``egc_func_slow.lib``    timing, func at SS      timing model of the block, func mode, SS
+``egc_func_fast.lib``    timing, func at FF      timing model of the block, func mode, FF
+``egc_shift_slow.lib``   timing, shift at SS     timing model of the block, shift mode, SS
+``egc_shift_fast.lib``   timing, shift at FF     timing model of the block, shift mode, FF
+``egc_func.sdc``         block budgets, func     the func constraints as the timer wrote them on
+                                                 the final layout, budgets against reference pins
+``egc_shift.sdc``        block budgets, shift    the same for shift mode
+``regfile_report.txt``   reference only          ``make final-checks``, the accumulator file timed
+                                                 on its extracted wires
+=======================  ======================  ==================================================
 
-Each Liberty view is written with only its own corner's libraries loaded, because with both
-loaded the fast view took the slow clock-to-output delays. The Liberty views include the SRAMs'
-typical-only timing, so arcs through them are estimates.
+ASAP7 has one set of extraction rules. The two SPEF files therefore come from the same rules,
+each extracted in a session that had one corner's libraries loaded, and are nearly the same. They
+are not two RC corners.
+
+Each Liberty model was written in a session of its own with only its corner's libraries loaded,
+because with both loaded the fast model took the slow clock-to-output delays. The models were
+written after extraction from the mode's SDC without ``set_driving_cell``, so that the slow BUFx2
+is not counted into every arc. The top applies its own drivers. Arcs through the SRAMs rest on
+their typical-only timing and are estimates.
+
+The abstract and the four Liberty models are committed under ``views``, and the sign-off's rebuilt
+check holds them to the ones built from the layout (in run 013 the abstract was equal and no
+Liberty entry differed). The GDS, DEF, netlists, SPEF, the SDC as written and the register-file
+report are not committed. ``make handoff`` rebuilds them, and the manifest identifies them.
+
+What was not checked
+====================
+
+* The Liberty models were not compared against flat timing of the netlist with its SPEF in a top.
+* The abstract has not been used in a top placement or route.
+* No DRC or LVS of a top with the block in it has been run. The block's own DRC covered 72 of
+  357 windows, and its LVS traced wiring to cell pins without device extraction.
+* The SRAM timing and power rest on typical-only views.
+* The top's M8 and M9 grid is not drawn. The feed points are assumed, the easternmost M7 pair is
+  not fed in the analysis, and only static drop was analyzed.
+* There are no RC corners beyond the one rules set. The wire capacitance is 55.1 pF at SS, TT
+  and FF alike.
+* The kit has no antenna rules, so antennas were not checked.
+* The port budgets were set for the neighbours described above and have not been checked against
+  the distributor's or the engine's own timing.

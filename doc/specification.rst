@@ -625,8 +625,17 @@ edge in back-to-back pairs, each pair with its two pin walls facing outward. Par
 the west, pair B in the middle and the output pair in the east, a pin channel short of the
 keep-out. The two 64x256 macros (33.25 x 46.8 um, 521 signal pins on M4 along one side) stand on
 the south edge near the west corner, side by side and mirrored so that their pins face each other
-across a 20 um channel for the sort logic. A 10 um strip between them and the west edge is left
+across a 50 um channel for the sort logic. A 10 um strip between them and the west edge is left
 for the ingress registers. Macros keep orientations in which their M4 pins stay horizontal.
+
+The sort channel is sized for routing, not for cells. Each runs SRAM has about 520 signal pins on
+its face, some 11 to a gcell row, while a gcell edge has 7 M6 tracks once the router's 20% reserve
+is held back. The heads, the merge stages and the list keys read and write both SRAMs, so they
+must sit between the two pin faces, or the buses of one SRAM cross the other on M5 and M6. With
+a 20 um channel the placer put them north and east of the east SRAM, and global routing overflowed
+at its pin face (runs 008 and 010). Trials at 30 and 40 um still overflowed. At 50 um that logic
+fits between the faces, and the first global route has 59% less overflow to resolve and no gcell
+over 88% of what detailed routing can fill (run 010).
 
 Each pin wall has an 8 um channel in front of it (``pin_halo`` in the flow settings). The channel
 is a soft placement blockage, so only the registers at the SRAM pins and repair buffers land
@@ -665,8 +674,8 @@ Clocking
 
 ``core_clk`` enters at the south edge and gets one tree for all the core flops. ``cfg_clk`` also
 enters at the south edge and has a small tree for u_cfg. The trees are built from LVT buffers, and
-the tree builder aims at 30 ps of skew. In run 007 the sign-off measured 32.8 ps of clock skew and
-a largest clock slew of 24.5 ps at TT, against a limit of 60 ps.
+the tree builder aims at 30 ps of skew. In run 013 the sign-off measured 33.0 ps of clock skew and
+a largest clock slew of 28.7 ps at TT, against a limit of 60 ps.
 
 Clock gates are instantiated through ``egc_clock_gate``, which holds the kit's ICG cell
 with enable = (enable OR reset) and test enable = ``scan_en``. A gate stands in front of each
@@ -685,10 +694,10 @@ port registers behind it by 63 ps (run 006). The macros are clocked 10 to 35 ps 
 Power
 =====
 
-Standard cells are LVT, and SLVT is allowed on at most 35% of cells. The placed layout of run 007
-has 7.4% SLVT. Rails run on M1 and M2 and straps on M5 and M6. The block's top straps are on M7 and
-carry its supply pins, because M8 and M9 belong to the top. Macros take their M4 supply pins
-through M5 straps over them.
+Standard cells are LVT, and SLVT is allowed on at most 35% of cells. In run 013 the placed layout
+has 5.1% SLVT and the routed one 2.9%. Rails run on M1 and M2 and straps on M5 and M6. The block's
+top straps are on M7 and carry its supply pins, because M8 and M9 belong to the top. Macros take
+their M4 supply pins through M5 straps over them.
 
 Static IR drop must stay within 2% per rail (the requirements, Targets). The top's mesh adds its
 own drop, so the block's grid is designed for about 1%. The measured drop and the share it leaves
@@ -699,18 +708,26 @@ so the power and the drop are estimates.
 Test
 ====
 
-The block has full scan with eight chains, seven on ``core_clk`` and one on ``cfg_clk``. Each
-flop is swapped to its scan twin after the floorplan, including the synchronizers and the
-registers without reset, and the chains are stitched in placement order after the first global
-placement. The seven ``core_clk`` chains hold 1,577 to 1,579 flops each and the ``cfg_clk`` chain
-holds 88. DFFHQx4 is kept out at synthesis, because the kit has no scan flop of its output
-polarity. ``scan_out`` is tied to 0 in the RTL and driven by the chains once they are stitched.
+The block has full scan with eight chains, seven on ``core_clk`` and one on ``cfg_clk``. Each flop
+is swapped to its scan twin after the floorplan, including the synchronizers and the registers
+without reset. The chains are stitched by location after the first global placement, which fixes
+each chain's flops, and reordered by clock leaf once the tree is built. The seven ``core_clk``
+chains hold 1,577 to 1,579 flops each and the ``cfg_clk`` chain holds 88. DFFHQx4 is kept out at
+synthesis, because the kit has no scan flop of its output polarity. ``scan_out`` is tied to 0 in
+the RTL and driven by the chains once they are stitched.
 
-In a chain each flop's QN drives the next flop's SI with no logic between, and neighbours in
-placement order often hang on different leaves of the clock tree. Hold repair therefore added
-7,566 buffers at and after the tree in run 005, nine in ten of them in the chains. Stitching the
-chains by clock leaf after the tree would save most of them, about a tenth of the cell area, and
-has not been tried.
+In a chain each flop's QN drives the next flop's SI with no logic between. Neighbours in
+placement order often hang on different leaves of the clock tree, or behind different clock
+gates, and each such shift path needs hold buffers at the fast corner. With the chains left in
+placement order, hold repair added 7,566 buffers in run 005, nine in ten of them in the chains,
+and 8,780 in the final layout of the current flow, 6,741 of them on shift paths (run 011). Those
+buffers filled the accumulator file's bins to 78.2%, over the 70% limit of Floorplan, which is why
+the reorder was taken up before the release rather than after it. The reorder visits the flops
+of one leaf in a row, and the leaves in the order that the chain first reached them. It leaves
+2,927 hold buffers, 709 of them on shift paths, and a peak bin density of 67.1% (run 011). The
+remaining shift-path buffers sit where a chain moves from one leaf or gate to the next. A lock-up
+at those steps, or a chain order that follows the tree, could remove most of them, and is left
+to the area and power recovery work after release 1.0.
 
 Verification
 ------------
@@ -766,9 +783,9 @@ both          7 or 8                            9 or 10                       68
 
 For both resets together the split between the first two outcomes moved by one between runs.
 
-Run 007, the whole sign-off at RTL freeze, checked the netlists and the testbench as follows.
-The scan shift and four-state reset runs are scripts of our own, which ``make signoff`` runs on
-the routed netlist before the sign-off command.
+Run 013, the whole sign-off after the closure work at RTL freeze, checked the netlists and the
+testbench as follows. The scan shift and four-state reset runs are scripts of our own, which
+``make signoff`` runs on the routed netlist before the sign-off command.
 
 ================================  =============================================================
 Check                             Result
@@ -781,9 +798,17 @@ Four-state reset, routed netlist  pass. No control output is unknown from four c
 Equivalence, routed netlist       proved equal to the synthesized netlist and to the RTL, with
                                   ``scan_en`` at 0
 Line and branch coverage          100% and 100% (limit 90%)
-Mutants caught                    26 of 30 (86.7%) over all modules and 90% in the control
-                                  logic (limits 85% and 70%)
+Mutants caught                    26 of 30 (86.7%) over all modules and 19 of 20 (95%) in the
+                                  control logic (limits 85% and 70%). Run 007 caught 26 of 30
+                                  and 18 of 20
 ================================  =============================================================
+
+The control mutant that run 007 missed holds the cfg reset asserted. The register port monitor
+now checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and that a write returns 0, and the
+flush run catches it (run 012). Five mutants still survive: 1 and 25 in u_sort, 3 in u_ingress,
+22 in u_gather, and control mutant 95 in u_sort. For each, run 012 gives the reason we believe no
+port can see it. None of these reasons has been proved, and attempts at an equivalence proof
+ended undecided, so they stay open as weaknesses of the testbench.
 
 Sizes and margins
 =================
@@ -824,8 +849,9 @@ The synthesized counts include the eight macros. At placement, with ideal clocks
 corner, LANES = 4 had a worst setup slack of +30.5 ps and LANES = 2 of -11.8 ps (an egress index
 counter). LANES = 2 has not been taken further.
 
-The clock trees, hold and port buffers and timing repair bring the signed-off block to 50,670
-placed cells, taps and fill aside (run 007). The sign-off counts 39,042 cells after synthesis,
+The clock trees, hold and port buffers and timing repair bring the signed-off block to 44,865
+placed cells, taps and fill aside (run 013). Run 007 had 50,670, and the difference is mostly the
+hold buffers that the scan reorder saved (Test). The sign-off counts 39,042 cells after synthesis,
 which is the figure of run 004 without the eight macros.
 
 Area and outline
@@ -853,17 +879,23 @@ At 1.2 to 1 this is a core of 197.1 x 164.3 um, which the floorplan snaps to 197
 macros are placed) the die is 201.42 x 168.75 um, 33,990 um2, 1.2 to 1 wider than tall. This
 replaces the plan's estimate, which allowed 24% for growth and pin channels of 3.5 and 5 um.
 
-Run 007 measured the fixed outline as follows:
+Runs 007 and 013 measured the fixed outline as follows. Run 013 has the 50 um sort channel and
+the scan reorder.
 
-===============================================================  ==================
-Figure                                                           Run 007
-===============================================================  ==================
-Free area (floorplan check)                                      15,273 um2
-Utilization at placement                                         47.2%
-Routed cell area, taps and fill aside                            7,994 um2
-Utilization routed                                               52.3%
-Peak density of the accumulator file at placement, 10 um bins    61.9% (limit 70%)
-===============================================================  ==================
+===============================================================  ==========  ==========
+Figure                                                           Run 007     Run 013
+===============================================================  ==========  ==========
+Free area (floorplan check)                                      15,273 um2  15,273 um2
+Utilization at placement                                         47.2%       47.2%
+Routed cell area, taps and fill aside                            7,994 um2   7,497 um2
+Utilization routed, taps aside                                   52.3%       49.1%
+Utilization routed with taps (floorplan check, final layout)     not run     50.0%
+Peak density of the accumulator file at placement, 10 um bins    61.9%       62.6%
+Peak density of the accumulator file, final layout               78.4%       67.1%
+===============================================================  ==========  ==========
+
+The limit on the accumulator file is 70%. Run 007 checked it only at placement, and its final
+layout was over the limit (Test).
 
 RTL freeze
 ----------
@@ -905,8 +937,9 @@ After an SRAM output we allow only about 200 ps of logic, leaving the rest for t
 pin wall across the channel and for the fan-out of 128 or 256 bits. The sort therefore registers
 the runs SRAM output before any compare.
 
-The register-file report (``make checks``) times the accumulator loop on the placed layout. In
-run 007 it gave +667 ps from the file to the adders and +123 ps from the adders back into the
+The register-file report times the accumulator loop on the placed layout (``make checks``) and
+again on the final layout with its extracted wires (``make final-checks``). On the final layout of
+run 013 it gave +595.8 ps from the file to the adders and +118.9 ps from the adders back into the
 file. The slack of the signed-off block by mode and corner is in the integration notes
 (Sign-off).
 
