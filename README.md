@@ -9,6 +9,11 @@ SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sor
 
 <img src="runs/egc_layout.png" alt="Routed layout of egc" width="400">
 
+Release 1.0 is commit 9b37c0d. Its release run (run 014) rebuilt the block from a clean checkout
+with `make release` and ended SIGNOFF PASS at the release bars, with every recorded figure equal
+to run 013's. The hand-off views and their manifest are in `build/handoff` after `make release`
+or `make handoff`.
+
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
@@ -20,7 +25,7 @@ unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 013 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 at the release bars | 013, 014 |
 | core_clk setup, SS with OCV | 941 ps, slack at least 0 | +46.0 ps (func), +494.3 ps (shift) | 013 |
 | Hold, FF | slack at least 0 | +8.4 ps in both modes | 013 |
 | Throughput, cycles per batch of 128 | 512 at LANES = 4 | 512, also with every row twice | testbench workload and pairs runs |
