@@ -10,7 +10,8 @@ channel to the east and the register port facing south.
 
 The block is flat, on ASAP7, with eight SRAM macros, and runs ``core_clk`` at 941 ps
 (1.0625 GHz). These notes give what the top must provide and what it gets back. Figures are from
-run 013, the whole sign-off of the current layout, unless another source is named.
+run 013, the whole sign-off of the current layout, unless another source is named. Release 1.0
+(commit 9b37c0d, run 014) rebuilt the same layout and found every recorded figure equal.
 
 Outline
 =======
