@@ -327,6 +327,9 @@ CELL_GDS   := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 clean:
 	rm -rf $(BUILD)
 
+# Equivalence proofs of the surviving mutants
+include formal/proofs.mk
+
 # Gate-level scan shift and four-state reset runs
 include scripts/netlist_sims.mk
 

@@ -31,6 +31,7 @@ step equiv make equiv
 step scan_shift make scan-sim
 step reset_xstate make xstate-sim
 step early make early
+step proof_controls make proof-controls
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0
