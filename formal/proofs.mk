@@ -23,7 +23,7 @@ unit=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(2)) && test -n "$$unit" && \
 cp rtl/*.sv models/ICGx1_ASAP7_75t_L.sv formal/*.sv formal/$(3) $(1)/src/
 endef
 
-run_sby = cd $(1)/src && status=0 && { timeout $(PROOF_BUDGET) sby -f $(2) -d ../run > ../sby.log 2>&1 || status=$$?; }
+run_sby = status=0 && { (cd $(1)/src && timeout $(PROOF_BUDGET) sby -f $(2) -d ../run > ../sby.log 2>&1) || status=$$?; }
 
 .PHONY: proofs proof-controls
 
