@@ -225,10 +225,11 @@ These four were found by reading the repository at commit c8fc697, after run 007
      - minor
      - The register port monitor checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and
        that a write returns 0, which catches the control mutant holding the cfg reset. For the
-       other five, run 012 argues from the RTL why no port sees them.
-     - mutant check of run 013, run 012
-     - open. 26 of 30 and 19 of 20 caught. Five survivors have no killing test and no proof,
-       because the equivalence proofs tried for three of them ended undecided
+       other five, run 012 argues from the RTL why no port sees them, and run 015 runs each frozen
+       unit beside the mutated one in a miter.
+     - mutant check of run 013, runs 012 and 015
+     - open. 26 of 30 and 19 of 20 caught. Mutant 3 is proved equivalent (run 015). Mutants 1,
+       22, 25 and 95 have no killing test and no proof, since the proofs tried gave no answer
    * - C4
      - About 7,566 hold buffers were inserted, nine in ten in the scan chains, because the chains
        are stitched in placement order before the clock tree exists.
@@ -245,7 +246,8 @@ Still open
 
 All findings except C3 pass in run 013. These points remain open:
 
-* Five mutants survive without a test that kills them or a proof of equivalence (run 012).
+* Four mutants (1, 22, 25 and 95) survive without a test that kills them or a proof of
+  equivalence (runs 012 and 015). Mutant 3 is proved equivalent.
 * 709 hold buffers remain on shift paths where a chain steps between clock leaves or gates
   (specification, Test).
 * The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and

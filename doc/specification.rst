@@ -801,14 +801,22 @@ Line and branch coverage          100% and 100% (limit 90%)
 Mutants caught                    26 of 30 (86.7%) over all modules and 19 of 20 (95%) in the
                                   control logic (limits 85% and 70%). Run 007 caught 26 of 30
                                   and 18 of 20
+Surviving mutants proved          1 of 5, mutant 3 (run 015). No answer on 1, 22 and 95, and 25
+equivalent                        not tried
 ================================  =============================================================
 
 The control mutant that run 007 missed holds the cfg reset asserted. The register port monitor
 now checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and that a write returns 0, and the
 flush run catches it (run 012). Five mutants still survive: 1 and 25 in u_sort, 3 in u_ingress,
-22 in u_gather, and control mutant 95 in u_sort. For each, run 012 gives the reason we believe no
-port can see it. None of these reasons has been proved, and attempts at an equivalence proof
-ended undecided, so they stay open as weaknesses of the testbench.
+22 in u_gather, and control mutant 95 in u_sort. Run 012 gives for each the reason we believe
+no port can see it.
+
+``make proofs`` runs the frozen unit beside the mutated one in a miter, from the same reset
+state with the same inputs, and proves that every output agrees in every cycle. Mutant 3 is
+proved equivalent this way (run 015), so no test can kill it. The proofs of 1, 22 and 95 gave
+no answer, and 25 was not tried, because its argument rests on what the runs SRAMs hold. These
+four stay open as weaknesses of the testbench. ``make proof-controls`` shows, in CI, that each
+miter fails on a mutation that the testbench catches.
 
 Sizes and margins
 =================
