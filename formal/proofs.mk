@@ -6,12 +6,27 @@ PROOF_DIR    ?= build/proofs
 PROOF_BUDGET ?= 7200
 PROOFS       := 1 3 22 95
 CONTROLS     := ingress gather sort
-PROOF_INPUTS := $(wildcard rtl/*.sv) models/ICGx1_ASAP7_75t_L.sv $(wildcard formal/*.sv) formal/proofs.mk
+PROOF_INPUTS := $(wildcard rtl/*.sv) models/ICGx1_ASAP7_75t_L.sv $(wildcard formal/*.sv) formal/state_pairs.py \
+                formal/proofs.mk
 
-# Each control runs the harness of one proof with a mutation that the testbench catches
+# Mutants 22 and 95 are proved by induction over the state pairs, 1 and 3 by PDR on the miter alone
+proof_sby_1  := mutant1.sby
+proof_sby_3  := mutant3.sby
+proof_sby_22 := proof22.sby
+proof_sby_95 := proof95.sby
+proof_task_22 := proof
+proof_task_95 := proof
+
+# Each control runs a harness with a mutation that the testbench catches (the induction control of the
+# gather is mutant 97 of the sign-off draw, which keeps every register)
 control_sby_ingress := mutant3.sby
-control_sby_gather  := mutant22.sby
+control_sby_gather  := gather_miter.sby
 control_sby_sort    := mutant1.sby
+INDUCTION_CONTROLS     := gather sort
+induction_sby_gather   := proof22.sby
+induction_sby_sort     := proof95.sby
+induction_patch_gather := induction_control_gather.patch
+induction_patch_sort   := control_sort.patch
 
 # Stage a run: the frozen RTL, the mutated unit renamed to <unit>_mutant, the harnesses and the job
 define stage_proof
@@ -20,23 +35,26 @@ cp -r rtl $(1)/patched/ && patch -s -p1 -d $(1)/patched < $(2)
 unit=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(2)) && test -n "$$unit" && \
   sed -E "s/^module $$unit\b/module $${unit}_mutant/" $(1)/patched/rtl/$$unit.sv > $(1)/src/$${unit}_mutant.sv && \
   grep -q "^module $${unit}_mutant\b" $(1)/src/$${unit}_mutant.sv
-cp rtl/*.sv models/ICGx1_ASAP7_75t_L.sv formal/*.sv formal/$(3) $(1)/src/
+cp rtl/*.sv models/ICGx1_ASAP7_75t_L.sv formal/*.sv formal/state_pairs.py formal/$(3) $(1)/src/
 endef
 
-run_sby = status=0 && { (cd $(1)/src && timeout $(PROOF_BUDGET) sby -f $(2) -d ../run > ../sby.log 2>&1) || status=$$?; }
+run_sby = status=0 && { (cd $(1)/src && timeout $(PROOF_BUDGET) sby -f $(2) $(3) -d ../run > ../sby.log 2>&1) || status=$$?; }
 
 .PHONY: proofs proof-controls
 
 proofs: $(foreach n,$(PROOFS),$(PROOF_DIR)/mutant$(n).passed) proof-controls
 	@for n in $(PROOFS); do echo "mutant $$n: $$(tail -n 1 $(PROOF_DIR)/mutant$$n.passed)"; done
 
-proof-controls: $(foreach c,$(CONTROLS),$(PROOF_DIR)/control_$(c).failed)
+proof-controls: $(foreach c,$(CONTROLS),$(PROOF_DIR)/control_$(c).failed) \
+                $(foreach c,$(INDUCTION_CONTROLS),$(PROOF_DIR)/induction_control_$(c).failed)
 	@for c in $(CONTROLS); do echo "control $$c: $$(tail -n 1 $(PROOF_DIR)/control_$$c.failed)"; done
+	@for c in $(INDUCTION_CONTROLS); do echo "induction control $$c: $$(tail -n 1 $(PROOF_DIR)/induction_control_$$c.failed)"; done
 
 # A proof passes only on PASS from the solver. A time-out, an error or a trace is a failure.
-$(PROOF_DIR)/mutant%.passed: formal/patches/%.patch formal/mutant%.sby $(PROOF_INPUTS)
-	$(call stage_proof,$(PROOF_DIR)/mutant$*,$<,mutant$*.sby)
-	$(call run_sby,$(PROOF_DIR)/mutant$*,mutant$*.sby); tail -n 4 $(PROOF_DIR)/mutant$*/sby.log; \
+.SECONDEXPANSION:
+$(PROOF_DIR)/mutant%.passed: formal/patches/%.patch formal/$$(proof_sby_$$*) $(PROOF_INPUTS)
+	$(call stage_proof,$(PROOF_DIR)/mutant$*,$<,$(proof_sby_$*))
+	$(call run_sby,$(PROOF_DIR)/mutant$*,$(proof_sby_$*),$(proof_task_$*)); tail -n 4 $(PROOF_DIR)/mutant$*/sby.log; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/mutant$*/sby.log
 	grep -h 'summary: Elapsed clock time\|DONE' $(PROOF_DIR)/mutant$*/sby.log > $@
 
@@ -46,3 +64,13 @@ $(PROOF_DIR)/control_%.failed: formal/patches/control_%.patch $(PROOF_INPUTS)
 	$(call run_sby,$(PROOF_DIR)/control_$*,$(control_sby_$*)); tail -n 4 $(PROOF_DIR)/control_$*/sby.log; \
 	  test $$status -eq 2 && grep -q 'failed assertion .*\.\(outputs_equal\|macros_equal\)' $(PROOF_DIR)/control_$*/sby.log
 	grep -h 'failed assertion\|DONE' $(PROOF_DIR)/control_$*/sby.log > $@
+
+# An induction control runs the proof's harness, state pairs included, as a bounded check from reset of 15
+# cycles, and passes only on a trace that breaks an assertion
+$(PROOF_DIR)/induction_control_%.failed: formal/patches/$$(induction_patch_$$*) $(PROOF_INPUTS)
+	$(call stage_proof,$(PROOF_DIR)/induction_control_$*,$<,$(induction_sby_$*))
+	$(call run_sby,$(PROOF_DIR)/induction_control_$*,$(induction_sby_$*),control); \
+	  tail -n 4 $(PROOF_DIR)/induction_control_$*/sby.log; \
+	  test $$status -eq 2 && grep -q 'returned FAIL' $(PROOF_DIR)/induction_control_$*/sby.log && \
+	  grep -q 'failed assertion' $(PROOF_DIR)/induction_control_$*/sby.log
+	grep -h 'failed assertion\|DONE' $(PROOF_DIR)/induction_control_$*/sby.log > $@

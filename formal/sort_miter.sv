@@ -24,7 +24,7 @@ module sort_miter (
 );
 
   // Registered inputs
-  logic         rst;
+  logic         rst = 1'b1;  // reset from the first cycle on
   logic         request;
   logic         access_write;
   logic [15:0]  access_address;
