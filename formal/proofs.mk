@@ -1,5 +1,5 @@
 # Equivalence proofs of the surviving mutants, and control runs in which a visible mutation must fail
-#   make proofs            every proof and control (about 40 minutes on one core each, run with -j)
+#   make proofs            every proof and control (up to about 7 minutes each on one core, run with -j)
 #   make proof-controls    the controls alone (seconds)
 
 PROOF_DIR    ?= build/proofs
@@ -9,11 +9,12 @@ CONTROLS     := ingress gather sort
 PROOF_INPUTS := $(wildcard rtl/*.sv) models/ICGx1_ASAP7_75t_L.sv $(wildcard formal/*.sv) formal/state_pairs.py \
                 formal/proofs.mk
 
-# Mutants 22 and 95 are proved by induction over the state pairs, 1 and 3 by PDR on the miter alone
-proof_sby_1  := mutant1.sby
-proof_sby_3  := mutant3.sby
-proof_sby_22 := proof22.sby
-proof_sby_95 := proof95.sby
+# Mutants 1, 22 and 95 are proved by induction over the state pairs, 3 by PDR on the miter alone
+proof_sby_1   := proof1.sby
+proof_sby_3   := mutant3.sby
+proof_sby_22  := proof22.sby
+proof_sby_95  := proof95.sby
+proof_task_1  := proof
 proof_task_22 := proof
 proof_task_95 := proof
 
@@ -21,12 +22,14 @@ proof_task_95 := proof
 # gather is mutant 97 of the sign-off draw, which keeps every register)
 control_sby_ingress := mutant3.sby
 control_sby_gather  := gather_miter.sby
-control_sby_sort    := mutant1.sby
-INDUCTION_CONTROLS     := gather sort
-induction_sby_gather   := proof22.sby
-induction_sby_sort     := proof95.sby
-induction_patch_gather := induction_control_gather.patch
-induction_patch_sort   := control_sort.patch
+control_sby_sort    := sort_miter.sby
+INDUCTION_CONTROLS       := gather sort batches
+induction_sby_gather     := proof22.sby
+induction_sby_sort       := proof95.sby
+induction_sby_batches    := proof1.sby
+induction_patch_gather   := induction_control_gather.patch
+induction_patch_sort     := control_sort.patch
+induction_patch_batches  := control_sort.patch
 
 # Stage a run: the frozen RTL, the mutated unit renamed to <unit>_mutant, the harnesses and the job
 define stage_proof
