@@ -225,11 +225,11 @@ These four were found by reading the repository at commit c8fc697, after run 007
      - minor
      - The register port monitor checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and
        that a write returns 0, which catches the control mutant holding the cfg reset. For the
-       other five, run 012 argues from the RTL why no port sees them, and run 015 runs each frozen
-       unit beside the mutated one in a miter.
+       other five, run 012 argues from the RTL why no port sees them, and runs 015 and 016 run
+       each frozen unit beside the mutated one in a miter.
      - mutant check of run 013, runs 012 and 015
-     - open. 26 of 30 and 19 of 20 caught. Mutant 3 is proved equivalent (run 015). Mutants 1,
-       22, 25 and 95 have no killing test and no proof, since the proofs tried gave no answer
+     - open. 26 of 30 and 19 of 20 caught. Mutants 3 (run 015), 1, 22 and 95 (run 016) are
+       proved equivalent. Mutant 25 has no killing test and no proof
    * - C4
      - About 7,566 hold buffers were inserted, nine in ten in the scan chains, because the chains
        are stitched in placement order before the clock tree exists.
@@ -246,8 +246,8 @@ Still open
 
 All findings except C3 pass in run 013. These points remain open:
 
-* Four mutants (1, 22, 25 and 95) survive without a test that kills them or a proof of
-  equivalence (runs 012 and 015). Mutant 3 is proved equivalent.
+* Mutant 25 survives without a test that kills it or a proof of equivalence (runs 012 and
+  016). Mutants 1, 3, 22 and 95 are proved equivalent (runs 015 and 016).
 * 709 hold buffers remain on shift paths where a chain steps between clock leaves or gates
   (specification, Test).
 * The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and

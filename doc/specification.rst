@@ -801,8 +801,8 @@ Line and branch coverage          100% and 100% (limit 90%)
 Mutants caught                    26 of 30 (86.7%) over all modules and 19 of 20 (95%) in the
                                   control logic (limits 85% and 70%). Run 007 caught 26 of 30
                                   and 18 of 20
-Surviving mutants proved          1 of 5, mutant 3 (run 015). No answer on 1, 22 and 95, and 25
-equivalent                        not tried
+Surviving mutants proved          4 of 5: mutant 3 (run 015), 1, 22 and 95 (run 016). Mutant 25
+equivalent                        has no proof
 ================================  =============================================================
 
 The control mutant that run 007 missed holds the cfg reset asserted. The register port monitor
@@ -813,10 +813,13 @@ no port can see it.
 
 ``make proofs`` runs the frozen unit beside the mutated one in a miter, from the same reset
 state with the same inputs, and proves that every output agrees in every cycle. Mutant 3 is
-proved equivalent this way (run 015), so no test can kill it. The proofs of 1, 22 and 95 gave
-no answer, and 25 was not tried, because its argument rests on what the runs SRAMs hold. These
-four stay open as weaknesses of the testbench. ``make proof-controls`` shows, in CI, that each
-miter fails on a mutation that the testbench catches.
+proved equivalent this way (run 015). For 1, 22 and 95 every register of the frozen unit is
+also asserted equal to its twin, apart from the bits that the mutation changes, whose relation
+and the invariants it rests on are written out, and k-induction proves the whole set (run 016).
+No test can kill these four. Mutant 25 has no proof, because its argument rests on what the
+runs SRAMs hold, and it stays open as a weakness of the testbench. The sort proofs hold for the
+batch sizes of 1 to 128 that the register block accepts. ``make proof-controls`` shows, in CI,
+that each harness fails on a mutation that the testbench catches.
 
 Sizes and margins
 =================
