@@ -32,9 +32,9 @@ gate's latch, which is open before the first edge). It never showed a difference
 copies.
 
 The sort miter now asserts its reset from the first cycle rather than the second. Its flip-flops
-start at 0 in the model, and ``state_pairs.py --zero-before`` asserts that they do so until the
-first edge, so that no induction step can start from a state before the reset other than the
-initial one.
+start at 0 in the model, apart from the reset itself, and ``state_pairs.py --zero-before``
+asserts that every flip-flop holds its initial value until the first edge, so that no induction
+step can start from a state before the reset other than the initial one.
 
 Mutant 1
 --------
