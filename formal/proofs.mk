@@ -1,10 +1,12 @@
 # Equivalence proofs of the surviving mutants, and control runs in which a visible mutation must fail
-#   make proofs            every proof and control (up to about 7 minutes each on one core, run with -j)
+#   make proofs            every proof and control (up to about 7 minutes each on one core, run with -j;
+#                          the job for mutant 25 stops at its budget of 30 minutes)
+#   make proof25-bounded   every assertion of that job, 15 cycles from reset (about 3 minutes)
 #   make proof-controls    the controls alone (seconds)
 
 PROOF_DIR    ?= build/proofs
 PROOF_BUDGET ?= 7200
-PROOFS       := 1 3 22 95
+PROOFS       := 1 3 22 25 95
 CONTROLS     := ingress gather sort
 PROOF_INPUTS := $(wildcard rtl/*.sv) models/ICGx1_ASAP7_75t_L.sv $(wildcard formal/*.sv) formal/state_pairs.py \
                 formal/proofs.mk
@@ -17,6 +19,12 @@ proof_sby_95  := proof95.sby
 proof_task_1  := proof
 proof_task_22 := proof
 proof_task_95 := proof
+
+# Mutant 25 changes only the sort's busy, so its proof is an invariant of the frozen design. The
+# invariant's count of parked slots gives the solver no answer, so the job stops at its budget.
+proof_sby_25    := proof25.sby
+proof_task_25   := proof
+proof_budget_25 ?= 1800
 
 # Each control runs a harness with a mutation that the testbench catches (the induction control of the
 # gather is mutant 97 of the sign-off draw, which keeps every register)
@@ -41,7 +49,8 @@ unit=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(2)) && test -n "$$unit" && \
 cp rtl/*.sv models/ICGx1_ASAP7_75t_L.sv formal/*.sv formal/state_pairs.py formal/$(3) $(1)/src/
 endef
 
-run_sby = status=0 && { (cd $(1)/src && timeout $(PROOF_BUDGET) sby -f $(2) $(3) -d ../run > ../sby.log 2>&1) || status=$$?; }
+run_sby = status=0 && { (cd $(1)/src && timeout $(or $(4),$(PROOF_BUDGET)) sby -f $(2) $(3) -d ../run > ../sby.log 2>&1) || \
+            status=$$?; }
 
 .PHONY: proofs proof-controls
 
@@ -57,7 +66,8 @@ proof-controls: $(foreach c,$(CONTROLS),$(PROOF_DIR)/control_$(c).failed) \
 .SECONDEXPANSION:
 $(PROOF_DIR)/mutant%.passed: formal/patches/%.patch formal/$$(proof_sby_$$*) $(PROOF_INPUTS)
 	$(call stage_proof,$(PROOF_DIR)/mutant$*,$<,$(proof_sby_$*))
-	$(call run_sby,$(PROOF_DIR)/mutant$*,$(proof_sby_$*),$(proof_task_$*)); tail -n 4 $(PROOF_DIR)/mutant$*/sby.log; \
+	$(call run_sby,$(PROOF_DIR)/mutant$*,$(proof_sby_$*),$(proof_task_$*),$(proof_budget_$*)); \
+	  tail -n 4 $(PROOF_DIR)/mutant$*/sby.log; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/mutant$*/sby.log
 	grep -h 'summary: Elapsed clock time\|DONE' $(PROOF_DIR)/mutant$*/sby.log > $@
 
@@ -77,3 +87,10 @@ $(PROOF_DIR)/induction_control_%.failed: formal/patches/$$(induction_patch_$$*) 
 	  test $$status -eq 2 && grep -q 'returned FAIL' $(PROOF_DIR)/induction_control_$*/sby.log && \
 	  grep -q 'failed assertion' $(PROOF_DIR)/induction_control_$*/sby.log
 	grep -h 'failed assertion\|DONE' $(PROOF_DIR)/induction_control_$*/sby.log > $@
+
+# Bounded check of every assertion of the mutant 25 job, 15 cycles from reset
+.PHONY: proof25-bounded
+proof25-bounded: formal/patches/25.patch $(PROOF_INPUTS)
+	$(call stage_proof,$(PROOF_DIR)/bounded25,$<,proof25.sby)
+	$(call run_sby,$(PROOF_DIR)/bounded25,proof25.sby,control); tail -n 4 $(PROOF_DIR)/bounded25/sby.log; \
+	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/bounded25/sby.log
