@@ -229,7 +229,8 @@ These four were found by reading the repository at commit c8fc697, after run 007
        each frozen unit beside the mutated one in a miter.
      - mutant check of run 013, runs 012 and 015
      - open. 26 of 30 and 19 of 20 caught. Mutants 3 (run 015), 1, 22 and 95 (run 016) are
-       proved equivalent. Mutant 25 has no killing test and no proof
+       proved equivalent. Mutant 25 has no killing test and no proof, since its invariant's
+       slot count gave no answer
    * - C4
      - About 7,566 hold buffers were inserted, nine in ten in the scan chains, because the chains
        are stitched in placement order before the clock tree exists.

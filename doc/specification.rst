@@ -816,8 +816,10 @@ state with the same inputs, and proves that every output agrees in every cycle. 
 proved equivalent this way (run 015). For 1, 22 and 95 every register of the frozen unit is
 also asserted equal to its twin, apart from the bits that the mutation changes, whose relation
 and the invariants it rests on are written out, and k-induction proves the whole set (run 016).
-No test can kill these four. Mutant 25 has no proof, because its argument rests on what the
-runs SRAMs hold, and it stays open as a weakness of the testbench. The sort proofs hold for the
+No test can kill these four. Mutant 25 changes only the sort's ``busy``, so its proof is an
+invariant of the frozen design, that the parking store is busy while a dropped term is set. It
+rests on a count of parked slots that the solver has not settled, so 25 stays open as a weakness
+of the testbench and ``make proofs`` fails on it. The sort proofs hold for the
 batch sizes of 1 to 128 that the register block accepts. ``make proof-controls`` shows, in CI,
 that each harness fails on a mutation that the testbench catches.
 

@@ -135,7 +135,7 @@ Results
    * - 25
      - ``egc_sort.sv:628``
      - five terms dropped from ``busy``
-     - not proved, see below
+     - no answer, stopped after 30 to 50 min
    * - 95
      - ``egc_sort.sv:286``
      - the B-side merge read always requested
@@ -154,8 +154,8 @@ The solver's summaries from ``make proofs``:
    mutant 95: summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:41 (161)
    mutant 95: DONE (PASS, rc=0)
 
-The whole target, with the six controls, took 6 min 11 s with eight jobs. Mutant 3 still runs as
-in run 015, by PDR on the bare miter.
+These four proofs and the six controls took 6 min 11 s with eight jobs, before the job for 25
+was added. Mutant 3 still runs as in run 015, by PDR on the bare miter.
 
 ==================================  ======================  ======================
 Figure                              Run 015                 Run 016
@@ -163,25 +163,50 @@ Figure                              Run 015                 Run 016
 Mutants caught, all modules         26 of 30 (86.7%)        26 of 30 (86.7%)
 Mutants caught, control logic       19 of 20 (95%)          19 of 20 (95%)
 Survivors proved equivalent         1 of 5 (mutant 3)       4 of 5 (1, 3, 22, 95)
-``make proofs``                     fails (1, 22, 95)       passes
+``make proofs``                     fails (1, 22, 95)       fails (25)
 ==================================  ======================  ======================
 
 The caught figures are those of the sign-off's mutant check in run 013, which counts only what
 the testbench catches and does not read these proofs.
 
-Mutant 25 was not tried in this run. It drops five terms from the sort's ``busy``, which reaches a port only through the OR
-of every unit's ``busy`` in STATUS. The argument is that while the dropped terms hold, the
-lookups whose keys are in the run former are parked, so the parking store's ``busy`` is 1. The
-gather frees a parking slot by the slot number it reads from the sorted list, so the proof has to
-show that a list never names a slot of a batch still being formed. That is a property of what
-the runs SRAMs hold, and the free-data SRAM models of these miters cannot carry it. A proof would
-need SRAM models with contents and an invariant that the merge passes keep the set of keys of a
-batch, which is a much larger task than the three above.
+Mutant 25 drops five terms from the sort's ``busy`` (``collect_count``, ``send``, the network,
+``run_pending`` and ``close_pending``). By reading ``egc.sv`` and ``egc_regs.sv``, the sort's
+``busy`` feeds only the OR of every unit's ``busy``, which feeds only bit 1 of the STATUS read.
+The mutation changes no other register, so the two designs are equivalent exactly when the frozen
+design never has a dropped term set while the kept terms and every other unit's ``busy`` are 0.
+
+``formal/proof25.sv`` states that invariant over ``formal/busy_harness.sv``, which wires the
+register block, the ingress, the parking store, the sort and the gather as in ``egc.sv``, with
+the accumulator and the egress free. The gather frees a parking slot by the number it reads from
+the list, which the free-data SRAM models make arbitrary, so the argument counts slots instead:
+for each pair, the slots set in the busy map are at least as many as the lookups that hold one,
+counted by stage from the open batch to the gather's engine. While a dropped term is set, one of
+those stages holds a lookup, so the parking store is busy. The 46 assertions include the batch
+stages of mutant 1 and the count ranges of mutant 95.
+
+=========================================================  ====================================
+Run                                                        Result
+=========================================================  ====================================
+All but the count and the result, induction at depth 4    pass, 4 s
+Every assertion, bounded check of 15 cycles from reset     pass, 2 min 15 s (``make
+                                                           proof25-bounded``)
+Every assertion, induction at depth 4 and at depth 2       no answer in 30 to 50 min, stopped
+The count alone against a counter of claims and frees      no answer in 21 min, stopped
+=========================================================  ====================================
+
+The control invariants are inductive, so the missing step is the count itself: the solver has
+to show that setting or clearing one bit at a computed index changes a count of 128 bits by
+exactly one, and it does not within half an hour. ``make proofs`` keeps the job and gives it
+30 min, after which it fails. A count kept in 16 ghost counters of 8 slots each, each tied to
+its group of map bits, would make every claim and free touch a small count, and is the next thing
+to try.
 
 What is left open
 -----------------
 
-* Mutant 25 has neither a killing test nor a proof. Its argument stands as in run 012.
+* Mutant 25 has neither a killing test nor a proof, and ``make proofs`` fails on it after 30 min.
+  Its argument stands as in run 012, now written out as assertions that hold by induction apart
+  from the slot count, and that a bounded check of 15 cycles from reset passes.
 * The proofs start every register at 0 in both copies, so a value that a register without a
   reset might hold at power-up, before its first load, is not covered. We expect each of them to
   be loaded before it is read, but that was not checked.

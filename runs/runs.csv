@@ -14,4 +14,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 013,full RTL,whole sign-off after the closure work,44865,7497,49.1,46.0,0.0,8.4,0 gcell edges over the adjusted capacity,0,"clean clone at af2ecf0, 19 min 56 s; SIGNOFF PASS, 29 checks; IR drop 1.55% VDD, 1.54% VSS; power 57.7 mW at TT; port register skew 20.5 ps; clock skew 33.0 ps"
 014,full RTL,release 1.0 from a clean checkout,44865,7497,49.1,46.0,0.0,8.4,0 gcell edges over the adjusted capacity,0,"make release at 9b37c0d, 19 min 29 s; SIGNOFF PASS at the release bars, 30 checks; all 18 recorded figures equal to run 013; hand-off manifest of 14 files"
 015,full RTL,equivalence proofs of the surviving mutants,,,,,,,,,"mutant 3 proved equivalent to the frozen RTL in 6 min 55 s; 1, 22 and 95 no answer, stopped; 25 not tried; controls fail on a caught mutation in each miter"
-016,full RTL,equivalence proofs of mutants 1 22 and 95 by induction,,,,,,,,,"mutants 1, 22 and 95 proved equivalent by k-induction over state pairs (4 min 16 s, 22 s, 2 min 41 s); 3 proved again by PDR (6 min 10 s); 25 not tried; six controls fail on a caught mutation"
+016,full RTL,equivalence proofs of mutants 1 22 and 95 by induction,,,,,,,,,"mutants 1, 22 and 95 proved equivalent by k-induction over state pairs (4 min 16 s, 22 s, 2 min 41 s); 3 proved again by PDR (6 min 10 s); 25 no answer (slot count), bounded 15 cycles pass; six controls fail on a caught mutation"

@@ -61,7 +61,7 @@ strengthened (run 012). Mutants 3, 1, 22 and 95 were then proved equivalent to t
 Still open:
 
 - Mutant 25 survives without a killing test or a proof of equivalence (runs 012 and 016), and
-  `make proofs` holds no job for it.
+  `make proofs` fails on it after its budget of 30 min.
   Mutants 1, 3, 22 and 95 are proved equivalent. The bars are met.
 - 709 hold buffers remain on shift paths, where a chain steps between clock leaves or gates
   (run 011). Removing them is area and power recovery work after release 1.0.
@@ -103,4 +103,4 @@ Other targets:
 | `make signoff-quick` | slack and electrical checks only |
 | `make place`, `make checks`, `make equiv`, `make early` | the placed layout and its checks |
 | `make lanes2-sim`, `make scan-sim`, `make xstate-sim` | the LANES = 2 testbench and the netlist runs |
-| `make proofs`, `make proof-controls` | equivalence proofs of the surviving mutants, and the controls that show each harness can fail (runs 015 and 016) |
+| `make proofs`, `make proof-controls`, `make proof25-bounded` | equivalence proofs of the surviving mutants, the controls that show each harness can fail, and the bounded check of the mutant 25 job (runs 015 and 016) |
