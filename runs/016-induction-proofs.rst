@@ -187,7 +187,7 @@ stages of mutant 1 and the count ranges of mutant 95.
 =========================================================  ====================================
 Run                                                        Result
 =========================================================  ====================================
-All but the count and the result, induction at depth 4    pass, 4 s
+All but the count and the result, induction at depth 4     pass, 4 s
 Every assertion, bounded check of 15 cycles from reset     pass, 2 min 15 s (``make
                                                            proof25-bounded``)
 Every assertion, induction at depth 4 and at depth 2       no answer in 30 to 50 min, stopped
