@@ -6,7 +6,7 @@ The architecture plan was reviewed before any design work, by reviewers who had 
 worked only from the requirements and the plan. Each finding below was shown with a failing case
 and has been fixed in the specification. A line is closed when the run that covers it passes.
 The status given is that of run 013, the whole sign-off of the RTL frozen at commit 016631f with
-the closure work that followed it.
+the closure work that followed it, and for C3 that of the mutant proofs of runs 015 to 017.
 
 .. list-table::
    :header-rows: 1
@@ -225,12 +225,12 @@ These four were found by reading the repository at commit c8fc697, after run 007
      - minor
      - The register port monitor checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and
        that a write returns 0, which catches the control mutant holding the cfg reset. For the
-       other five, run 012 argues from the RTL why no port sees them, and runs 015 and 016 run
-       each frozen unit beside the mutated one in a miter.
-     - mutant check of run 013, runs 012 and 015
-     - open. 26 of 30 and 19 of 20 caught. Mutants 3 (run 015), 1, 22 and 95 (run 016) are
-       proved equivalent. Mutant 25 has no killing test and no proof, since its invariant's
-       slot count gave no answer
+       other five, run 012 argues from the RTL why no port sees them, runs 015 and 016 run each
+       frozen unit beside the mutated one in a miter, and run 017 proves the invariant of the
+       frozen design on which mutant 25 rests.
+     - mutant check of run 013, runs 012, 015, 016 and 017
+     - passed. 26 of 30 and 19 of 20 caught. The five survivors are proved equivalent: mutant 3
+       (run 015), 1, 22 and 95 (run 016), 25 (run 017)
    * - C4
      - About 7,566 hold buffers were inserted, nine in ten in the scan chains, because the chains
        are stitched in placement order before the clock tree exists.
@@ -245,10 +245,11 @@ These four were found by reading the repository at commit c8fc697, after run 007
 Still open
 ==========
 
-All findings except C3 pass in run 013. These points remain open:
+All findings pass: C3 with the proofs of runs 015 to 017, the others in run 013. These points
+remain open:
 
-* Mutant 25 survives without a test that kills it or a proof of equivalence (runs 012 and
-  016). Mutants 1, 3, 22 and 95 are proved equivalent (runs 015 and 016).
+* The mutant proofs start every register at 0, so a power-up value of a register without reset,
+  before its first load, is not covered (runs 016 and 017).
 * 709 hold buffers remain on shift paths where a chain steps between clock leaves or gates
   (specification, Test).
 * The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and

@@ -801,26 +801,26 @@ Line and branch coverage          100% and 100% (limit 90%)
 Mutants caught                    26 of 30 (86.7%) over all modules and 19 of 20 (95%) in the
                                   control logic (limits 85% and 70%). Run 007 caught 26 of 30
                                   and 18 of 20
-Surviving mutants proved          4 of 5: mutant 3 (run 015), 1, 22 and 95 (run 016). Mutant 25
-equivalent                        has no proof
+Surviving mutants proved          5 of 5: mutant 3 (run 015), 1, 22 and 95 (run 016), 25 (run
+equivalent                        017)
 ================================  =============================================================
 
 The control mutant that run 007 missed holds the cfg reset asserted. The register port monitor
 now checks that ``cfg_rdata`` changes only as ``cfg_ack`` rises and that a write returns 0, and the
 flush run catches it (run 012). Five mutants still survive: 1 and 25 in u_sort, 3 in u_ingress,
-22 in u_gather, and control mutant 95 in u_sort. Run 012 gives for each the reason we believe
-no port can see it.
+22 in u_gather, and control mutant 95 in u_sort. Run 012 gives for each the reason why no port
+was expected to see it.
 
 ``make proofs`` runs the frozen unit beside the mutated one in a miter, from the same reset
 state with the same inputs, and proves that every output agrees in every cycle. Mutant 3 is
 proved equivalent this way (run 015). For 1, 22 and 95 every register of the frozen unit is
 also asserted equal to its twin, apart from the bits that the mutation changes, whose relation
 and the invariants it rests on are written out, and k-induction proves the whole set (run 016).
-No test can kill these four. Mutant 25 changes only the sort's ``busy``, so its proof is an
-invariant of the frozen design, that the parking store is busy while a dropped term is set. It
-rests on a count of parked slots that the solver has not settled, so 25 stays open as a weakness
-of the testbench and ``make proofs`` fails on it. The sort proofs hold for the
-batch sizes of 1 to 128 that the register block accepts. ``make proof-controls`` shows, in CI,
+Mutant 25 changes only the sort's ``busy``, so its proof is an invariant of the frozen design,
+that the parking store is busy while a dropped term is set. It rests on a count of parked slots
+kept in ghost counters, on the count of lookups in flight by stage, and on the spacing of keys
+and closes, and k-induction proves it (run 017). No test can kill these five. The sort proofs
+hold for the batch sizes of 1 to 128 that the register block accepts. ``make proof-controls`` shows, in CI,
 that each harness fails on a mutation that the testbench catches.
 
 Sizes and margins

@@ -42,32 +42,108 @@ module proof25 (input logic clk);
     end
   end
 
+  // Stages of each parity's list, from its merge until both readers release it
+  logic [1:0] list_held;
+  logic [1:0] list_stages;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      list_held[p] = (u_harness.u_gather.list_active && u_harness.u_gather.list_parity == 1'(p))
+                     || (u_harness.u_gather.gather_release && u_harness.u_sort.gather_release_parity == 1'(p));
+    end
+  end
+
+  assign list_stages = merging | u_harness.u_sort.sorted_pending | list_held | u_harness.u_sort.gather_done;
+
   logic opens_next;
 
   assign opens_next = u_harness.u_ingress.in_ready && u_harness.u_ingress.stage_beat_next == 2'd0
                       && !u_harness.u_ingress.batch_open_next;
 
-  // Parking slots in use, per pair
-  function automatic logic [9:0] ones(input logic [127:0] map);
-    logic [63:0][1:0] level1;
-    logic [31:0][2:0] level2;
-    logic [15:0][3:0] level3;
-    logic [7:0][4:0]  level4;
-    logic [3:0][5:0]  level5;
-    logic [1:0][6:0]  level6;
-    for (int i = 0; i < 64; i++) level1[i] = 2'(map[2*i]) + 2'(map[2*i+1]);
-    for (int i = 0; i < 32; i++) level2[i] = 3'(level1[2*i]) + 3'(level1[2*i+1]);
-    for (int i = 0; i < 16; i++) level3[i] = 4'(level2[2*i]) + 4'(level2[2*i+1]);
-    for (int i = 0; i < 8; i++) level4[i] = 5'(level3[2*i]) + 5'(level3[2*i+1]);
-    for (int i = 0; i < 4; i++) level5[i] = 6'(level4[2*i]) + 6'(level4[2*i+1]);
-    for (int i = 0; i < 2; i++) level6[i] = 7'(level5[2*i]) + 7'(level5[2*i+1]);
-    return 10'(level6[0]) + 10'(level6[1]);
+  // Parking slots in use, per pair, kept by ghost counters: one for each group of 8 slots, which the assertions
+  // tie to the group's map bits, one for each quarter of 32 slots, tied to the sum of its four groups, and a
+  // total, tied to the sum of the quarters. Each counter follows the claims and frees in the slots it covers, so
+  // that every step of the proof compares a few small counts. A popcount of all 128 bits at once gave the
+  // solver no answer in 50 minutes.
+  logic [1:0][127:0]     map;
+  logic [1:0][15:0][3:0] group_used;
+  logic [1:0][15:0][3:0] group_set;
+  logic [1:0][15:0][3:0] group_cleared;
+  logic [1:0][3:0][5:0]  quad_used;
+  logic [1:0][3:0][5:0]  quad_sum;
+  logic [1:0][3:0][5:0]  quad_set;
+  logic [1:0][3:0][5:0]  quad_cleared;
+  logic [1:0][9:0]       slots_used;
+  logic [1:0][9:0]       slots_sum;
+  logic [1:0]            claim_pair;
+  logic [1:0]            free_pair;
+  logic                  free_beat3;
+  logic [1:0]            slot_set;
+  logic [1:0]            slot_cleared;
+
+  assign map[0] = u_harness.u_park.map0;
+  assign map[1] = u_harness.u_park.map1;
+  assign free_beat3 = u_harness.park_read_valid && u_harness.park_read_beat == 2'd3;
+
+  function automatic logic [3:0] ones8(input logic [7:0] bits);
+    ones8 = '0;
+    for (int i = 0; i < 8; i++) ones8 += 4'(bits[i]);
   endfunction
 
-  logic [1:0][9:0] slots_used;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      claim_pair[p] = u_harness.park_claim && u_harness.park_claim_pair == 1'(p);
+      free_pair[p] = free_beat3 && u_harness.park_read_pair == 1'(p);
+      // Change of the count: a claimed slot that was free and is not freed in the same cycle adds one, a freed
+      // slot that was in use takes one away (the map lets a free of the same slot win over a claim)
+      slot_set[p] = claim_pair[p] && !map[p][u_harness.park_claim_slot]
+                    && !(free_pair[p] && u_harness.park_read_slot == u_harness.park_claim_slot);
+      slot_cleared[p] = free_pair[p] && map[p][u_harness.park_read_slot];
+      for (int g = 0; g < 16; g++) begin
+        group_set[p][g] = 4'(slot_set[p] && u_harness.park_claim_slot[6:3] == 4'(g));
+        group_cleared[p][g] = 4'(slot_cleared[p] && u_harness.park_read_slot[6:3] == 4'(g));
+      end
+      slots_sum[p] = '0;
+      for (int q = 0; q < 4; q++) begin
+        quad_set[p][q] = 6'(slot_set[p] && u_harness.park_claim_slot[6:5] == 2'(q));
+        quad_cleared[p][q] = 6'(slot_cleared[p] && u_harness.park_read_slot[6:5] == 2'(q));
+        quad_sum[p][q] = 6'(group_used[p][4*q]) + 6'(group_used[p][4*q+1]) + 6'(group_used[p][4*q+2])
+                       + 6'(group_used[p][4*q+3]);
+        slots_sum[p] += 10'(quad_used[p][q]);
+      end
+    end
+  end
 
-  assign slots_used[0] = ones(u_harness.u_park.map0);
-  assign slots_used[1] = ones(u_harness.u_park.map1);
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (u_harness.u_park.rst) begin
+        group_used[p] <= '0;
+        quad_used[p] <= '0;
+        slots_used[p] <= '0;
+      end else begin
+        for (int g = 0; g < 16; g++) begin
+          group_used[p][g] <= group_used[p][g] + group_set[p][g] - group_cleared[p][g];
+        end
+        for (int q = 0; q < 4; q++) begin
+          quad_used[p][q] <= quad_used[p][q] + quad_set[p][q] - quad_cleared[p][q];
+        end
+        slots_used[p] <= slots_used[p] + 10'(slot_set[p]) - 10'(slot_cleared[p]);
+      end
+    end
+  end
+
+  // Ghost count of lookups that hold a slot: a claim adds one and a read of beat 3 takes one away
+  logic [1:0][9:0] lookups_held;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (u_harness.u_park.rst) begin
+        lookups_held[p] <= '0;
+      end else begin
+        lookups_held[p] <= lookups_held[p] + 10'(claim_pair[p]) - 10'(free_pair[p]);
+      end
+    end
+  end
 
   // Lookups of each pair that hold a slot, counted by stage. Each stage takes the count of the stage before, a
   // claim adds one and only a read of beat 3 takes one away.
@@ -120,6 +196,58 @@ module proof25 (input logic clk);
 
   assign found = {u_harness.u_park.found1, u_harness.u_park.found0};
 
+  // Cycles since the last batch close reached the sort (up to 7), the phase of that cycle, and the parking
+  // writes from that cycle on (up to 7). A lookup writes its four beats in order, one a cycle, each in the
+  // phase of its beat number. The next close therefore comes four cycles after a close at the earliest, and that
+  // soon only after a close in phase 0, which gives the run former time to drain.
+  logic [2:0] since_close;
+  logic       close_phase;
+  logic [2:0] writes_since;
+  logic [1:0] head_beat;
+
+  always_ff @(posedge clk) begin
+    if (u_harness.rst) begin
+      since_close <= 3'd7;
+      close_phase <= 1'b0;
+      writes_since <= 3'd7;
+    end else if (u_harness.close) begin
+      since_close <= 3'd1;
+      close_phase <= u_harness.phase;
+      writes_since <= 3'(u_harness.park_write_valid);
+    end else begin
+      if (since_close != 3'd7) begin
+        since_close <= since_close + 3'd1;
+      end
+      if (writes_since != 3'd7) begin
+        writes_since <= writes_since + 3'(u_harness.park_write_valid);
+      end
+    end
+  end
+
+  // The same for keys: cycles since the last key reached the sort and parking writes from that cycle on
+  logic [2:0] since_key;
+  logic [2:0] writes_since_key;
+
+  always_ff @(posedge clk) begin
+    if (u_harness.rst) begin
+      since_key <= 3'd7;
+      writes_since_key <= 3'd7;
+    end else if (u_harness.key_valid) begin
+      since_key <= 3'd1;
+      writes_since_key <= 3'(u_harness.park_write_valid);
+    end else begin
+      if (since_key != 3'd7) begin
+        since_key <= since_key + 3'd1;
+      end
+      if (writes_since_key != 3'd7) begin
+        writes_since_key <= writes_since_key + 3'(u_harness.park_write_valid);
+      end
+    end
+  end
+
+  assign head_beat = u_harness.u_ingress.hold_valid ? u_harness.u_ingress.hold_entry.beat
+                                                    : u_harness.u_ingress.stage_beat;
+
   // The harness resets in its first cycle, so the invariants hold from the first clock edge on
   logic reset_seen;
 
@@ -136,9 +264,7 @@ module proof25 (input logic clk);
       // Port result: STATUS reads the same with the five terms dropped
       status_busy_equal: assert (!dropped || kept || others);
 
-      // Parking holds at least the slots of the lookups in flight, and the former's batch has one
-      slots_cover_lookups0: assert (slots_used[0] >= lookups[0]);
-      slots_cover_lookups1: assert (slots_used[1] >= lookups[1]);
+      // The former's batch holds a slot
       former_batch_parked: assert (!dropped || lookups[0] != 10'd0 || lookups[1] != 10'd0);
 
       // Claims. The slot offered for a pair is free unless a claim took it in the last cycle, which leaves
@@ -186,6 +312,53 @@ module proof25 (input logic clk);
                                  || (u_harness.u_ingress.close_count != 8'd0
                                      && u_harness.u_ingress.close_count <= 8'd128));
 
+      // Keys and closes reach the sort at least four cycles apart
+      key_spacing: assert (!(u_harness.u_ingress.key_valid || u_harness.u_ingress.close)
+                           || u_harness.u_ingress.stage_beat[1] == 1'b0);
+      // A group in the run former's pipeline left its collector empty
+      former_group_sent: assert (!(u_harness.u_sort.send || u_harness.u_sort.u_net.stage_valid
+                                   || u_harness.u_sort.u_net.out_valid)
+                                 || u_harness.u_sort.collect_count == 2'd0);
+
+      // Spacing of closes and keys: the parking writes since the last close or key bound how far the ingress
+      // has come
+      close_phase_now: assert (since_close == 3'd7 || u_harness.phase == (close_phase ^ since_close[0]));
+      writes_per_cycle: assert (since_close == 3'd7 || writes_since <= since_close);
+      writes_from_close: assert (!(writes_since == since_close && since_close != 3'd0 && since_close != 3'd7)
+                                 || close_phase == 1'b0);
+      writes_of_lookup: assert (3'(head_beat) <= writes_since);
+      open_batch_writes: assert (!(u_harness.u_ingress.batch_open && u_harness.u_ingress.batch_count != 8'd0)
+                                 || writes_since >= 3'd4
+                                 || (u_harness.u_ingress.hold_valid && u_harness.u_ingress.hold_entry.beat == 2'd3
+                                     && writes_since == 3'd3));
+      close_writes: assert (!u_harness.close || writes_since >= 3'd4);
+      key_writes: assert (!u_harness.u_ingress.key_valid || writes_since >= 3'd4 || u_harness.close);
+      close_spacing: assert (!u_harness.close || since_close >= 3'd5
+                             || (since_close == 3'd4 && close_phase == 1'b0));
+      key_writes_per_cycle: assert (since_key == 3'd7 || writes_since_key <= since_key);
+      key_writes_of_lookup: assert (3'(head_beat) <= writes_since_key);
+      key_spacing_writes: assert (!u_harness.key_valid || writes_since_key >= 3'd4);
+      keys_spaced: assert (!u_harness.key_valid || since_key >= 3'd4);
+      // A group in the former's pipeline stands as many cycles behind the key or close that sent it as its stage
+      former_send_event: assert (!u_harness.u_sort.send || since_key == 3'd1 || since_close == 3'd1);
+      former_network_event: assert (!u_harness.u_sort.u_net.stage_valid || since_key == 3'd2 || since_close == 3'd2);
+      former_run_event: assert (!u_harness.u_sort.run_pending || since_key == 3'd4 || since_close == 3'd4);
+      former_output_event: assert (!u_harness.u_sort.u_net.out_valid || since_key == 3'd3 || since_close == 3'd3);
+
+      // The former drains within five cycles of a close
+      pending_since_close: assert (!u_harness.u_sort.close_pending || (since_close != 3'd0 && since_close <= 3'd5));
+      pending_drained: assert (!(u_harness.u_sort.close_pending && since_close == 3'd5) || u_harness.u_sort.former_idle);
+      pending_send: assert (!(u_harness.u_sort.close_pending && u_harness.u_sort.send) || since_close == 3'd1);
+      pending_network: assert (!(u_harness.u_sort.close_pending && u_harness.u_sort.u_net.stage_valid)
+                               || since_close == 3'd1 || since_close == 3'd2);
+      pending_output: assert (!(u_harness.u_sort.close_pending && u_harness.u_sort.u_net.out_valid)
+                              || (since_close != 3'd0 && since_close <= 3'd3));
+      pending_run: assert (!(u_harness.u_sort.close_pending && u_harness.u_sort.run_pending)
+                           || (since_close != 3'd0 && since_close <= 3'd3)
+                           || (since_close == 3'd4 && close_phase == 1'b1));
+      run_pending_phase: assert (!u_harness.u_sort.run_pending || u_harness.phase);
+      collect_after_close: assert (since_close == 3'd0 || since_close > 3'd4 || u_harness.u_sort.collect_count == 2'd0);
+
       // The former's parity counts the closes it has seen, the ingress's next parity the openings
       former_parity_count: assert (u_harness.u_sort.former_parity
                                    == (u_harness.u_ingress.next_parity ^ u_harness.u_ingress.batch_open
@@ -206,6 +379,19 @@ module proof25 (input logic clk);
                               && (closing & (pending | landed | merging)) == 2'b00
                               && (pending & (landed | merging)) == 2'b00
                               && (landed & merging) == 2'b00);
+      // Each parity's list is in one stage at a time, and busy until both readers release it
+      list_stages_one_hot: assert ((merging & (u_harness.u_sort.sorted_pending | list_held
+                                               | u_harness.u_sort.gather_done)) == 2'b00
+                                   && (u_harness.u_sort.sorted_pending & (list_held
+                                                                          | u_harness.u_sort.gather_done)) == 2'b00
+                                   && (list_held & u_harness.u_sort.gather_done) == 2'b00);
+      list_stages_busy: assert ((list_stages & ~u_harness.u_sort.list_busy) == 2'b00);
+      release_idle: assert (!u_harness.u_gather.gather_release || !u_harness.u_gather.list_active);
+      release_parity: assert (u_harness.u_sort.gather_release_parity
+                              == (u_harness.u_sort.sorted_head
+                                  ^ (u_harness.u_gather.list_active || u_harness.u_gather.gather_release)));
+      list_release_parity: assert (!u_harness.u_gather.list_active
+                                   || u_harness.u_gather.list_parity == u_harness.u_sort.gather_release_parity);
       free_runs_unused: assert ((u_harness.u_sort.runs_free & ~opened & in_use) == 2'b00);
       opened_open: assert ((opened & ~open_batch) == 2'b00);
       opening_free: assert (!u_harness.u_ingress.opening || free[u_harness.u_ingress.next_parity]);
@@ -254,6 +440,35 @@ module proof25 (input logic clk);
                           + 6'({u_harness.u_gather.in_flight, 2'b00})
                           + 6'({u_harness.u_gather.gather_list_read_valid, 2'b00}) <= 6'd8);
       engine_step: assert (!u_harness.u_gather.active || u_harness.u_gather.step <= 3'd3);
+    end
+  end
+
+  // Parking holds at least the slots of the lookups in flight, per pair
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      always_comb begin
+        if (reset_seen) begin
+          group_count: assert (group_used[p][g] == ones8(map[p][8*g +: 8]));
+        end
+      end
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_quad
+      always_comb begin
+        if (reset_seen) begin
+          quad_count: assert (quad_used[p][q] == quad_sum[p][q]);
+        end
+      end
+    end
+
+    always_comb begin
+      if (reset_seen) begin
+        slots_total: assert (slots_used[p] == slots_sum[p]);
+        claim_unused: assert (!claim_pair[p] || !map[p][u_harness.park_claim_slot]);
+        slots_range: assert (slots_used[p] <= 10'd128);
+        slots_cover_held: assert (slots_used[p] >= lookups_held[p]);
+        held_stages: assert (lookups_held[p] == lookups[p]);
+      end
     end
   end
 

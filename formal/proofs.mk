@@ -1,8 +1,8 @@
 # Equivalence proofs of the surviving mutants, and control runs in which a visible mutation must fail
-#   make proofs            every proof and control (up to about 7 minutes each on one core, run with -j;
-#                          the job for mutant 25 stops at its budget of 30 minutes)
-#   make proof25-bounded   every assertion of that job, 15 cycles from reset (about 3 minutes)
-#   make proof-controls    the controls alone (seconds)
+#   make proofs            every proof and control (up to about 4 minutes each on one core, and 19 minutes
+#                          for mutant 25; run with -j)
+#   make proof25-bounded   every assertion of the job for mutant 25, 15 cycles from reset (about 2 minutes)
+#   make proof-controls    the controls alone (under a minute)
 
 PROOF_DIR    ?= build/proofs
 PROOF_BUDGET ?= 7200
@@ -20,24 +20,29 @@ proof_task_1  := proof
 proof_task_22 := proof
 proof_task_95 := proof
 
-# Mutant 25 changes only the sort's busy, so its proof is an invariant of the frozen design. The
-# invariant's count of parked slots gives the solver no answer, so the job stops at its budget.
+# Mutant 25 changes only the sort's busy, so its proof is an invariant of the frozen design (k-induction
+# with the clock turning over in every step)
 proof_sby_25    := proof25.sby
 proof_task_25   := proof
-proof_budget_25 ?= 1800
+proof_budget_25 ?= 3600
 
 # Each control runs a harness with a mutation that the testbench catches (the induction control of the
-# gather is mutant 97 of the sign-off draw, which keeps every register)
+# gather is mutant 97 of the sign-off draw, which keeps every register). The invariant job of mutant 25 runs
+# the frozen units themselves, so its control replaces the parking unit in place: claims of pair 0 then leave
+# the busy map unchanged.
 control_sby_ingress := mutant3.sby
 control_sby_gather  := gather_miter.sby
 control_sby_sort    := sort_miter.sby
-INDUCTION_CONTROLS       := gather sort batches
+INDUCTION_CONTROLS       := gather sort batches busy
 induction_sby_gather     := proof22.sby
 induction_sby_sort       := proof95.sby
 induction_sby_batches    := proof1.sby
 induction_patch_gather   := induction_control_gather.patch
 induction_patch_sort     := control_sort.patch
 induction_patch_batches  := control_sort.patch
+induction_sby_busy       := proof25.sby
+induction_patch_busy     := control_park.patch
+induction_in_place_busy  := yes
 
 # Stage a run: the frozen RTL, the mutated unit renamed to <unit>_mutant, the harnesses and the job
 define stage_proof
@@ -82,6 +87,7 @@ $(PROOF_DIR)/control_%.failed: formal/patches/control_%.patch $(PROOF_INPUTS)
 # cycles, and passes only on a trace that breaks an assertion
 $(PROOF_DIR)/induction_control_%.failed: formal/patches/$$(induction_patch_$$*) $(PROOF_INPUTS)
 	$(call stage_proof,$(PROOF_DIR)/induction_control_$*,$<,$(induction_sby_$*))
+	$(if $(induction_in_place_$*),cp $(PROOF_DIR)/induction_control_$*/patched/rtl/*.sv $(PROOF_DIR)/induction_control_$*/src/)
 	$(call run_sby,$(PROOF_DIR)/induction_control_$*,$(induction_sby_$*),control); \
 	  tail -n 4 $(PROOF_DIR)/induction_control_$*/sby.log; \
 	  test $$status -eq 2 && grep -q 'returned FAIL' $(PROOF_DIR)/induction_control_$*/sby.log && \

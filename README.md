@@ -42,7 +42,7 @@ unless another run is named.
 | Router violations, DRC, LVS | none | 0, 0 beyond the stock markers, clean | 013 |
 | Flow timing against sign-off | within 10 ps, 100 worst endpoints | registers within 10 ps, output ports 15 to 36 ps pessimistic | 009 |
 | Coverage, lines and branches | 90% | 100% and 100% | 013 |
-| Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20); of the five survivors, mutants 1, 3, 22 and 95 proved equivalent | 013, 012, 015, 016 |
+| Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20); all five survivors proved equivalent | 013, 012, 015, 016, 017 |
 
 Placed cells fell from 50,670 (run 007) to 44,865 because the scan chains are now reordered by
 clock leaf after the tree, which saved about 5,900 hold buffers (run 011).
@@ -55,14 +55,14 @@ commit 016631f, and the RTL has not changed since. After run 007 the flow's time
 into line with the sign-off (run 009), the sort channel was widened so that global routing ends
 with no overflow (run 010), the scan chains were reordered after the tree so that the accumulator
 file's density on the final layout meets its limit (run 011), and the register port monitor was
-strengthened (run 012). Mutants 3, 1, 22 and 95 were then proved equivalent to the frozen RTL
-(runs 015 and 016).
+strengthened (run 012). The five mutants that survive the testbench, 1, 3, 22, 25 and 95, were
+then proved equivalent to the frozen RTL (runs 015 to 017).
 
 Still open:
 
-- Mutant 25 survives without a killing test or a proof of equivalence (runs 012 and 016), and
-  `make proofs` fails on it after its budget of 30 min.
-  Mutants 1, 3, 22 and 95 are proved equivalent. The bars are met.
+- The mutant proofs start every register at 0, so a power-up value of a register without reset,
+  before its first load, is not covered. The sort proofs hold for batch sizes of 1 to 128, the
+  range that the register block accepts (runs 016 and 017).
 - 709 hold buffers remain on shift paths, where a chain steps between clock leaves or gates
   (run 011). Removing them is area and power recovery work after release 1.0.
 - The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and in
@@ -103,4 +103,4 @@ Other targets:
 | `make signoff-quick` | slack and electrical checks only |
 | `make place`, `make checks`, `make equiv`, `make early` | the placed layout and its checks |
 | `make lanes2-sim`, `make scan-sim`, `make xstate-sim` | the LANES = 2 testbench and the netlist runs |
-| `make proofs`, `make proof-controls`, `make proof25-bounded` | equivalence proofs of the surviving mutants, the controls that show each harness can fail, and the bounded check of the mutant 25 job (runs 015 and 016) |
+| `make proofs`, `make proof-controls`, `make proof25-bounded` | equivalence proofs of the surviving mutants, the controls that show each harness can fail, and the bounded check of the mutant 25 job (runs 015 to 017) |
