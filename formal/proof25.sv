@@ -203,47 +203,48 @@ module proof25 (input logic clk);
   logic [2:0] since_close;
   logic       close_phase;
   logic [2:0] writes_since;
-  logic [1:0] head_beat;
-
-  always_ff @(posedge clk) begin
-    if (u_harness.rst) begin
-      since_close <= 3'd7;
-      close_phase <= 1'b0;
-      writes_since <= 3'd7;
-    end else if (u_harness.close) begin
-      since_close <= 3'd1;
-      close_phase <= u_harness.phase;
-      writes_since <= 3'(u_harness.park_write_valid);
-    end else begin
-      if (since_close != 3'd7) begin
-        since_close <= since_close + 3'd1;
-      end
-      if (writes_since != 3'd7) begin
-        writes_since <= writes_since + 3'(u_harness.park_write_valid);
-      end
-    end
-  end
-
-  // The same for keys: cycles since the last key reached the sort and parking writes from that cycle on
   logic [2:0] since_key;
   logic [2:0] writes_since_key;
+  logic [1:0] head_beat;
+
+  // Gap counters, entry 0 for closes and entry 1 for keys
+  logic [1:0]      gap_event;
+  logic [1:0][2:0] gap_cycles;
+  logic [1:0][2:0] gap_writes;
+
+  assign gap_event = {u_harness.key_valid, u_harness.close};
 
   always_ff @(posedge clk) begin
-    if (u_harness.rst) begin
-      since_key <= 3'd7;
-      writes_since_key <= 3'd7;
-    end else if (u_harness.key_valid) begin
-      since_key <= 3'd1;
-      writes_since_key <= 3'(u_harness.park_write_valid);
-    end else begin
-      if (since_key != 3'd7) begin
-        since_key <= since_key + 3'd1;
-      end
-      if (writes_since_key != 3'd7) begin
-        writes_since_key <= writes_since_key + 3'(u_harness.park_write_valid);
+    for (int e = 0; e < 2; e++) begin
+      if (u_harness.rst) begin
+        gap_cycles[e] <= 3'd7;
+        gap_writes[e] <= 3'd7;
+      end else if (gap_event[e]) begin
+        gap_cycles[e] <= 3'd1;
+        gap_writes[e] <= 3'(u_harness.park_write_valid);
+      end else begin
+        if (gap_cycles[e] != 3'd7) begin
+          gap_cycles[e] <= gap_cycles[e] + 3'd1;
+        end
+        if (gap_writes[e] != 3'd7) begin
+          gap_writes[e] <= gap_writes[e] + 3'(u_harness.park_write_valid);
+        end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (u_harness.rst) begin
+      close_phase <= 1'b0;
+    end else if (u_harness.close) begin
+      close_phase <= u_harness.phase;
+    end
+  end
+
+  assign since_close = gap_cycles[0];
+  assign writes_since = gap_writes[0];
+  assign since_key = gap_cycles[1];
+  assign writes_since_key = gap_writes[1];
 
   assign head_beat = u_harness.u_ingress.hold_valid ? u_harness.u_ingress.hold_entry.beat
                                                     : u_harness.u_ingress.stage_beat;

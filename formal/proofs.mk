@@ -1,5 +1,5 @@
 # Equivalence proofs of the surviving mutants, and control runs in which a visible mutation must fail
-#   make proofs            every proof and control (up to about 4 minutes each on one core, and 19 minutes
+#   make proofs            every proof and control (up to about 6 minutes each on one core, and 14 minutes
 #                          for mutant 25; run with -j)
 #   make proof25-bounded   every assertion of the job for mutant 25, 15 cycles from reset (about 2 minutes)
 #   make proof-controls    the controls alone (under a minute)

@@ -72,7 +72,7 @@ Every assertion                                                      pass, 9 min
 The first two rows ran before the quarters were added and before the groups' changes were taken
 from the claim and free rather than from the next map; they are kept to show where the time
 goes. The last row is the job before its assertions were reordered and commented for the
-commit; as committed it passes in 18 min 36 s (below).
+commit. As committed it passes in 13 min 46 s (below).
 
 Control
 -------
@@ -125,23 +125,23 @@ The solver's summaries from ``make -j8 proofs`` on the committed files:
 
 .. code-block:: text
 
-   mutant 1:  summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:49 (169)
+   mutant 1:  summary: Elapsed clock time [H:MM:SS (secs)]: 0:03:42 (222)
    mutant 1:  DONE (PASS, rc=0)
-   mutant 3:  summary: Elapsed clock time [H:MM:SS (secs)]: 0:03:32 (212)
+   mutant 3:  summary: Elapsed clock time [H:MM:SS (secs)]: 0:05:42 (342)
    mutant 3:  DONE (PASS, rc=0)
-   mutant 22: summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:14 (14)
+   mutant 22: summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:19 (19)
    mutant 22: DONE (PASS, rc=0)
-   mutant 25: summary: Elapsed clock time [H:MM:SS (secs)]: 0:18:36 (1116)
+   mutant 25: summary: Elapsed clock time [H:MM:SS (secs)]: 0:13:46 (826)
    mutant 25: DONE (PASS, rc=0)
-   mutant 95: summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:46 (106)
+   mutant 95: summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:17 (137)
    mutant 95: DONE (PASS, rc=0)
 
-``make -j8 proofs``, the five proofs and the seven controls, took 18 min 37 s, most of it the job
-for mutant 25. The same job took 9 min 41 s before its assertions were reordered and commented
-for the commit, so its time depends on the order the solver receives them in; its budget in
-``formal/proofs.mk`` is 60 min.
+``make -j8 proofs``, the five proofs and the seven controls, took 13 min 47 s, most of it the job
+for mutant 25. That job's time depends on the order in which the solver receives its assertions:
+the same set took 9 min 41 s in the split runs above and 18 min 36 s in an earlier arrangement of
+the file, so its budget in ``formal/proofs.mk`` is 60 min.
 
-``make proof25-bounded``, every assertion of the job 15 cycles from reset, passes in 1 min 59 s.
+``make proof25-bounded``, every assertion of the job 15 cycles from reset, passes in 2 min 28 s.
 
 ==================================  ======================  ======================
 Figure                              Run 016                 Run 017
@@ -154,6 +154,26 @@ Survivors proved equivalent         4 of 5 (1, 3, 22, 95)   5 of 5
 
 The caught figures are those of the sign-off's mutant check in run 013, which counts only what
 the testbench catches and does not read these proofs.
+
+Sign-off at this point
+----------------------
+
+A fresh clone at commit a3a7d3a, beside the project's other checkouts so that the lock check
+could compare the limits, ran ``make signoff`` with an empty build folder and an empty HOME. It
+rebuilt the flow to GDS and ended in 9 min 29 s with:
+
+.. code-block:: text
+
+   signoff 1.6d: egc (block, asap7); logs in build/signoff/full
+   PASS  slack        36 of 36 items passed, 141 s
+   PASS  ir           2 of 2 items passed, 448 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS egc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals run 013 (setup +46.0 ps and hold +8.4 ps at the worst corners, 57.7 mW,
+IR drop 1.55% and 1.54%, 44,865 placed cells), and the record check finds all 18 recorded
+figures equal to ``runs/signoff.csv``. CI on a clean clone of the same commit, with an empty
+HOME, passed 12 of 12 in 5 min 15 s.
 
 What the proof of mutant 25 rests on
 ------------------------------------

@@ -15,4 +15,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 014,full RTL,release 1.0 from a clean checkout,44865,7497,49.1,46.0,0.0,8.4,0 gcell edges over the adjusted capacity,0,"make release at 9b37c0d, 19 min 29 s; SIGNOFF PASS at the release bars, 30 checks; all 18 recorded figures equal to run 013; hand-off manifest of 14 files"
 015,full RTL,equivalence proofs of the surviving mutants,,,,,,,,,"mutant 3 proved equivalent to the frozen RTL in 6 min 55 s; 1, 22 and 95 no answer, stopped; 25 not tried; controls fail on a caught mutation in each miter"
 016,full RTL,equivalence proofs of mutants 1 22 and 95 by induction,,,,,,,,,"mutants 1, 22 and 95 proved equivalent by k-induction over state pairs (4 min 16 s, 22 s, 2 min 41 s); 3 proved again by PDR (6 min 10 s); 25 no answer (slot count), bounded 15 cycles pass; six controls fail on a caught mutation"
-017,full RTL,equivalence proof of mutant 25 by induction,,,,,,,,,"mutant 25 proved equivalent: invariant of the frozen design (parking busy while a dropped term is set) by k-induction with ghost slot counters and close spacing, 18 min 36 s; make -j8 proofs passes all five in 18 min 37 s; bounded 15 cycles 1 min 59 s; seven controls fail on a broken unit"
+017,full RTL,equivalence proof of mutant 25 by induction,,,,,,,,,"mutant 25 proved equivalent: invariant of the frozen design (parking busy while a dropped term is set) by k-induction with ghost slot counters and close spacing, 13 min 46 s; make -j8 proofs passes all five in 13 min 47 s; bounded 15 cycles 2 min 28 s; seven controls fail on a broken unit"
