@@ -5,7 +5,28 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 ROOT  := $(CURDIR)
-BUILD := build/flow
+
+# Layout variant. freeze is the outline fixed at RTL freeze, signed off as release 1.0. derivative
+# is the smaller outline of release 1.1, with its own settings on top of the shared ones, its own
+# build tree, hand-off folder, committed views and sign-off configuration.
+VARIANT ?= freeze
+ifeq ($(VARIANT),freeze)
+  BUILD          := build/flow
+  SETTING_FILES  := flow/settings.tcl
+  SIGNOFF_CONFIG := signoff/egc.toml
+  SIGNOFF_DIR    := build/signoff
+  HANDOFF_DIR    := build/handoff
+  LAYOUT_VTS     := L SL
+else ifeq ($(VARIANT),derivative)
+  BUILD          := build/derivative/flow
+  SETTING_FILES  := flow/settings.tcl flow/settings_derivative.tcl
+  SIGNOFF_CONFIG := signoff/egc_derivative.toml
+  SIGNOFF_DIR    := build/derivative/signoff
+  HANDOFF_DIR    := build/derivative/handoff
+  LAYOUT_VTS     := L SL R
+else
+  $(error VARIANT is freeze or derivative, not $(VARIANT))
+endif
 
 include tools/flow.mk
 
@@ -14,11 +35,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
-VTS          ?= L SL
-vt_long       = $(patsubst L,LVT,$(patsubst SL,SLVT,$(1)))
+SYNTH_VTS    := L SL
+vt_long       = $(patsubst R,RVT,$(patsubst L,LVT,$(patsubst SL,SLVT,$(1))))
 
-# Cell libraries of one corner (SS, TT or FF) for the Vt flavors in use
-corner_cell_libs = $(foreach vt,$(call vt_long,$(VTS)), \
+# Cell libraries of one corner (SS, TT or FF) for a list of Vt flavors. Synthesis maps to the
+# same flavors in every variant, and the layout stages may add more.
+corner_cell_libs = $(foreach vt,$(call vt_long,$(2)), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -26,12 +48,13 @@ corner_cell_libs = $(foreach vt,$(call vt_long,$(VTS)), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 MACROS     := fakeram_256x128 fakeram7_64x256
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-LIB_FILES  := $(call corner_cell_libs,SS) $(MACRO_LIBS)
-FAST_LIB_FILES := $(call corner_cell_libs,FF) $(MACRO_LIBS)
-TYPICAL_LIB_FILES := $(call corner_cell_libs,TT) $(MACRO_LIBS)
+SYNTH_LIB_FILES := $(call corner_cell_libs,SS,$(SYNTH_VTS)) $(MACRO_LIBS)
+LIB_FILES  := $(call corner_cell_libs,SS,$(LAYOUT_VTS)) $(MACRO_LIBS)
+FAST_LIB_FILES := $(call corner_cell_libs,FF,$(LAYOUT_VTS)) $(MACRO_LIBS)
+TYPICAL_LIB_FILES := $(call corner_cell_libs,TT,$(LAYOUT_VTS)) $(MACRO_LIBS)
 RC_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
-LEF_FILES  := $(TECH_LEF) $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+LEF_FILES  := $(TECH_LEF) $(foreach vt,$(LAYOUT_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # DFFHQx4 has no scan twin, the x1p/xp cells are barred by the kit's flow, and scan flops
@@ -42,15 +65,15 @@ DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRH
 RTL_FILES ?= rtl/egc_config_pkg.sv $(filter-out rtl/egc_config_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC  := constraints/egc_func.sdc
 SHIFT_SDC := constraints/egc_shift.sdc
-SETTINGS  := flow/settings.tcl
-COMMON    := $(SETTINGS) flow/common.tcl $(TIMER_HOOK)
+SETTINGS  := $(lastword $(SETTING_FILES))
+COMMON    := $(SETTING_FILES) flow/common.tcl $(TIMER_HOOK)
 CORNERS   := $(COMMON) flow/corners.tcl
 
 # Each stage lives in a folder named after the hash of its inputs' contents and of the stage
 # before it, so a fresh checkout with new file dates rebuilds nothing that is unchanged.
 content_key = $(shell cat $(1) | { cat; echo '$(2)'; } | sha1sum | cut -c1-12)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(LIB_FILES) $(DONT_USE_CELLS))
+SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call content_key,flow/floorplan.tcl $(COMMON) $(FUNC_SDC),$(SYNTH_KEY) $(call run_layout,,) $(LEF_FILES))
 SWAP_KEY      := $(call content_key,flow/scan_swap.tcl $(COMMON),$(FLOORPLAN_KEY))
 PDN_KEY       := $(call content_key,flow/pdn.tcl $(COMMON),$(SWAP_KEY))
@@ -64,10 +87,16 @@ REPAIR_KEY    := $(call content_key,flow/repair_timing.tcl $(CORNERS),$(ORDER_KE
 GROUTE_KEY    := $(call content_key,flow/route_global.tcl $(CORNERS),$(REPAIR_KEY))
 DROUTE_KEY    := $(call content_key,flow/route_detail.tcl $(CORNERS),$(GROUTE_KEY))
 ECO_KEY       := $(call content_key,flow/eco.tcl $(CORNERS),$(DROUTE_KEY) $(RC_RULES))
-FILL_KEY      := $(call content_key,flow/fill.tcl $(COMMON),$(ECO_KEY))
+RECOVER_KEY   := $(call content_key,flow/vt_recovery.tcl $(CORNERS),$(ECO_KEY))
+ifeq ($(filter R,$(LAYOUT_VTS)),)
+  FILL_FROM_KEY := $(ECO_KEY)
+else
+  FILL_FROM_KEY := $(RECOVER_KEY)
+endif
+FILL_KEY      := $(call content_key,flow/fill.tcl $(COMMON),$(FILL_FROM_KEY))
 FINAL_KEY     := $(call content_key,flow/final.tcl $(CORNERS),$(FILL_KEY) $(RC_RULES))
 GDS_KEY       := $(call content_key,flow/gds.py,$(FINAL_KEY))
-VIEWS_KEY     := $(call content_key,flow/views.tcl $(SETTINGS) $(SHIFT_SDC) $(TIMER_HOOK),$(FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
+VIEWS_KEY     := $(call content_key,flow/views.tcl $(SETTING_FILES) $(SHIFT_SDC) $(TIMER_HOOK),$(FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
 
 SYNTH_DIR     := $(BUILD)/synth/$(SYNTH_KEY)
 FLOORPLAN_DIR := $(BUILD)/floorplan/$(FLOORPLAN_KEY)
@@ -83,6 +112,7 @@ REPAIR_DIR    := $(BUILD)/repair_timing/$(REPAIR_KEY)
 GROUTE_DIR    := $(BUILD)/route_global/$(GROUTE_KEY)
 DROUTE_DIR    := $(BUILD)/route_detail/$(DROUTE_KEY)
 ECO_DIR       := $(BUILD)/eco/$(ECO_KEY)
+RECOVER_DIR   := $(BUILD)/vt_recovery/$(RECOVER_KEY)
 FILL_DIR      := $(BUILD)/fill/$(FILL_KEY)
 FINAL_DIR     := $(BUILD)/final/$(FINAL_KEY)
 GDS_DIR       := $(BUILD)/gds/$(GDS_KEY)
@@ -96,14 +126,17 @@ GDS       := $(GDS_DIR)/egc.gds
 PICTURE   := runs/egc_layout.png
 
 export THREADS PLATFORM_DIR
-export SYNTH_LIB_FILES := $(LIB_FILES)
-export LIB_FILES FAST_LIB_FILES LEF_FILES TECH_LEF DONT_USE_CELLS RC_RULES
+export SYNTH_LIB_FILES
+export LIB_FILES FAST_LIB_FILES LEF_FILES TECH_LEF RC_RULES
+
+# The layout stages of the derivative keep the high-Vt cells for the recovery swap at the end
+export DONT_USE_CELLS := $(DONT_USE_CELLS) $(if $(filter R,$(LAYOUT_VTS)),*_ASAP7_75t_R)
 export FLOW_SETTINGS := $(ROOT)/$(SETTINGS)
 export FLOW_SDC := $(ROOT)/$(FUNC_SDC)
 export SHIFT_SDC_FILE := $(ROOT)/$(SHIFT_SDC)
 
 .PHONY: synth floorplan scan_swap pdn place_global scan_stitch place early equiv checks lanes2-sim clean keys
-.PHONY: cts scan_order repair_timing route_global route eco fill final gds views picture signoff signoff-quick
+.PHONY: cts scan_order repair_timing route_global route eco vt_recovery fill final gds views picture signoff signoff-quick
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
@@ -118,6 +151,7 @@ repair_timing: $(REPAIR_DIR)/repair_timing.odb
 route_global: $(GROUTE_DIR)/route_global.odb
 route: $(DROUTE_DIR)/route_detail.odb
 eco: $(ECO_DIR)/eco.odb
+vt_recovery: $(RECOVER_DIR)/vt_recovery.odb
 fill: $(FILL_DIR)/fill.odb
 final: $(FINAL_DIR)/final.odb
 gds: $(GDS)
@@ -161,7 +195,13 @@ $(eval $(call layout_stage,repair_timing,$(REPAIR_DIR),$(ORDER_DIR)/scan_order.o
 $(eval $(call layout_stage,route_global,$(GROUTE_DIR),$(REPAIR_DIR)/repair_timing.odb))
 $(eval $(call layout_stage,route_detail,$(DROUTE_DIR),$(GROUTE_DIR)/route_global.odb))
 $(eval $(call layout_stage,eco,$(ECO_DIR),$(DROUTE_DIR)/route_detail.odb))
+# The Vt recovery runs only where the layout has a high-Vt flavor for it
+ifeq ($(filter R,$(LAYOUT_VTS)),)
 $(eval $(call layout_stage,fill,$(FILL_DIR),$(ECO_DIR)/eco.odb))
+else
+$(eval $(call layout_stage,vt_recovery,$(RECOVER_DIR),$(ECO_DIR)/eco.odb))
+$(eval $(call layout_stage,fill,$(FILL_DIR),$(RECOVER_DIR)/vt_recovery.odb))
+endif
 $(eval $(call layout_stage,final,$(FINAL_DIR),$(FILL_DIR)/fill.odb))
 
 # The routers run on 8 threads, every other stage on 4
@@ -203,20 +243,20 @@ signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE) handoff-views
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
-	python3 scripts/vt_mix.py $(FINAL_DEF)
+	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(FINAL_DEF)
 	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final
-	signoff run signoff/egc.toml $(SIGNOFF_ARGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full
 
 # Timing and electrical checks alone, between layouts
 signoff-quick: $(FINAL_DIR)/final.odb
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
-	signoff run signoff/egc.toml --only slack,electrical --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_DIR)/quick
 
 # The flow's timer on the final layout against the sign-off's, at the sign-off's 100 worst setup
 # and hold endpoints of each mode and corner. It reads the timing reports of the last whole
 # sign-off run, which must be of this layout.
-SIGNOFF_TIMING ?= build/signoff/full/timing
+SIGNOFF_TIMING ?= $(SIGNOFF_DIR)/full/timing
 CORRELATION_DIR := $(BUILD)/correlation
 CORRELATION_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 CORRELATION_PATHS ?=
@@ -248,7 +288,7 @@ $(CORRELATION_DIR)/%.slack:
 
 # Sign-off of constraints and taps on the placed layout
 early: $(EARLY_DIR)/write_early_def.odb
-	signoff run signoff/egc.toml --early $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
 # Equivalence of the placed netlist with the RTL, in scan-off functional mode
 EQUIV_DIR := $(BUILD)/equiv/$(DETAIL_KEY)
@@ -259,12 +299,12 @@ equiv: $(PLACED)
 checks: $(EARLY_DIR)/write_early_def.odb
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/floorplan_check.tcl,$(DETAIL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
-	python3 scripts/vt_mix.py $(EARLY_DEF)
+	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(EARLY_DEF)
 
 # Own checks on the final layout, with the accumulator file timed on its extracted wires
 .PHONY: final-checks
 final-checks: $(FINAL_DIR)/final.odb
-	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb $(call run_layout,scripts/floorplan_check.tcl,$(FINAL_DIR)/floorplan_check.log)
+	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb CHECK_ROUTED=1 $(call run_layout,scripts/floorplan_check.tcl,$(FINAL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(FINAL_DIR)/egc.spef \
 	  $(call run_layout,scripts/regfile_report.tcl,$(FINAL_DIR)/regfile_report.log)
 	sed -n '/^Accumulator file report/,$$p' $(FINAL_DIR)/regfile_report.log > $(FINAL_DIR)/regfile_report.txt
@@ -272,8 +312,7 @@ final-checks: $(FINAL_DIR)/final.odb
 # Hand-off folder: every view of the final layout, then a manifest that names the commit and
 # the sign-off run of this layout. The LEF and Liberty are also committed under views/, and
 # the sign-off holds those copies to the ones built here.
-HANDOFF_DIR    := build/handoff
-HANDOFF_REPORT ?= build/signoff/full/report.json
+HANDOFF_REPORT ?= $(SIGNOFF_DIR)/full/report.json
 HANDOFF_VIEWS   = layout=$(GDS) placement=$(FINAL_DEF) abstract=$(VIEWS_DIR)/egc.lef \
   routed_netlist=$(FINAL_DIR)/egc.v logic_netlist=$(VIEWS_DIR)/egc_logic.v \
   parasitics_slow=$(VIEWS_DIR)/egc_slow.spef parasitics_fast=$(VIEWS_DIR)/egc_fast.spef \
@@ -322,7 +361,7 @@ lanes2-sim:
 OPENROAD   ?= openroad
 KLAYOUT    ?= klayout
 PYTHON_EXE ?= python3
-CELL_GDS   := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS   := $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 clean:
 	rm -rf $(BUILD)
@@ -337,3 +376,9 @@ include scripts/netlist_sims.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Power, area and hold-buffer breakdown of the final layout
+-include scripts/breakdown.mk
+
+# Liberty models against flat timing in a small top
+-include scripts/liberty_compare.mk

@@ -36,6 +36,18 @@ proc save_stage {name} {
   write_db $::env(STAGE_OUT)/$name.odb
 }
 
+# Hold repair, with the delay cells that are barred elsewhere allowed for it where the settings
+# name any
+proc repair_hold {} {
+  if {[llength $::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  if {[llength $::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
+  }
+}
+
 proc microns {value} {
   ord::microns_to_dbu $value
 }

@@ -27,7 +27,24 @@ set cts_args {}
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
 }
+# The tree builder may move clock gates toward their common root. Where the accumulator file's
+# 16 gates then meet with their buffers, one 10 um bin fills to about 75%. With this setting the
+# gates keep the sites that placement gave them.
+set held_gates {}
+if {$cts_hold_clock_gates} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held_gates $inst
+    }
+  }
+  puts "clock gates held in place: [llength $held_gates]"
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_args
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # True where a net reaches the core_clk port through tree buffers alone, with no clock gate
 proc ungated {net} {

@@ -15,7 +15,7 @@ report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1

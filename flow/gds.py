@@ -36,5 +36,8 @@ for index in top.each_child_cell():
 if missing:
     raise RuntimeError("cells without a layout: " + ", ".join(sorted(missing)))
 
-layout.write(out)
+# No timestamps in the stream, so that a rebuild gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("wrote %s, top cell %s, %d cells" % (out, top.name, layout.cells()))

@@ -54,7 +54,7 @@ detailed_placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 
 detailed_placement
 check_placement -verbose

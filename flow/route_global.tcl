@@ -59,7 +59,7 @@ puts "on global routes: slow setup [corner_slack slow max], fast hold [corner_sl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 global_route -end_incremental
 

@@ -1,4 +1,4 @@
-# Scan chains reordered by clock leaf once the tree is built, each chain keeping its flops
+# Scan chains reordered by clock leaf once the tree is built
 source [file dirname [info script]]/common.tcl
 
 load_stage
@@ -48,15 +48,89 @@ proc ordered {keyed} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Clock path of a flop, from its leaf driver up to the clock port
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "cell"} {
+      return $path
+    }
+    set cell [$driver getInst]
+    lappend path [$cell getName]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    set net [$input getNet]
+  }
+  error "clock path of [$inst getName] is too deep"
+}
+
+# Flops of one domain in the tree's depth-first order. Sibling leaves follow each other, and
+# at every branch the later subtree goes first, so that a step between two leaves most often
+# launches on the later clock and captures on the earlier one, which needs no hold delay.
+proc tree_order {flops} {
+  set arrival {}
+  set children {}
+  set leaf_flops {}
+  foreach inst $flops {
+    set node root
+    foreach driver [lreverse [clock_path $inst]] {
+      set child "$node/$driver"
+      if {![dict exists $children $node] || $child ni [dict get $children $node]} {
+        dict lappend children $node $child
+      }
+      set node $child
+    }
+    dict lappend leaf_flops $node $inst
+    set late [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set up root
+    dict lappend arrival root $late
+    foreach driver [lreverse [clock_path $inst]] {
+      set up "$up/$driver"
+      dict lappend arrival $up $late
+    }
+  }
+  set mean {}
+  dict for {node values} $arrival {
+    dict set mean $node [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set order {}
+  set pending [list root]
+  while {[llength $pending]} {
+    set pending [lassign $pending node]
+    if {[dict exists $leaf_flops $node]} {
+      set keyed {}
+      foreach inst [dict get $leaf_flops $node] {
+        lassign [$inst getLocation] x y
+        lappend keyed [list {*}[along [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $inst]
+      }
+      lappend order {*}[ordered $keyed]
+    }
+    if {[dict exists $children $node]} {
+      set keyed {}
+      foreach child [dict get $children $node] {
+        lappend keyed [list [dict get $mean $child] $child]
+      }
+      set later [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]
+      set pending [concat $later $pending]
+    }
+  }
+  return $order
+}
+
 set chain_count [expr {$scan_chains_core + $scan_chains_cfg}]
 set scan_buffers {}
-set report [open $::env(STAGE_OUT)/chains.txt w]
-set leaves_total 0
+set members_of {}
 for {set index 0} {$index < $chain_count} {incr index} {
-  set members [chain_members $index]
+  dict set members_of $index [chain_members $index]
+}
 
-  # Second stages travel with their first stage
-  set second_of {}
+# Second stages travel with their first stage
+set second_of {}
+dict for {index members} $members_of {
   foreach inst $members {
     set name [$inst getName]
     if {[string match $sync_first_stage $name]} {
@@ -67,12 +141,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
       dict set second_of $inst $second
     }
   }
-  set seconds [dict values $second_of]
+}
+set seconds [dict values $second_of]
 
-  # Groups by clock net, each placed at the mean of its flops
+proc with_second_stages {firsts} {
+  set order {}
+  foreach inst $firsts {
+    lappend order $inst
+    if {[dict exists $::second_of $inst]} {
+      lappend order [dict get $::second_of $inst]
+    }
+  }
+  return $order
+}
+
+# Leaf order: each chain keeps its flops, grouped by clock net, the groups and the flops
+# within them in serpentine order
+proc leaf_order {members} {
   set groups {}
   foreach inst $members {
-    if {$inst in $seconds} {
+    if {$inst in $::seconds} {
       continue
     }
     dict lappend groups [[$inst findITerm CLK] getNet] $inst
@@ -93,18 +181,71 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set count [llength $insts]
     lappend keyed_groups [list {*}[along [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [ordered $keyed]]
   }
-  set order {}
+  set firsts {}
   foreach group [ordered $keyed_groups] {
-    foreach inst $group {
-      lappend order $inst
-      if {[dict exists $second_of $inst]} {
-        lappend order [dict get $second_of $inst]
+    lappend firsts {*}$group
+  }
+  with_second_stages $firsts
+}
+
+# Tree order: the flops of every chain of a domain in one tree order, cut into chains of equal
+# length. A cut never falls right after a synchronizer's first stage.
+set order_of {}
+if {$scan_order_method eq "leaves"} {
+  dict for {index members} $members_of {
+    dict set order_of $index [leaf_order $members]
+  }
+} elseif {$scan_order_method eq "tree"} {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  set core_chains {}
+  for {set index 0} {$index < $scan_chains_core} {incr index} {
+    lappend core_chains $index
+  }
+  set domains [list [list $scan_clock_core $core_chains] [list $scan_clock_cfg [list $scan_chains_core]]]
+  foreach domain $domains {
+    lassign $domain clock indices
+    set flops {}
+    foreach index $indices {
+      foreach inst [dict get $members_of $index] {
+        if {$inst ni $seconds} {
+          lappend flops $inst
+        }
       }
     }
+    set order [with_second_stages [tree_order $flops]]
+    set total [llength $order]
+    set start 0
+    set position 0
+    foreach index $indices {
+      incr position
+      set end [expr {round(double($total) * $position / [llength $indices])}]
+      if {$end < $total && [string match $sync_first_stage [[lindex $order [expr {$end - 1}]] getName]]} {
+        incr end
+      }
+      dict set order_of $index [lrange $order $start [expr {$end - 1}]]
+      set start $end
+    }
   }
-  if {[llength $order] != [llength $members]} {
-    error "chain $index: [llength $order] flops ordered of [llength $members]"
-  }
+} else {
+  error "scan_order_method is leaves or tree, not $scan_order_method"
+}
+
+set ordered_total 0
+set members_total 0
+dict for {index members} $members_of {
+  incr ordered_total [llength [dict get $order_of $index]]
+  incr members_total [llength $members]
+}
+if {$ordered_total != $members_total} {
+  error "$ordered_total flops ordered of $members_total"
+}
+
+set report [open $::env(STAGE_OUT)/chains.txt w]
+set leaves_total 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set order [dict get $order_of $index]
   if {[string match $sync_first_stage [[lindex $order end] getName]]} {
     error "chain $index would end on a synchronizer's first stage"
   }
@@ -122,12 +263,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
   $out connect $previous
 
   set clock [clock_source [[[lindex $order 0] findITerm CLK] getNet]]
+  set leaves [llength [lsort -unique [lmap inst $order { [$inst findITerm CLK] getNet }]]]
   puts $report "chain $index $clock [llength $order]"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
-  puts "scan chain $index: [llength $order] flops on [dict size $groups] clock nets"
-  incr leaves_total [dict size $groups]
+  puts "scan chain $index: [llength $order] flops on $leaves clock nets"
+  incr leaves_total $leaves
 }
 close $report
 puts "scan chains reordered over $leaves_total clock nets"

@@ -37,6 +37,7 @@ set scan_chains_cfg 1
 set scan_clock_core core_clk
 set scan_clock_cfg cfg_clk
 set sync_first_stage {*_sync.stage1*}
+set scan_order_method leaves
 
 # Power grid
 set supply_pin_layer M7
@@ -67,6 +68,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
+set cts_hold_clock_gates 0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_levels 2
 
@@ -75,6 +77,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 30
+set hold_delay_cells {}
 
 # Routing
 set route_adjustment 0.20

@@ -240,8 +240,14 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$row_area - $channel_area}]
 set utilization [expr {$cell_area / $free_area}]
-result [expr {$utilization <= $utilization_target + $utilization_margin}] \
-  [format "utilization %.1f%% of %.0f um2 free (target %.0f%%)" [expr {100 * $utilization}] $free_area [expr {100 * $utilization_target}]]
+set utilization_text [format "utilization %.1f%% of %.0f um2 free (target %.0f%%, margin %.0f points)" \
+  [expr {100 * $utilization}] $free_area [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+result [expr {$utilization <= $utilization_target + $utilization_margin}] "$utilization_text, upper bound"
+
+# The lower bound holds only on a routed layout, since the tree and the repairs come after placement
+if {[info exists ::env(CHECK_ROUTED)]} {
+  result [expr {$utilization >= $utilization_target - $utilization_margin}] "$utilization_text, lower bound"
+}
 
 # Scan chains, traced from each scan_in port through any buffers and inverters on the way
 result [expr {$plain_flops == 0}] "every flip-flop is a scan flop ($plain_flops plain)"

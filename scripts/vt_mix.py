@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Vt mix of the standard cells in a placed DEF: SLVT at most 35% of the logic cells."""
+"""Vt mix of the standard cells in a placed DEF: SLVT at most 35% of the logic cells, and no
+flavor that the layout does not use.
+
+  vt_mix.py [--flavors "L SL R"] PLACED.def
+"""
 import re
 import sys
 from collections import Counter
@@ -26,9 +30,15 @@ def read_components(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: vt_mix.py PLACED.def")
-    masters = read_components(sys.argv[1])
+    arguments = sys.argv[1:]
+    allowed = ["L", "SL"]
+    if len(arguments) == 3 and arguments[0] == "--flavors":
+        allowed = arguments[1].split()
+        arguments = arguments[2:]
+    if len(arguments) != 1 or not set(allowed) <= set(NAMES):
+        sys.exit("usage: vt_mix.py [--flavors \"L SL R\"] PLACED.def")
+    path = arguments[0]
+    masters = read_components(path)
     flavors = Counter()
     for master, count in masters.items():
         if PHYSICAL.match(master):
@@ -38,7 +48,7 @@ def main():
             flavors[NAMES[match.group(1)]] += count
     total = sum(flavors.values())
     if total == 0:
-        print("FAIL  no ASAP7 logic cells found in", sys.argv[1])
+        print("FAIL  no ASAP7 logic cells found in", path)
         sys.exit(1)
 
     print("Vt mix of %d logic cells" % total)
@@ -49,8 +59,9 @@ def main():
     if share > SLVT_LIMIT:
         print("FAIL  SLVT share %.1f%% is over %.0f%%" % (100 * share, 100 * SLVT_LIMIT))
         failed = True
-    if flavors["RVT"] or flavors["SRAM"]:
-        print("FAIL  cells of a flavor outside LVT and SLVT")
+    outside = [NAMES[key] for key in NAMES if key not in allowed and flavors[NAMES[key]]]
+    if outside:
+        print("FAIL  cells of a flavor that the layout does not use: %s" % ", ".join(outside))
         failed = True
     if not failed:
         print("PASS  SLVT share %.1f%%, limit %.0f%%" % (100 * share, 100 * SLVT_LIMIT))

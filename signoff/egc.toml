@@ -1,5 +1,5 @@
-# Sign-off of egc, the flat ASAP7 block
-include = "signoff/egc.limits.toml"
+# Sign-off of egc on the outline fixed at RTL freeze (release 1.0)
+include = ["signoff/egc.limits.toml", "signoff/egc_common.toml"]
 design = "design.json"
 
 [files]
@@ -24,14 +24,6 @@ sources.VSS = [
   ["M7", 4.160, 151.872], ["M7", 25.760, 151.872], ["M7", 47.360, 151.872], ["M7", 68.960, 151.872], ["M7", 90.560, 151.872], ["M7", 112.160, 151.872], ["M7", 133.760, 151.872], ["M7", 155.360, 151.872], ["M7", 176.960, 151.872]
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/egc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/egc_shift.sdc"]
-
 # Hand-off views committed under views/, held to the ones that make handoff builds from this layout
 [[rebuilt]]
 committed = "views/egc.lef"
@@ -40,45 +32,3 @@ built = "build/handoff/egc.lef"
 [[rebuilt]]
 committed = "views/egc_*.lib"
 built = "build/handoff/egc_*.lib"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each taken through the two-flop synchronizer of its own domain and used as a synchronous reset only"
-
-# Register handshake between u_cfg (cfg_clk) and u_regs (core_clk)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg.request"]
-reason = "level request flag of the four-phase handshake, synchronized by two flops in the core domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acknowledge"]
-reason = "level acknowledge flag of the handshake, synchronized by two flops in the cfg domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg.access_write", "u_cfg.access_address", "u_cfg.access_data"]
-reason = "holding registers of the access, loaded before request rises and held until acknowledge has fallen, and read by the core only on the rising edge of the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-reason = "read data held in the core from before acknowledge rises until the next access, and loaded into cfg_rdata only on the rising edge of the synchronized acknowledge"

@@ -1,0 +1,141 @@
+# Vt recovery on the routed layout. Cells with setup slack to spare move one Vt up (SLVT to LVT,
+# LVT to RVT), in rounds from the largest slack down. After each round every moved cell on a path
+# that lost slack below the floor goes back. A flavor swap keeps the footprint and the pins, so
+# the routes and the ECO's extraction stay valid.
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+set out $::env(STAGE_OUT)
+load_corners {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  read_parasitics [file dirname $::env(STAGE_IN)]/eco.spef
+}
+
+proc flavor_up {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Endpoint slacks at the slow corner, below a bound
+proc slow_endpoints {bound} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $bound -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Registers, clock gates and the clock tree stay as they are, since their clock pins and delays
+# set the skew, and so do the cells that the repairs must keep
+set db [ord::get_db]
+set block [ord::get_db_block]
+set fixed {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
+    dict set fixed $inst 1
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set fixed $inst 1
+    }
+  }
+}
+
+set before [slow_endpoints $recovery_setup_margin]
+puts "Vt recovery: [dict size $before] endpoints already under $recovery_setup_margin ps, worst [corner_slack slow max] ps"
+set moved_total 0
+foreach threshold $recovery_rounds {
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $fixed $inst] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set target [flavor_up [[$inst getMaster] getName]]
+    if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack eq "" || $slack < $threshold} {
+      continue
+    }
+    dict set moved $inst [[$inst getMaster] getName]
+    replace_cell [$inst getName] $target
+  }
+
+  # Cells back on each path that fell under the floor, or lost slack where it was under already
+  set restored 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set lost {}
+    dict for {pin slack} [slow_endpoints $recovery_setup_margin] {
+      if {![dict exists $before $pin] || $slack < [dict get $before $pin] - 0.01} {
+        lappend lost $pin
+      }
+    }
+    if {![llength $lost]} {
+      break
+    }
+    set undone 0
+    set ends {}
+    foreach name $lost {
+      lappend ends {*}[expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+    }
+    foreach path [find_timing_paths -path_delay max -corner slow -to $ends -group_path_count [llength $lost] -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set suspects [list [$iterm getInst]]
+        if {[$iterm isOutputSignal]} {
+          foreach load [[$iterm getNet] getITerms] {
+            lappend suspects [$load getInst]
+          }
+        }
+        foreach inst $suspects {
+          if {[dict exists $moved $inst]} {
+            replace_cell [$inst getName] [dict get $moved $inst]
+            dict unset moved $inst
+            incr undone
+          }
+        }
+      }
+    }
+    incr restored $undone
+
+    # Whatever else the round did to these paths, it is taken back whole
+    if {$undone == 0} {
+      dict for {inst master} $moved {
+        replace_cell [$inst getName] $master
+        incr restored
+      }
+      set moved {}
+    }
+  }
+  puts "Vt recovery at $threshold ps: [expr {[dict size $moved] + $restored}] cells moved up, $restored back, worst [corner_slack slow max] ps"
+  incr moved_total [dict size $moved]
+}
+puts "Vt recovery: $moved_total cells kept one Vt up, slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
+
+save_stage vt_recovery
+report_corners $out
