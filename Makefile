@@ -319,7 +319,7 @@ HANDOFF_VIEWS   = layout=$(GDS) placement=$(FINAL_DEF) abstract=$(VIEWS_DIR)/egc
   timing_func_slow=$(VIEWS_DIR)/egc_func_slow.lib timing_func_fast=$(VIEWS_DIR)/egc_func_fast.lib \
   timing_shift_slow=$(VIEWS_DIR)/egc_shift_slow.lib timing_shift_fast=$(VIEWS_DIR)/egc_shift_fast.lib \
   constraints_func=$(VIEWS_DIR)/egc_func.sdc constraints_shift=$(VIEWS_DIR)/egc_shift.sdc \
-  regfile_report=$(FINAL_DIR)/regfile_report.txt
+  regfile_report=$(FINAL_DIR)/regfile_report.txt scan_chains=$(ORDER_DIR)/chains.txt
 
 .PHONY: handoff handoff-views
 handoff-views: $(GDS) $(VIEWS_DIR)/views.done final-checks
@@ -378,7 +378,7 @@ ci:
 	scripts/ci.sh
 
 # Power, area and hold-buffer breakdown of the final layout
--include scripts/breakdown.mk
+include scripts/breakdown.mk
 
 # Liberty models against flat timing in a small top
--include scripts/liberty_compare.mk
+include scripts/liberty_compare.mk

@@ -9,9 +9,11 @@ same row and sends one BF16 row per distinct index to the sparse-update engine. 
 channel to the east and the register port facing south.
 
 The block is flat, on ASAP7, with eight SRAM macros, and runs ``core_clk`` at 941 ps
-(1.0625 GHz). These notes give what the top must provide and what it gets back. Figures are from
-run 013, the whole sign-off of the current layout, unless another source is named. Release 1.0
-(commit 9b37c0d, run 014) rebuilt the same layout and found every recorded figure equal.
+(1.0625 GHz). These notes give what the top must provide and what it gets back, for release 1.1,
+the derivative outline. Figures are from run 020, the whole sign-off of that layout, unless
+another source is named, and release 1.1 (run 021) rebuilt the same layout. Release 1.0 (commit
+9b37c0d, runs 013 and 014) has the outline fixed at RTL freeze, and Release 1.0 below lists where
+it differs.
 
 Outline
 =======
@@ -19,47 +21,46 @@ Outline
 ======================  ==================================================================
 Item                    Value
 ======================  ==================================================================
-Die                     201.42 x 168.75 um (33,990 um2), 1.2 to 1 wider than tall
-Core                    197.1 x 164.43 um, 2.16 um inside the die on each side
+Die                     198.936 x 166.59 um (33,141 um2), 1.2 to 1 wider than tall
+Core                    194.616 x 162.27 um, 2.16 um inside the die on each side
 Layers                  M1 to M7 in the block. M8 and M9 belong to the top
 Signal pins             M4 on the west and east edges, M5 on the south edge. The north
                         edge, along which the macro row runs, has none
 Supply pins             VDD and VSS straps on M7 over the full height (Power)
-Cells                   44,865 standard cells (7,496.5 um2) with taps, decaps and fill
+Cells                   44,035 standard cells (7,377.1 um2) with taps, decaps and fill
                         aside, and the eight macros
-Utilization             50.0% of the 15,273 um2 left after macros, halos and keep-out, as
-                        the floorplan check of the final layout reads it
+Utilization             51.1% of the 14,444 um2 left after macros, halos and keep-out, taps
+                        and fill aside, as the floorplan check of the final layout reads it
 ======================  ==================================================================
 
 Pins
 ----
 
 Signal pins are 0.024 um wide and reach 0.084 um into the die, at a pitch of 0.096 um or more.
-The bits of a bus are not in index order along the edge (``in_data[0]`` is at y = 73.692 um and
-``in_data[127]`` at y = 78.300 um), so the top takes each pin's position from the abstract. The
+The bits of a bus are not in index order along the edge, so the top takes each pin's position
+from the abstract. The
 table gives the pins from south to north on the side edges and from west to east on the south
 edge, in um from the die's lower-left corner.
 
 =====  =====  =====================  ============================================================
 Edge   Layer  Span (um)              Pins
 =====  =====  =====================  ============================================================
-West   M4     y 62.172 to 68.796     ``in_index`` and ``in_slot`` mixed, with ``in_valid``
-                                     (66.780) and ``in_ready`` (66.972) among them
-West   M4     y 68.892 to 81.084     ``in_data``
-East   M4     y 13.116 to 23.772     ``out_index``
-East   M4     y 61.788 to 62.748     ``out_valid``, ``out_ready``, ``out_beat[0]``,
+West   M4     y 61.692 to 66.588     ``in_index`` and ``in_slot`` mixed, with ``in_valid``
+                                     (63.996) and ``in_ready`` (64.380) among them
+West   M4     y 66.684 to 78.876     ``in_data``
+East   M4     y 12.924 to 21.084     ``out_index``
+East   M4     y 59.868 to 61.596     ``out_valid``, ``out_ready``, ``out_beat[0]``,
                                      ``out_beat[1]``, ``out_batch_end``
-East   M4     y 86.556 to 116.604    ``out_data``
-South  M5     x 0.816 to 1.296       ``scan_in[0]`` to ``scan_in[5]``
+East   M4     y 87.804 to 118.044    ``out_data``
+South  M5     x 0.816 to 1.488       ``scan_in[0]`` to ``scan_in[7]``
 South  M5     x 58.128               ``core_rst_n``
-South  M5     x 73.200               ``core_clk``
-South  M5     x 129.648 to 137.616   ``cfg_addr`` and ``cfg_wdata`` mixed, with ``cfg_we``
-                                     (133.296), ``scan_en`` (134.256), ``cfg_req`` (136.656),
-                                     ``cfg_clk`` (136.752) and ``cfg_ack`` (137.136) among them
-South  M5     x 138.384              ``cfg_rst_n``
-South  M5     x 139.728 to 149.712   ``cfg_rdata``, with ``scan_out[0]`` to ``scan_out[7]`` at
-                                     147.408 to 148.080 among them
-South  M5     x 200.304 to 200.400   ``scan_in[6]``, ``scan_in[7]``
+South  M5     x 71.760               ``core_clk``
+South  M5     x 129.648 to 137.808   ``cfg_addr`` and ``cfg_wdata`` mixed, with ``scan_en``
+                                     (132.624), ``cfg_we`` (133.104), ``cfg_clk`` (137.136),
+                                     ``cfg_req`` (137.232) and ``cfg_ack`` (137.904) among them
+South  M5     x 138.768              ``cfg_rst_n``
+South  M5     x 140.112 to 149.232   ``cfg_rdata``, with ``scan_out[0]`` to ``scan_out[7]`` at
+                                     148.176 to 149.040 among them
 =====  =====  =====================  ============================================================
 
 Neighbours
@@ -70,7 +71,7 @@ at the same heights, so that the nets join at the common edge with no route betw
 The ``in_*`` budgets of 376 ps and 3 fF (Port budgets) assume that.
 
 The sparse-update engine sits across a channel to the east. The ``out_*`` pins spread over about
-100 um of the east edge, from ``out_index`` at 13 um to ``out_data`` at 117 um, and the top routes
+105 um of the east edge, from ``out_index`` at 13 um to ``out_data`` at 118 um, and the top routes
 them through the channel to the engine. Their budgets of 470 ps and 10 fF were set for that wire.
 The keep-out at the north-east corner reaches the east and north edges of the die, so the top's
 wires to the monitor placed there come in through the channel or from the north.
@@ -85,14 +86,15 @@ wide, in pairs of VSS and VDD at a pitch of 21.6 um. Their centres, read from th
 ======  ==================================  ===============
 Net     x of the strap centres (um)         Straps
 ======  ==================================  ===============
-VSS     4.160 + k x 21.6, up to 198.560     10, k = 0 to 9
-VDD     4.832 + k x 21.6, up to 199.232     10, k = 0 to 9
+VSS     4.160 + k x 21.6, up to 176.960     9, k = 0 to 8
+VDD     4.832 + k x 21.6, up to 177.632     9, k = 0 to 8
 ======  ==================================  ===============
 
 The top's grid is not drawn yet. The sign-off's static IR analysis therefore holds the M7 straps
 at the ideal supply at the points where we assume the top's M8 straps cross, in pairs at a pitch
-of 43.2 um (twice the M7 pitch). That gives 36 feed points per rail. The easternmost pair
-(k = 9) has no feed point in the analysis.
+of 43.2 um (twice the M7 pitch), on every M7 pair. That gives 36 feed points per rail,
+written by ``scripts/feed_points.py`` from the final DEF. On release 1.0 the tenth pair, at the
+east edge, was not fed, and the other nine gave the same 36 points.
 
 ======  ======================================  ===================================
 Net     Feed rows, y (um)                       Straps fed
@@ -110,15 +112,17 @@ For the block's drop to hold at the top, the top must meet two requirements:
 * The top's M8 and M9 must hold those crossings at the supply within what the block leaves of
   the 2% limit per rail. The block's drop and the top's drop add up.
 
-The grid was designed for about 1% in the block, and run 013 measures somewhat more:
+The grid was designed for about 1% in the block. Release 1.0 measured 1.55% and left 0.45
+points to the top. The derivative puts the same grid under 6% more cell area per strap and
+measures more, so the block's share is now 1.67 points:
 
 =============================================  ==========================================
-Figure (run 013)                               Value
+Figure (run 020)                               Value
 =============================================  ==========================================
-Static IR drop, VDD                            1.55% (10.9 mV), near the west edge
-Static IR drop, VSS                            1.54% (10.7 mV), near the west edge
-Left for the top's mesh, worst rail            0.45 points of the 2%
-Power at workload activity, TT                 57.7 mW
+Static IR drop, VDD                            1.67% (11.7 mV), at (46.8, 45.6) um
+Static IR drop, VSS                            1.49% (10.4 mV), at (46.8, 45.4) um
+Left for the top's mesh, worst rail            0.33 points of the 2%
+Power at workload activity, TT                 57.0 mW
 Of it, the macros                              38.7 mW, as their typical-only views state
 Of it, leakage                                 1.1 mW
 =============================================  ==========================================
@@ -131,11 +135,11 @@ Keep-out
 ========
 
 A keep-out of 20 x 20 um at the north-east corner of the core is left for the die's process and
-thermal monitor. Its placement blockage spans x = 179.26 to 199.26 um and y = 146.59 to
-166.59 um, and its routing blockages on M1 to M4 extend to the die edge (x = 179.26 to
-201.42 um, y = 146.59 to 168.75 um). The block has no cells, rows or rails there and no wiring on
-M1 to M4. Its M5 and M6 straps, the easternmost M7 pair and a few signal wires on M6 and M7 cross
-it.
+thermal monitor. Its placement blockage spans x = 176.776 to 196.776 um and y = 144.43 to
+164.43 um, and its routing blockages on M1 to M4 extend to the die edge (x = 176.776 to
+198.936 um, y = 144.43 to 166.59 um). The block has no cells, rows or rails there and no wiring
+on M1 to M4. Its M5 and M6 straps, the easternmost M7 pair and a few signal wires on M6 and M7
+cross it.
 
 The top places the monitor in the keep-out and may route to it on M1 to M4. Note that the
 abstract obstructs M1 to M7 and the Vt implant layers over the whole outline, keep-out included.
@@ -171,8 +175,8 @@ its clocks at the distributor and the engine against it:
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    249 ps    187 ps    152 ps
-cfg_clk     90 ps     66 ps     52 ps
+core_clk    260 ps    195 ps    158 ps
+cfg_clk     123 ps    91 ps     72 ps
 ==========  ========  ========  ========
 
 The Liberty models carry the insertion delays as clock-tree-path arcs on both clock pins.
@@ -204,9 +208,9 @@ cfg_*      1.8 ns (45%)   1.8 ns (45%)   5 fF         register port on cfg_clk
 scan_*     4 ns in shift  4 ns in shift  5 fF         376 ps in functional mode
 =========  =============  =============  ===========  ===============================
 
-The 359 port registers of ``core_clk`` lie within 20.5 ps of the mean arrival at SS (16.0 ps at
-TT, 13.4 ps at FF), against a limit of 47 ps. The 84 port registers of ``cfg_clk`` lie within
-2.3 ps. Each input port goes into one BUFx2 first, and each output gets a BUFx2 unless its driver
+The 358 port registers of ``core_clk`` lie within 22.4 ps of the mean arrival at SS (15.3 ps at
+TT, 11.5 ps at FF), against a limit of 47 ps. The 83 port registers of ``cfg_clk`` lie within
+2.4 ps. Each input port goes into one BUFx2 first, and each output gets a BUFx2 unless its driver
 is already a buffer of its own. The sign-off found no port that meets logic without a buffer.
 
 ``out_ready`` is the one input that meets logic before a flop. It drives the load enables of the
@@ -221,15 +225,17 @@ own for them.
 Scan
 ====
 
-The block has full scan in eight chains. The chains were reordered by clock net after the clock
-tree, and their record in ``build/flow/scan_order/latest`` gives these lengths:
+The block has full scan in eight chains. After the clock tree, the flops of each clock domain
+are taken in the tree's depth-first order, so that sibling leaves follow each other, and that
+order is cut into the domain's chains. The record ``chains.txt`` in the hand-off folder
+lists every chain's flops in shift order, and gives these lengths:
 
 =====  ========  =====  ==============  ===============
 Chain  Clock     Flops  Input           Output
 =====  ========  =====  ==============  ===============
 0      core_clk  1,578  ``scan_in[0]``  ``scan_out[0]``
-1      core_clk  1,579  ``scan_in[1]``  ``scan_out[1]``
-2      core_clk  1,577  ``scan_in[2]``  ``scan_out[2]``
+1      core_clk  1,578  ``scan_in[1]``  ``scan_out[1]``
+2      core_clk  1,578  ``scan_in[2]``  ``scan_out[2]``
 3      core_clk  1,578  ``scan_in[3]``  ``scan_out[3]``
 4      core_clk  1,578  ``scan_in[4]``  ``scan_out[4]``
 5      core_clk  1,578  ``scan_in[5]``  ``scan_out[5]``
@@ -242,7 +248,8 @@ The chains hold all 11,134 flops of the block. In shift mode both clock pins run
 ``scan_in`` is ignored and ``scan_out`` carries no function. The scan ports are timed on the clock
 of their chain in both modes, and ``scan_en`` on ``core_clk``.
 
-No chain mixes the two clocks, so the block needs no lockup latch. The top stitches each chain on
+No chain mixes the two clocks, and no step needs one for hold, so the block has no lockup
+latch. The top stitches each chain on
 its own clock, to the test controller or to chains of other blocks. Where it joins chain 7 to a
 chain on another clock, or one of chains 0 to 6 to a chain outside the ``core_clk`` domain, it
 must put a lockup latch between them.
@@ -251,7 +258,7 @@ Sign-off
 ========
 
 From a clean checkout ``make signoff`` builds the block to GDS and the hand-off views and then
-runs the whole sign-off in both modes. Run 013 ended with SIGNOFF PASS and 29 checks passed. Five
+runs the whole sign-off in both modes. Run 020 ended with SIGNOFF PASS and 29 checks passed. Five
 checks did not apply: frozen, levels and faults have nothing to check in this block, ASAP7 has
 no antenna rules, and the record check wrote the run's figures as the new record.
 
@@ -260,30 +267,30 @@ Worst slack by mode and corner, in ps:
 =======  ======  ==========  ==========
 Mode     Corner  Setup       Hold
 =======  ======  ==========  ==========
-func     SS      +46.0       +29.3
-func     TT      +179.4      +15.3
-func     FF      +239.0      +8.4
-shift    SS      +494.3      +29.3
-shift    TT      +630.9      +15.3
-shift    FF      +706.1      +8.4
+func     SS      +45.0       +29.3
+func     TT      +169.8      +18.1
+func     FF      +227.6      +10.7
+shift    SS      +354.6      +29.3
+shift    TT      +548.9      +18.1
+shift    FF      +656.5      +10.7
 =======  ======  ==========  ==========
 
-The worst setup path at SS lies in the sort network, and at TT and FF it runs from ``out_ready``
-into the egress index counter. The worst output port at SS is ``out_data[127]`` at +130.7 ps.
+The worst setup path at SS runs from the egress bypass pointer into the write data of the
+output ring SRAM ``u_ring1``, and at TT and FF from ``out_ready`` into the egress index counter.
+The worst output port at SS is ``out_beat[0]`` at +199.7 ps.
 
-The layout flow's own timer agrees with the sign-off within 10 ps on the 100 worst endpoints at
-SS (run 009). Output ports timed against their reference pin still read 15 to 36 ps pessimistic
-in the flow at TT and FF and in shift mode. For this layout the flow's final report reads
-+41.3 ps of setup slack at SS.
+The layout flow's own timer agreed with the sign-off within 10 ps on the 100 worst endpoints at
+SS on release 1.0 (run 009). For this layout the flow's final report reads +42.1 ps of setup
+slack at SS.
 
 =====================================  ==========================================================
-Check                                  Result in run 013
+Check                                  Result in run 020
 =====================================  ==========================================================
 Router violations                      0
 Global route                           0 gcell edges over capacity after repair (layout flow)
 DRC                                    0 markers outside the 12 rules that stock blocks also
-                                       break. The 31,297 markers in those rules are not judged
-LVS                                    clean, 0 opens of 46,692 nets and 0 shorts. ASAP7 has no
+                                       break. The 30,823 markers in those rules are not judged
+LVS                                    clean, 0 opens of 45,864 nets and 0 shorts. ASAP7 has no
                                        LVS deck, so the metal and vias of the GDS are traced to
                                        the cell pins
 Electrical                             0 pins over the slew and capacitance limits at any corner
@@ -295,8 +302,9 @@ Rebuilt views                          the committed abstract and Liberty models
                                        ones
 =====================================  ==========================================================
 
-The sign-off runs the DRC deck on a sample of windows, 72 of the die's 357 in this run. The SRAMs
-are black boxes in DRC and LVS, taken as their LEF pins.
+The sign-off runs the DRC deck on a sample of windows, 68 of the die's 340 in this run. Four
+more draws of windows (``--seed`` 2 to 5) were run on the same layout in run 021. The SRAMs are
+black boxes in DRC and LVS, taken as their LEF pins.
 
 What the figures rest on
 ------------------------
@@ -313,9 +321,9 @@ Setup and hold slack           cell libraries at SS, TT and FF, SPEF of    yes, 
                                                                            through
                                                                            the SRAMs
 Port-register skew             SS, TT and FF, worst at SS                  no
-Clock skew, 33.0 ps            SS, spread of the core_clk arrivals at      no
-                               its 11,046 register clock pins
-Clock slew, 28.7 ps            TT                                          no
+Clock skew, 38.0 ps            SS, spread of the core_clk arrivals at      no
+                               its register clock pins
+Clock slew, 29.7 ps            TT                                          no
 Power and its parts            TT, workload activity without cell          yes
                                delays, SRAM typical view for the macros
 Static IR drop                 the TT power, 36 assumed feed points per    yes
@@ -329,7 +337,8 @@ Liberty models of the block    SS or FF alone, with the SRAM typical view  yes, 
 Hand-off views
 ==============
 
-``make handoff`` copies the views of the final layout into ``build/handoff`` and writes
+``make handoff`` copies the views of the final layout into ``build/derivative/handoff``
+(``build/handoff`` with ``VARIANT=freeze``) and writes
 ``manifest.tsv`` there, with each file's view, size and SHA-256, the commit, and the sign-off run
 whose DEF and GDS checksums match. The first line of each LEF, Liberty, SDC and Verilog file names
 the flow as its generator.
@@ -363,6 +372,8 @@ File                     Use at the top          How it was made
 ``egc_shift.sdc``        block budgets, shift    the same for shift mode
 ``regfile_report.txt``   reference only          ``make final-checks``, the accumulator file timed
                                                  on its extracted wires
+``chains.txt``           scan patterns, the      the scan order stage: each chain's clock, length
+                         top's test controller   and flops in shift order, from ``scan_in``
 =======================  ======================  ==================================================
 
 ASAP7 has one set of extraction rules. The two SPEF files therefore come from the same rules,
@@ -375,23 +386,66 @@ written after extraction from the mode's SDC without ``set_driving_cell``, so th
 is not counted into every arc. The top applies its own drivers. Arcs through the SRAMs rest on
 their typical-only timing and are estimates.
 
-The abstract and the four Liberty models are committed under ``views``, and the sign-off's rebuilt
-check holds them to the ones built from the layout (in run 013 the abstract was equal and no
-Liberty entry differed). The GDS, DEF, netlists, SPEF, the SDC as written and the register-file
+The abstract and the four Liberty models are committed under ``views/derivative`` (release 1.0's
+under ``views``), and the sign-off's rebuilt check holds them to the ones built from the layout
+(in run 020 the abstract was equal and no Liberty entry differed). The GDS is written without
+timestamps, so a rebuild gives the same bytes and the manifest's checksum confirms it. The GDS, DEF, netlists, SPEF, the SDC as written and the register-file
 report are not committed. ``make handoff`` rebuilds them, and the manifest identifies them.
+
+Release 1.0
+===========
+
+Release 1.0 (commit 9b37c0d, ``VARIANT=freeze``) keeps the outline fixed at RTL freeze. Its
+function, ports, budgets, constraints, macro plan and pin sides are those of release 1.1. These
+figures differ (runs 013 and 014):
+
+========================================  ==========================================================
+Item                                      Release 1.0
+========================================  ==========================================================
+Die                                       201.42 x 168.75 um (33,990 um2)
+Core                                      197.1 x 164.43 um
+Cells                                     44,865 (7,496.5 um2), utilization 49.1% taps aside
+Keep-out, placement blockage              x = 179.26 to 199.26 um, y = 146.59 to 166.59 um
+M7 straps                                 10 pairs, VSS up to 198.560 um, VDD up to 199.232 um,
+                                          the tenth pair not fed in the IR analysis
+Static IR drop                            1.55% VDD, 1.54% VSS, 0.45 points left to the top
+Insertion delay, core_clk (SS, TT, FF)    249, 187, 152 ps
+Insertion delay, cfg_clk (SS, TT, FF)     90, 66, 52 ps
+Port-register skew, core_clk, SS          20.5 ps over 359 registers
+Slack, func setup SS and hold FF          +46.0 ps and +8.4 ps
+Power at TT on the workload               57.7 mW
+Scan chains                               reordered by clock leaf within each chain, lengths
+                                          1,578, 1,579, 1,577, 1,578 x 4 and 88
+Committed views                           ``views/egc.lef`` and ``views/egc_*.lib``
+========================================  ==========================================================
+
+The pin positions of release 1.0 differ from the table in Outline by up to 2.5 um along their
+edges, and ``scan_in[6]`` and ``scan_in[7]`` sit at the south-east corner (x = 200.304 and
+200.400 um). Its abstract gives them.
 
 What was not checked
 ====================
 
-* The Liberty models were not compared against flat timing of the netlist with its SPEF in a top.
+* The Liberty models were compared with flat timing in a small top (runs 019 and 021). Within a
+  tolerance of 5 ps they agree on every data port but these, at SS and FF in both modes:
+
+  * The setup checks of ``core_rst_n`` and ``cfg_rst_n`` read 229 and 106 ps optimistic at SS in
+    the model, by the clock tree to their synchronizers. A top that times its resets through the
+    model must add that tree delay to their bound.
+  * ``cfg_rdata[13]`` (``out_data[127]`` on release 1.0) shares its output buffer's net with
+    ``scan_out[7]`` (``scan_out[6]``), and ``out_ready`` meets ``out_valid``'s net at a gate. The
+    model takes the extremes of the other port's load there and reads up to 286 ps pessimistic.
+  * The models' clock insertion delays carry no derates and differ by 6 to 14 ps from flat
+    timing with its 5% OCV.
 * The abstract has not been used in a top placement or route.
 * No DRC or LVS of a top with the block in it has been run. The block's own DRC covered 72 of
   357 windows, and its LVS traced wiring to cell pins without device extraction.
 * The SRAM timing and power rest on typical-only views.
-* The top's M8 and M9 grid is not drawn. The feed points are assumed, the easternmost M7 pair is
-  not fed in the analysis, and only static drop was analyzed.
-* There are no RC corners beyond the one rules set. The wire capacitance is 55.1 pF at SS, TT
+* The top's M8 and M9 grid is not drawn. The feed points are assumed, and only static drop was
+  analyzed.
+* There are no RC corners beyond the one rules set. The wire capacitance is 55.9 pF at SS, TT
   and FF alike.
+* Leakage was not analyzed at the slow corner, where the Vt recovery saves most.
 * The kit has no antenna rules, so antennas were not checked.
 * The port budgets were set for the neighbours described above and have not been checked against
   the distributor's or the engine's own timing.

@@ -24,6 +24,10 @@ set scan_order_method tree
 set recovery_setup_margin 42
 set recovery_rounds {200 120 80 60}
 
+# A moved cell must also keep the slew at its output and its loads under 280 ps at SS. The
+# limit is 320 ps, and the sign-off's extraction read up to 9% more on the first recovered layout.
+set recovery_max_slew 280
+
 # Fill: the high-Vt cells need decaps and fillers of their own flavor beside them
 lappend filler_masters DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

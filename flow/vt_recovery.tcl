@@ -83,8 +83,27 @@ foreach threshold $recovery_rounds {
     replace_cell [$inst getName] $target
   }
 
-  # Cells back on each path that fell under the floor, or lost slack where it was under already
+  # Cells back where a slower flavor would drive a slew over the flow's bound
   set restored 0
+  dict for {inst master} $moved {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $recovery_max_slew} {
+      replace_cell [$inst getName] $master
+      dict unset moved $inst
+      incr restored
+    }
+  }
+
+  # Cells back on each path that fell under the floor, or lost slack where it was under already
   for {set pass 0} {$pass < 50} {incr pass} {
     set lost {}
     dict for {pin slack} [slow_endpoints $recovery_setup_margin] {

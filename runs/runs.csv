@@ -16,3 +16,6 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 015,full RTL,equivalence proofs of the surviving mutants,,,,,,,,,"mutant 3 proved equivalent to the frozen RTL in 6 min 55 s; 1, 22 and 95 no answer, stopped; 25 not tried; controls fail on a caught mutation in each miter"
 016,full RTL,equivalence proofs of mutants 1 22 and 95 by induction,,,,,,,,,"mutants 1, 22 and 95 proved equivalent by k-induction over state pairs (4 min 16 s, 22 s, 2 min 41 s); 3 proved again by PDR (6 min 10 s); 25 no answer (slot count), bounded 15 cycles pass; six controls fail on a caught mutation"
 017,full RTL,equivalence proof of mutant 25 by induction,,,,,,,,,"mutant 25 proved equivalent: invariant of the frozen design (parking busy while a dropped term is set) by k-induction with ghost slot counters and close spacing, 13 min 46 s; make -j8 proofs passes all five in 13 min 47 s; bounded 15 cycles 2 min 28 s; seven controls fail on a broken unit"
+018,full RTL,breakdown of release 1.0,44865,7497,49.1,,,,,,"make breakdown on the layout of run 014: logic 19.16 mW of 43.43 mW at TT on the workload (sign-off 57.7 mW; the gap is all in the SRAM views); clock network 9.88 mW; leakage 2.5%; 2,927 hold buffers, 702 on shift paths, 646 of them at steps across a clock gate"
+019,full RTL,Liberty models against flat timing of release 1.0,,,,,,,,,"make liberty-compare: 878 paths a mode and corner, 9 outside 5 ps in each (reset setup arcs +226 ps at SS, out_data[127] and out_ready through other ports' nets, clock insertion without derates); damaged-model control fails as it must"
+020,full RTL,derivative outline signed off,44035,7377,51.1,45.0,0.0,10.7,0 gcell edges over the adjusted capacity,0,"VARIANT=derivative, core 194.6 x 162.2 um, die 33,141 um2; tree-order scan chains, clock gates held in the tree build, delay cells for hold, Vt recovery; SIGNOFF PASS, 29 checks; IR 1.67% VDD, 1.49% VSS; power 57.0 mW at TT; 1,863 hold cells, 35 on shift paths; SLVT 1.4%, RVT 64.0%"

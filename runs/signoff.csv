@@ -15,3 +15,19 @@ egc,setup_slack_ns,0.046033
 egc,synth_cells,39042
 egc,timed_endpoints,47820
 egc,wire_length_um,363063
+egc_derivative,batch_cycles_vs_plan,1
+egc_derivative,bench_batch_cycles,512
+egc_derivative,bench_lanes,4
+egc_derivative,cell_area_um2,7377.07
+egc_derivative,core_area_um2,31580.3
+egc_derivative,die_area_um2,33140.7
+egc_derivative,excepted_endpoints,316
+egc_derivative,exceptions,14
+egc_derivative,hold_slack_ns,0.010705
+egc_derivative,max_delays_ns,0.941
+egc_derivative,period_ns,0.941
+egc_derivative,power_mw,57.0418
+egc_derivative,setup_slack_ns,0.045003
+egc_derivative,synth_cells,39042
+egc_derivative,timed_endpoints,47820
+egc_derivative,wire_length_um,368735

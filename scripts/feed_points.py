@@ -5,8 +5,7 @@
 
 Each rail is fed where an assumed M8 row of the top crosses one of the block's M7 straps. The
 rows lie at 21.6 + j x 43.2 um for VDD and 0.672 um higher for VSS, as on the outline fixed at
-RTL freeze. The easternmost strap pair gets no feed point, because its M8 crossing would lie
-over the block's edge at the top.
+RTL freeze.
 """
 import re
 import sys
@@ -45,7 +44,7 @@ def main():
     for net in ("VDD", "VSS"):
         if not straps[net]:
             raise SystemExit(f"{sys.argv[1]}: no M7 straps on {net}")
-        columns = sorted(straps[net])[:-1]
+        columns = sorted(straps[net])
         points = []
         row = ROW_START[net]
         top = min(y2 for x, y1, y2 in columns) / units

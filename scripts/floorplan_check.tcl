@@ -225,10 +225,11 @@ foreach blockage [$block getBlockages] {
 set cell_area 0.0
 set flops 0
 set plain_flops 0
-# Decaps and fillers of a final layout are left out, as they only close the gaps in the rows
+# Taps are left out, and so are the decaps and fillers of a final layout, which only close the
+# gaps in the rows
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] in $filler_masters} {
+  if {[$master isBlock] || [$master getName] in $filler_masters || [$master getName] eq $tap_master} {
     continue
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
