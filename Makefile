@@ -6,12 +6,13 @@ SHELL := /bin/bash
 
 ROOT  := $(CURDIR)
 
-# Layout variant. freeze is the outline fixed at RTL freeze, signed off as release 1.0. derivative
-# is the smaller outline of release 1.1, with its own settings on top of the shared ones, its own
-# build tree, hand-off folder, committed views and sign-off configuration.
-VARIANT ?= freeze
+# Layout variant. derivative is the smaller outline of release 1.1, with its own settings on top
+# of the shared ones. freeze is the outline fixed at RTL freeze, signed off as release 1.0. Each
+# has its own build tree, hand-off folder, committed views and sign-off configuration.
+VARIANT ?= derivative
 ifeq ($(VARIANT),freeze)
   BUILD          := build/flow
+  PICTURE        := runs/egc_layout_1.0.png
   SETTING_FILES  := flow/settings.tcl
   SIGNOFF_CONFIG := signoff/egc.toml
   SIGNOFF_DIR    := build/signoff
@@ -19,6 +20,7 @@ ifeq ($(VARIANT),freeze)
   LAYOUT_VTS     := L SL
 else ifeq ($(VARIANT),derivative)
   BUILD          := build/derivative/flow
+  PICTURE        := runs/egc_layout.png
   SETTING_FILES  := flow/settings.tcl flow/settings_derivative.tcl
   SIGNOFF_CONFIG := signoff/egc_derivative.toml
   SIGNOFF_DIR    := build/derivative/signoff
@@ -123,7 +125,6 @@ PLACED  := $(DETAIL_DIR)/place_detail.odb
 EARLY_DEF := $(EARLY_DIR)/egc_placed.def
 FINAL_DEF := $(FINAL_DIR)/egc.def
 GDS       := $(GDS_DIR)/egc.gds
-PICTURE   := runs/egc_layout.png
 
 export THREADS PLATFORM_DIR
 export SYNTH_LIB_FILES

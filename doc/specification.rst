@@ -725,9 +725,13 @@ buffers filled the accumulator file's bins to 78.2%, over the 70% limit of Floor
 the reorder was taken up before the release rather than after it. The reorder visits the flops
 of one leaf in a row, and the leaves in the order that the chain first reached them. It leaves
 2,927 hold buffers, 709 of them on shift paths, and a peak bin density of 67.1% (run 011). The
-remaining shift-path buffers sit where a chain moves from one leaf or gate to the next. A lock-up
-at those steps, or a chain order that follows the tree, could remove most of them, and is left
-to the area and power recovery work after release 1.0.
+remaining shift-path buffers sit where a chain moves from one leaf or gate to the next.
+
+Release 1.1 orders the chains by the tree instead. All flops of a clock domain are taken in the
+tree's depth-first order, with the later subtree first at each branch, and that order is cut into
+the domain's chains of equal length (1,578 flops on each ``core_clk`` chain). Sibling leaves then
+follow each other, and a step between leaves most often launches on the later clock. That leaves
+35 hold cells on shift paths, against 702 (runs 018 and 020), and needs no lock-up latch.
 
 Verification
 ------------
@@ -909,6 +913,27 @@ Peak density of the accumulator file, final layout               78.4%       67.
 
 The limit on the accumulator file is 70%. Run 007 checked it only at placement, and its final
 layout was over the limit (Test).
+
+Derivative outline
+------------------
+
+The scan reorder left the fixed outline at 49.1%. Release 1.1 keeps the floorplan and shrinks
+the core to 194.6 x 162.2 um (194.616 x 162.27 um snapped, die 198.936 x 166.59 um, 33,141 um2),
+the size that gives 52% at release 1.0's routed cell area of 7,497 um2:
+
+===============================================================  ==========
+Item                                                             um2
+===============================================================  ==========
+Free area at 52% (7,497 / 0.52)                                  14,417
+Macros, pin channels, halos and keep-out (32,409 - 15,273)       17,136
+Core                                                             31,553
+===============================================================  ==========
+
+The derivative's routed cells came out smaller (7,377 um2), so it fills 51.1% of its 14,444 um2,
+within the one point that the floorplan check allows it (run 020). A core sized for 52.0% at that
+area missed the setup floor of release 1.1. The derivative holds the accumulator file's clock
+gates in place while the tree is built, because the tree builder otherwise gathers all 16 in one
+bin with their buffers (74.3%, run 020). Its final layout reads 66.6%.
 
 RTL freeze
 ----------

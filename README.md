@@ -4,15 +4,18 @@ Poplar-EGC is the embedding-gradient coalescer of a recommendation training acce
 flat block (`egc`) on ASAP7 at 1.0625 GHz (941 ps). It takes the gradient rows of one
 embedding-table shard in batches of up to 128 lookups, sorts each batch by row index, adds the
 gradients of lookups that share a row in FP32, and streams one BF16 row per distinct index to the
-sparse-update engine. The die carries 32 copies. The block holds 44,865 placed cells and eight
+sparse-update engine. The die carries 32 copies. The block holds 44,035 placed cells and eight
 SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
 
 <img src="runs/egc_layout.png" alt="Routed layout of egc" width="400">
 
-Release 1.0 is commit 9b37c0d. Its release run (run 014) rebuilt the block from a clean checkout
-with `make release` and ended SIGNOFF PASS at the release bars, with every recorded figure equal
-to run 013's. The hand-off views and their manifest are in `build/handoff` after `make release`
-or `make handoff`.
+Release 1.1 is the derivative outline: the same frozen RTL and floorplan on a core 849 um2
+smaller per copy, at 51.1% utilization, with fewer hold cells and less power. `make release`
+builds it from a clean checkout, signs it off at the release bars and writes the hand-off views
+with their manifest to `build/derivative/handoff`. Release 1.0 is commit 9b37c0d, on the
+outline fixed at RTL freeze. It also builds at HEAD with `VARIANT=freeze` (build tree
+`build/flow`, hand-off `build/handoff`, sign-off configuration `signoff/egc.toml`), and its
+default build gives release 1.0's final DEF unchanged.
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
@@ -20,51 +23,74 @@ the review findings in `doc/design_review.rst` and the notes for chip integratio
 
 ## Targets and results
 
-Figures are from run 013, the whole sign-off from a clean checkout at commit af2ecf0,
+Figures are those of release 1.1, from run 020, the whole sign-off of the derivative outline,
 unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 at the release bars | 013, 014 |
-| core_clk setup, SS with OCV | 941 ps, slack at least 0 | +46.0 ps (func), +494.3 ps (shift) | 013 |
-| Hold, FF | slack at least 0 | +8.4 ps in both modes | 013 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 020 |
+| core_clk setup, SS with OCV | 941 ps, slack at least 0 | +45.0 ps (func), +354.6 ps (shift) | 020 |
+| Hold, FF | slack at least 0 | +10.7 ps in both modes | 020 |
 | Throughput, cycles per batch of 128 | 512 at LANES = 4 | 512, also with every row twice | testbench workload and pairs runs |
-| Placed cells | about 48,000 | 44,865 (taps and fill aside) | 013 |
-| Utilization of the area left after macros, halos, keep-out | 52% | 49.1% routed (50.0% with taps), 47.2% placed | 013 |
-| Outline, 1.2 to 1 | fixed at RTL freeze | core 197.1 x 164.43 um, die 201.42 x 168.75 um (33,990 um2) | 013 |
-| Static IR drop per rail | at most 2% | 1.55% VDD, 1.54% VSS | 013 |
-| Power at workload activity | | 57.7 mW at TT (38.7 mW macros, estimate) | 013 |
-| Register file peak bin density (10 x 10 um) | at most 70% | 67.1% on the final layout, 62.6% placed | 013, `make final-checks` |
-| SLVT share | at most 35% | 2.9% routed, 5.1% placed | 013 |
-| Keep-out, layers, pin sides, macro orientation | as specified | floorplan check passes on the placed and the final layout | 013 |
-| Port-register skew, core_clk | at most 47 ps | 20.5 ps | 013 |
-| Global route after repair | no edge over capacity | 0 edges, tightest gcell 88% | 013, 010 |
-| Router violations, DRC, LVS | none | 0, 0 beyond the stock markers, clean | 013 |
-| Flow timing against sign-off | within 10 ps, 100 worst endpoints | registers within 10 ps, output ports 15 to 36 ps pessimistic | 009 |
-| Coverage, lines and branches | 90% | 100% and 100% | 013 |
-| Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20); all five survivors proved equivalent | 013, 012, 015, 016, 017 |
+| Placed cells | about 48,000 | 44,035 (taps and fill aside) | 020 |
+| Utilization of the area left after macros, halos, keep-out | 52% | 51.1% routed, taps and fill aside (52.1% with taps) | 020 |
+| Outline, 1.2 to 1 | derivative of the one fixed at RTL freeze | core 194.616 x 162.27 um, die 198.936 x 166.59 um (33,141 um2) | 020 |
+| Static IR drop per rail | at most 2% | 1.67% VDD, 1.49% VSS (0.33 points left to the top) | 020 |
+| Power at workload activity | | 57.0 mW at TT (38.7 mW macros, estimate) | 020 |
+| Register file peak bin density (10 x 10 um) | at most 70% | 66.6% on the final layout | 020, `make final-checks` |
+| SLVT share | at most 35% | 1.4% routed (LVT 34.6%, RVT 64.0%) | 020 |
+| Keep-out, layers, pin sides, macro orientation | as specified | floorplan check passes on the placed and the final layout | 020 |
+| Port-register skew, core_clk | at most 47 ps | 22.4 ps | 020 |
+| Global route after repair | no edge over capacity | 0 edges | 020 |
+| Router violations, DRC, LVS | none | 0, 0 beyond the stock markers in five draws of windows, clean | 020, 021 |
+| Flow timing against sign-off | within 10 ps, 100 worst endpoints | registers within 10 ps, output ports 15 to 36 ps pessimistic (release 1.0) | 009 |
+| Liberty models against flat timing | within 5 ps | all data ports but four (five paths), and the clock insertion delays | 019, 021 |
+| Coverage, lines and branches | 90% | 100% and 100% | 020 |
+| Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20); all five survivors proved equivalent | 020, 012, 015, 016, 017 |
 
-Placed cells fell from 50,670 (run 007) to 44,865 because the scan chains are now reordered by
-clock leaf after the tree, which saved about 5,900 hold buffers (run 011).
+Savings of release 1.1 against release 1.0 (runs 013 and 020, power of the logic from the
+breakdowns of runs 018 and 020):
+
+| Figure | Release 1.0 | Release 1.1 | Change |
+|---|---|---|---|
+| Die area | 33,990 um2 | 33,141 um2 | -849 um2 (-2.5%), 27,200 um2 over 32 copies |
+| Standard cell area | 7,496.5 um2 | 7,377.1 um2 | -119.4 um2 (-1.6%) |
+| Power at TT, whole block | 57.7 mW | 57.0 mW | -0.64 mW (-1.1%) |
+| Power at TT, logic without the SRAMs | 19.16 mW | 18.50 mW | -0.66 mW (-3.4%) |
+| Hold cells | 2,927 (244.3 um2) | 1,863 (124.5 um2) | -1,064 (-36%), 702 to 35 on shift paths |
+| SLVT share | 2.9% | 1.4% | -1.5 points |
+
+The shift-path hold buffers went because the scan chains are now cut from the clock tree's
+depth-first order, the functional ones shrank with the kit's delay cells, and a Vt recovery on
+the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 ## Status
 
-The block is signed off at 1.0625 GHz inside the outline fixed at RTL freeze: `make signoff`
-rebuilds it from a clean checkout to GDS and ends with SIGNOFF PASS. RTL freeze was declared at
+Release 1.1 is signed off at 1.0625 GHz on the derivative outline: `make signoff` rebuilds it
+from a clean checkout to GDS and ends with SIGNOFF PASS. `make signoff VARIANT=freeze` does the
+same for release 1.0's outline. RTL freeze was declared at
 commit 016631f, and the RTL has not changed since. After run 007 the flow's timer was brought
 into line with the sign-off (run 009), the sort channel was widened so that global routing ends
 with no overflow (run 010), the scan chains were reordered after the tree so that the accumulator
 file's density on the final layout meets its limit (run 011), and the register port monitor was
 strengthened (run 012). The five mutants that survive the testbench, 1, 3, 22, 25 and 95, were
-then proved equivalent to the frozen RTL (runs 015 to 017).
+then proved equivalent to the frozen RTL (runs 015 to 017). Release 1.1 followed from the
+breakdown of run 018 and was signed off in run 020.
 
 Still open:
 
 - The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered. The sort proofs hold for batch sizes of 1 to 128, the
   range that the register block accepts (runs 016 and 017).
-- 709 hold buffers remain on shift paths, where a chain steps between clock leaves or gates
-  (run 011). Removing them is area and power recovery work after release 1.0.
+- The block now takes 1.67 points of the 2% IR limit on VDD, against 1.55 on release 1.0, so the
+  top's mesh has 0.33 points (integration notes, Power).
+- Utilization is 51.1% taps aside. A core sized for 52.0% missed the setup floor (run 020).
+- The Liberty models differ from flat timing beyond 5 ps on the reset checks (optimistic by the
+  clock tree to the synchronizers), on two output ports whose nets reach another port, and on the
+  clock insertion delays (runs 019 and 021).
+- 572 functional hold cells sit at SRAM write-data pins, and the breakdown finds 709 repaired
+  endpoints that would keep their margin without their hold cells (run 020). Leakage at the slow
+  corner was not measured.
 - The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and in
   shift mode, so `make correlation` reports a miss there (run 009).
 - The IR feed points assume the top's M8 straps at a 43.2 um pitch (integration notes, Power).
@@ -97,7 +123,10 @@ Other targets:
 |---|---|
 | `make release` | the whole flow, the sign-off at the release bars, then `make handoff` |
 | `make signoff` | the whole block to GDS, the hand-off views and the whole sign-off run |
-| `make handoff` | the hand-off folder `build/handoff` with its manifest |
+| `make handoff` | the hand-off folder `build/derivative/handoff` with its manifest |
+| `VARIANT=freeze` | any target on release 1.0's outline, in `build/flow` and `build/handoff` |
+| `make breakdown` | power, area and hold buffers of the final layout by group (run 018) |
+| `make liberty-compare`, `make liberty-compare-control` | the Liberty models against flat timing in a small top, and the damaged-model control (run 019) |
 | `make final-checks` | floorplan check and register-file report on the final layout |
 | `make correlation` | the flow's timer against the last sign-off run, endpoint by endpoint |
 | `make signoff-quick` | slack and electrical checks only |
