@@ -14,8 +14,9 @@ lists, so it is the released layout. Everything below comes from one command:
 It took 50 s, with 4 threads in each session and one session at a time. ``scripts/breakdown.mk``
 runs the workload on the RTL and on the routed netlist (``scripts/breakdown.py``), then the
 power, timing and trial sessions of ``flow/breakdown.tcl``, and writes the tables to
-``breakdown.txt`` in the breakdown folder of the build. With ``VARIANT=derivative`` the same
-target runs on the derivative's build tree.
+``breakdown.txt`` in the breakdown folder of the build. The run was made when release 1.0 was the
+default build. Since release 1.1 it is ``make breakdown VARIANT=freeze``, and without the setting
+the same target runs on the derivative's build tree (run 020).
 
 Activity
 --------

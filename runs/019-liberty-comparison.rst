@@ -47,7 +47,8 @@ paired path by path:
 
 Without ``VIEWS_DIR`` the targets take the views of the current sources. The working tree of
 this run held flow changes whose views had not been built, so the built views were named on the
-command line. The targets never build views, and they stop when there are none. The tables, one
+command line. Since release 1.1 is the default, release 1.0's views are compared with
+``make liberty-compare VARIANT=freeze``. The targets never build views, and they stop when there are none. The tables, one
 line a path, are written to ``build/flow/liberty_compare/RUN.txt``.
 
 Tolerance

@@ -19,3 +19,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 018,full RTL,breakdown of release 1.0,44865,7497,49.1,,,,,,"make breakdown on the layout of run 014: logic 19.16 mW of 43.43 mW at TT on the workload (sign-off 57.7 mW; the gap is all in the SRAM views); clock network 9.88 mW; leakage 2.5%; 2,927 hold buffers, 702 on shift paths, 646 of them at steps across a clock gate"
 019,full RTL,Liberty models against flat timing of release 1.0,,,,,,,,,"make liberty-compare: 878 paths a mode and corner, 9 outside 5 ps in each (reset setup arcs +226 ps at SS, out_data[127] and out_ready through other ports' nets, clock insertion without derates); damaged-model control fails as it must"
 020,full RTL,derivative outline signed off,44035,7377,51.1,45.0,0.0,10.7,0 gcell edges over the adjusted capacity,0,"VARIANT=derivative, core 194.6 x 162.2 um, die 33,141 um2; tree-order scan chains, clock gates held in the tree build, delay cells for hold, Vt recovery; SIGNOFF PASS, 29 checks; IR 1.67% VDD, 1.49% VSS; power 57.0 mW at TT; 1,863 hold cells, 35 on shift paths; SLVT 1.4%, RVT 64.0%"
+021,full RTL,release 1.1 from a clean checkout,44035,7377,51.1,45.0,0.0,10.7,0 gcell edges over the adjusted capacity,0,"make release at bbc4706 with an empty build folder and HOME, 16 min 9 s; SIGNOFF PASS at the release bars, 30 checks; all 18 recorded figures equal to run 020; DEF and GDS SHA-256 equal to run 020's; DRC under seeds 2 to 5 passes; Liberty comparison 9 to 11 paths outside 5 ps, control fails as it must"

@@ -9,13 +9,15 @@ SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sor
 
 <img src="runs/egc_layout.png" alt="Routed layout of egc" width="400">
 
-Release 1.1 is the derivative outline: the same frozen RTL and floorplan on a core 849 um2
-smaller per copy, at 51.1% utilization, with fewer hold cells and less power. `make release`
-builds it from a clean checkout, signs it off at the release bars and writes the hand-off views
-with their manifest to `build/derivative/handoff`. Release 1.0 is commit 9b37c0d, on the
-outline fixed at RTL freeze. It also builds at HEAD with `VARIANT=freeze` (build tree
-`build/flow`, hand-off `build/handoff`, sign-off configuration `signoff/egc.toml`), and its
-default build gives release 1.0's final DEF unchanged.
+Release 1.1 is commit bbc4706: the derivative outline, the same frozen RTL and floorplan on a
+core 849 um2 smaller per copy, at 51.1% utilization, with fewer hold cells and less power. Its
+release run (run 021) rebuilt it from a clean checkout with `make release` and ended SIGNOFF PASS
+at the release bars, with every recorded figure, the final DEF and the GDS equal to run 020's.
+The hand-off views and their manifest are in `build/derivative/handoff`.
+
+Release 1.0 is commit 9b37c0d, on the outline fixed at RTL freeze. It also builds at HEAD with
+`VARIANT=freeze` (build tree `build/flow`, hand-off `build/handoff`, sign-off configuration
+`signoff/egc.toml`), which gives release 1.0's final DEF unchanged.
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
@@ -28,7 +30,7 @@ unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 020 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 at the release bars | 020, 021 |
 | core_clk setup, SS with OCV | 941 ps, slack at least 0 | +45.0 ps (func), +354.6 ps (shift) | 020 |
 | Hold, FF | slack at least 0 | +10.7 ps in both modes | 020 |
 | Throughput, cycles per batch of 128 | 512 at LANES = 4 | 512, also with every row twice | testbench workload and pairs runs |
