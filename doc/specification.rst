@@ -868,7 +868,8 @@ counter). LANES = 2 has not been taken further.
 
 The clock trees, hold and port buffers and timing repair bring the signed-off block to 44,865
 placed cells, taps and fill aside (run 013). Run 007 had 50,670, and the difference is mostly the
-hold buffers that the scan reorder saved (Test). The sign-off counts 39,042 cells after synthesis,
+hold buffers that the scan reorder saved (Test). Release 1.1 has 44,035 (run 020), with fewer and
+smaller hold cells (Derivative outline). The sign-off counts 39,042 cells after synthesis,
 which is the figure of run 004 without the eight macros.
 
 Area and outline
