@@ -26,8 +26,19 @@ else ifeq ($(VARIANT),derivative)
   SIGNOFF_DIR    := build/derivative/signoff
   HANDOFF_DIR    := build/derivative/handoff
   LAYOUT_VTS     := L SL R
+else ifeq ($(VARIANT),grade1200)
+  BUILD          := build/grade1200/flow
+  PICTURE        := runs/egc_layout_grade1200.png
+  SETTING_FILES  := flow/settings.tcl flow/settings_derivative.tcl flow/settings_grade1200.tcl
+  SIGNOFF_CONFIG := signoff/egc_grade1200.toml
+  SIGNOFF_DIR    := build/grade1200/signoff
+  HANDOFF_DIR    := build/grade1200/handoff
+  LAYOUT_VTS     := L SL R
+  FUNC_SDC       := constraints/egc_func_grade1200.sdc
+  SHIFT_SDC      := constraints/egc_shift_grade1200.sdc
+  DESIGN_FILE    := design_grade1200.json
 else
-  $(error VARIANT is freeze or derivative, not $(VARIANT))
+  $(error VARIANT is freeze, derivative or grade1200, not $(VARIANT))
 endif
 
 include tools/flow.mk
@@ -65,8 +76,10 @@ DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRH
 
 # Sources
 RTL_FILES ?= rtl/egc_config_pkg.sv $(filter-out rtl/egc_config_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC  := constraints/egc_func.sdc
-SHIFT_SDC := constraints/egc_shift.sdc
+FUNC_SDC    ?= constraints/egc_func.sdc
+SHIFT_SDC   ?= constraints/egc_shift.sdc
+DESIGN_FILE ?= design.json
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 SETTINGS  := $(lastword $(SETTING_FILES))
 COMMON    := $(SETTING_FILES) flow/common.tcl $(TIMER_HOOK)
 CORNERS   := $(COMMON) flow/corners.tcl

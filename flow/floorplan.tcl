@@ -157,15 +157,74 @@ proc port_names {pattern} {
   return $names
 }
 
-set south_names {}
-foreach pattern {cfg_* core_* scan_*} {
-  set south_names [concat $south_names [port_names $pattern]]
+# Signal pins copied from an abstract, shape for shape, where the settings name one
+proc abstract_pins {path} {
+  set pins {}
+  set name ""
+  set layer ""
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set name [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$name ne ""} {
+          lappend pins $name $layer [lrange $words 1 4]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $name} {
+          set name ""
+        }
+      }
+    }
+  }
+  close $file
+  return $pins
 }
-set ingress_top [expr {$row_y - $macro_halo}]
-set egress_top [expr {$keepout_y - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names in_*] -region left:0-$ingress_top
-set_io_pin_constraint -pin_names [port_names out_*] -region right:0-$egress_top
-set_io_pin_constraint -pin_names $south_names -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:*
+
+if {[info exists pin_abstract]} {
+  set tech [ord::get_db_tech]
+  set placed 0
+  foreach {name layer_name rect} [abstract_pins $pin_abstract] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$bterm getBPins]]} {
+      error "pin $name has two shapes in $pin_abstract"
+    }
+    lassign $rect x1 y1 x2 y2
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [microns $x1] [microns $y1] [microns $x2] [microns $y2]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "pin [$bterm getName] is missing from $pin_abstract"
+    }
+  }
+  puts "pins copied from $pin_abstract: $placed"
+} else {
+  set south_names {}
+  foreach pattern {cfg_* core_* scan_*} {
+    set south_names [concat $south_names [port_names $pattern]]
+  }
+  set ingress_top [expr {$row_y - $macro_halo}]
+  set egress_top [expr {$keepout_y - $macro_halo}]
+  set_io_pin_constraint -pin_names [port_names in_*] -region left:0-$ingress_top
+  set_io_pin_constraint -pin_names [port_names out_*] -region right:0-$egress_top
+  set_io_pin_constraint -pin_names $south_names -region bottom:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:*
+}
 
 save_stage floorplan

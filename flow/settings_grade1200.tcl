@@ -1,0 +1,19 @@
+# Layout settings of the 1.2 GHz grade (release 1.2), on top of those of the derivative outline
+source [file join [file dirname [info script]] settings_derivative.tcl]
+
+# Floorplan: the signal pins are copied from the abstract of release 1.1, so that the die's
+# floorplan takes either grade
+set pin_abstract views/derivative/egc.lef
+
+# Power grid: the block draws about 15% more at 833 ps, so the M5 and M6 straps are made wider
+# to hold the block's share of the static drop at that of release 1.1. The M7 straps, which are
+# the abstract's supply pins, stay as they are.
+set m5_width 0.216
+set m6_width 0.416
+
+# Timing repair: an output port that shares its net with another port gets a buffer of its own
+set port_own_driver 1
+
+# Vt recovery: the setup slack in ps that it leaves in the flow's timing, the flow's 5 ps margin
+# and 5 ps for the spread between the flow's and the sign-off's timing
+set recovery_setup_margin 10
