@@ -24,6 +24,32 @@ proc master_of {iterm} {
   [[$iterm getInst] getMaster] getName
 }
 
+# Where the settings ask for it, an output port gets a buffer between its net and the pin alone,
+# and the wire from that buffer to the pin is kept from the later repairs. The top then sees one
+# pin on each net and a driver that loads nothing else. A buffer on the whole net, as below, would
+# also drive the other loads of the net, such as the logic behind a chain's last flop.
+proc own_port_buffer {bterm x y} {
+  set block [ord::get_db_block]
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] own_port_buffer_$name]
+
+  # The pin's net keeps the pin's name, as readers of the DEF take a net of that name for the pin
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename own_port_in_$name
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [$buffer getName]
+  set_dont_touch [get_nets [$port_net getName]]
+}
+set own_outputs [expr {[info exists port_own_driver] && $port_own_driver}]
+
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -32,6 +58,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set cells [$net getITerms]
+  lassign [$bterm getFirstPinLocation] found x y
   if {[$bterm getIoType] eq "INPUT"} {
     if {[llength $cells] == 1 && [string match BUF* [master_of [lindex $cells 0]]]} {
       continue
@@ -41,11 +68,15 @@ foreach bterm [$block getBTerms] {
     if {$kind ne "cell" || [string match TIE* [master_of $driver]]} {
       continue
     }
-    if {[llength $cells] == 1 && [string match BUF* [master_of $driver]]} {
+    if {[llength $cells] == 1 && [string match BUF* [master_of $driver]] && [llength [$net getBTerms]] == 1} {
+      continue
+    }
+    if {$own_outputs} {
+      own_port_buffer $bterm $x $y
+      incr buffered
       continue
     }
   }
-  lassign [$bterm getFirstPinLocation] found x y
   port_buffer $net $x $y
   incr buffered
 }
