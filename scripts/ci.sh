@@ -23,6 +23,7 @@ step() {
 step model_tests python3 -m pytest -q model
 step cases_current python3 model/gen_cases.py --check
 step cases_model python3 model/egc_model.py
+step grade_design python3 scripts/grade_design_check.py design.json design_grade1200.json
 step function signoff run signoff/egc_derivative.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step lanes2 make lanes2-sim
 step place make place
