@@ -300,6 +300,21 @@ $(CORRELATION_DIR)/%.slack:
 	mv $@.tmp $@
 	if [ -e $@.tmp.paths ]; then mv $@.tmp.paths $@.paths; fi
 
+# Setup slack at SS of every endpoint of one stage's database, by unit (UNIT_STAGE is
+# place_detail, cts, route_global or final)
+UNIT_STAGE ?= place_detail
+UNIT_DIR   := $(BUILD)/unit_slack/$(UNIT_STAGE)
+unit_stage_settings = $(if $(filter place_detail,$(UNIT_STAGE)),,UNIT_SLACK_PROPAGATED=1) \
+  $(if $(filter final,$(UNIT_STAGE)),UNIT_SLACK_SPEF=$(ROOT)/$(FINAL_DIR)/egc.spef)
+
+.PHONY: unit-slack
+unit-slack:
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	STAGE_IN=$(ROOT)/$(BUILD)/$(UNIT_STAGE)/latest/$(UNIT_STAGE).odb UNIT_SLACK_OUT=$(ROOT)/$(UNIT_DIR) \
+	  $(unit_stage_settings) $(call run_layout,flow/unit_slack.tcl,$(UNIT_DIR)/unit_slack.log) > /dev/null \
+	  || { tail -20 $(UNIT_DIR)/unit_slack.log; exit 1; }
+	python3 scripts/unit_slack.py $(UNIT_DIR)/endpoints.rpt --margin 5 --window 100 | tee $(UNIT_DIR)/units.txt
+
 # Sign-off of constraints and taps on the placed layout
 early: $(EARLY_DIR)/write_early_def.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
