@@ -411,3 +411,6 @@ include scripts/breakdown.mk
 
 # Liberty models against flat timing in a small top
 include scripts/liberty_compare.mk
+
+# Leakage at every corner
+include scripts/leakage.mk

@@ -117,19 +117,28 @@ points to the top. The derivative puts the same grid under 6% more cell area per
 measures more, so the block's share is now 1.67 points:
 
 =============================================  ==========================================
-Figure (run 020)                               Value
+Figure (run 020, repeated in run 021)          Value
 =============================================  ==========================================
 Static IR drop, VDD                            1.67% (11.7 mV), at (46.8, 45.6) um
 Static IR drop, VSS                            1.49% (10.4 mV), at (46.8, 45.4) um
 Left for the top's mesh, worst rail            0.33 points of the 2%
-Power at workload activity, TT                 57.0 mW
-Of it, the macros                              38.7 mW, as their typical-only views state
-Of it, leakage                                 1.1 mW
+Power at workload activity, TT                 57.0 mW, view power and counted macro
+                                               power together
+View power, whole block                        42.6 mW
+View power, the eight macros                   24.3 mW, 3.0 to 3.1 mW a macro
+Counted macro power                            14.4 mW
+Macros in the 57.0 mW                          38.7 mW
+Leakage                                        1.08 mW, 1.03 mW of it in the macro views
 =============================================  ==========================================
 
-The macro power is what the SRAMs' typical-only Liberty views state, so the macro figure, the
-total and the drop that rests on them are estimates. The activity comes from the testbench's
-workload run without cell delays, so glitch power is left out.
+The view power is what the sign-off's timer finds from the Liberty views at the workload's
+activity, the macros included. On top of each macro's view the sign-off counts a fixed power
+from the specification's limits, 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro,
+14.4 mW for the eight. The 57.0 mW is the sum of the two. The static drop analysis loads every
+macro with its view power plus its fixed power, so the drop rests on the same 57.0 mW. The macro
+figures come from the SRAMs' typical-only views and from these fixed figures, so the macro power,
+the total and the drop are estimates. The activity comes from the testbench's workload run
+without cell delays, so glitch power is left out.
 
 Keep-out
 ========
@@ -253,6 +262,17 @@ latch. The top stitches each chain on
 its own clock, to the test controller or to chains of other blocks. Where it joins chain 7 to a
 chain on another clock, or one of chains 0 to 6 to a chain outside the ``core_clk`` domain, it
 must put a lockup latch between them.
+
+The last flop of a chain can also be a port register, and then a scan output and a data output are
+driven from the same flop. On release 1.1 the register of ``cfg_rdata[13]`` ends chain 7. Its buffer
+drives the net of ``scan_out[7]`` (``_06278_`` in the final DEF), and that net also feeds one
+inverter and the output buffer of ``cfg_rdata[13]``. On release 1.0 the register of
+``out_data[127]`` ends chain 6, and the net of ``scan_out[6]`` (``_07048_``) feeds the buffer of
+``out_data[127]`` through five inverters. The PINS section of each final DEF gives every pin a net
+of its own, so the top does not see two pins on one net. The load that the top puts on the scan
+output still sets the delay to the data pin. The Liberty models take the extremes of that load and
+read ``cfg_rdata[13]`` up to 286 ps pessimistic at SS (run 021), and ``out_data[127]`` up to 225 ps
+on release 1.0 (run 019).
 
 Sign-off
 ========
@@ -413,7 +433,11 @@ Insertion delay, core_clk (SS, TT, FF)    249, 187, 152 ps
 Insertion delay, cfg_clk (SS, TT, FF)     90, 66, 52 ps
 Port-register skew, core_clk, SS          20.5 ps over 359 registers
 Slack, func setup SS and hold FF          +46.0 ps and +8.4 ps
-Power at TT on the workload               57.7 mW
+Power at TT on the workload               57.7 mW in run 014, 43.3 mW of view power and
+                                          14.4 mW counted for the macros
+Macros                                    38.7 mW, 24.3 mW of view power and the 14.4 mW
+                                          counted
+Leakage at TT                             1.11 mW, 1.03 mW of it in the macro views
 Scan chains                               reordered by clock leaf within each chain, lengths
                                           1,578, 1,579, 1,577, 1,578 x 4 and 88
 Committed views                           ``views/egc.lef`` and ``views/egc_*.lib``
