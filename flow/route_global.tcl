@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 
 # The floorplan's default M4 tracks lie 9 nm off the SRAM pins, which leaves the router no
 # access point on any of them. The M4 grid is moved onto the pins here, and the
-# block's own M4 pins follow it by the same few nanometres. Nothing moves once the tracks agree.
+# block's own M4 pins follow it by the same few nanometres. Nothing moves once the tracks agree,
+# and pins copied from an abstract, which already sit on the moved grid, stay where they are.
 set m4 [[ord::get_db_tech] findLayer M4]
 set grid [$block findTrackGrid $m4]
 lassign [$grid getGridPatternX 0] x_origin x_count x_step
@@ -38,6 +39,10 @@ if {$shift != 0} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] ne $m4} {
+          continue
+        }
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($center - $y_origin - $shift) % $y_step == 0} {
           continue
         }
         set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
