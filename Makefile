@@ -37,6 +37,9 @@ else ifeq ($(VARIANT),grade1200)
   FUNC_SDC       := constraints/egc_func_grade1200.sdc
   SHIFT_SDC      := constraints/egc_shift_grade1200.sdc
   DESIGN_FILE    := design_grade1200.json
+  PIN_REFERENCE  := views/derivative/egc.lef
+  OWN_PORT_DRIVERS := yes
+  TOP_SDC_SUFFIX := _grade1200
 else
   $(error VARIANT is freeze, derivative or grade1200, not $(VARIANT))
 endif
@@ -258,6 +261,8 @@ signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE) handoff-views
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(FINAL_DEF)
+	$(if $(PIN_REFERENCE),python3 scripts/abstract_pins_check.py $(VIEWS_DIR)/egc.lef $(PIN_REFERENCE))
+	$(if $(OWN_PORT_DRIVERS),python3 scripts/port_nets_check.py $(FINAL_DEF))
 	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full
 

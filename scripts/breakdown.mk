@@ -25,11 +25,11 @@ breakdown: $(BREAKDOWN_INPUTS)
 # Workload on the RTL, then on the routed netlist with a dump of its nets
 	printf '%s\n' $(RTL_FILES) $(BREAKDOWN_MODELS) tb/egc_tb.sv > $(BREAKDOWN_DIR)/rtl/files.f
 	$(call run_bench_build,egc_tb,$(BREAKDOWN_DIR)/rtl/obj,$(BREAKDOWN_DIR)/rtl/files.f)
-	timeout 300 $(BREAKDOWN_DIR)/rtl/obj/bench +test=workload > $(BREAKDOWN_DIR)/rtl/workload.log 2>&1
+	timeout 300 $(BREAKDOWN_DIR)/rtl/obj/bench +test=workload +period_ns=$(CORE_PERIOD_NS) > $(BREAKDOWN_DIR)/rtl/workload.log 2>&1
 	python3 scripts/breakdown.py activity --netlist $(FINAL_DIR)/egc.v --liberty "$(BREAKDOWN_CELLS)" \
 	  --models "$(BREAKDOWN_MODELS)" --top $(BREAKDOWN_TOP) --reference $(BREAKDOWN_DIR)/rtl/workload.log \
 	  --out $(BREAKDOWN_DIR)/activity \
-	  --simulate "$(call run_netsim,$(BREAKDOWN_TOP),$(BREAKDOWN_DIR)/activity/files.f) +test=workload"
+	  --simulate "$(call run_netsim,$(BREAKDOWN_TOP),$(BREAKDOWN_DIR)/activity/files.f) +test=workload +period_ns=$(CORE_PERIOD_NS)"
 
 # Power at TT on that activity in functional mode, hold timing at FF of the final and the
 # pre-repair layout in each mode, and the hold buffers that repair and global routing had added

@@ -19,7 +19,7 @@ CONTROL_PATHS = "out_index[3] setup" "out_index[3] hold" "in_valid hold"
 # One timing session: top (model or flat), run (mode_corner), Liberty model, output folder
 define time_top
 mkdir -p $(4) && rm -f $(4)/$(2)_$(1).tsv
-TOP_BLOCK=$(1) TOP_CORNER=$(call compare_word,$(2),2) TOP_SDC=$(ROOT)/constraints/egc_top_$(call compare_word,$(2),1).sdc \
+TOP_BLOCK=$(1) TOP_CORNER=$(call compare_word,$(2),2) TOP_SDC=$(ROOT)/constraints/egc_top_$(call compare_word,$(2),1)$(TOP_SDC_SUFFIX).sdc \
   TOP_NETLIST=$(ROOT)/$(LIBERTY_COMPARE_TOP) BLOCK_LEF=$(ROOT)/$(VIEWS_DIR)/egc.lef $(if $(3),BLOCK_MODEL=$(ROOT)/$(3)) \
   BLOCK_NETLIST=$(ROOT)/$(VIEWS_DIR)/egc.v BLOCK_SPEF=$(ROOT)/$(VIEWS_DIR)/egc_$(call compare_word,$(2),2).spef \
   CORNER_LIB_FILES="$(compare_libs_$(call compare_word,$(2),2))" TOP_OUT=$(ROOT)/$(4)/$(2)_$(1).tsv \
