@@ -77,6 +77,9 @@ LEF_FILES  := $(TECH_LEF) $(foreach vt,$(LAYOUT_VTS),$(LEF_DIR)/asap7sc7p5t_28_$
 # and clock gates come only from the scan swap and the RTL.
 DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQN*
 
+# A make called from a recipe gets the exported list below with the high-Vt cells already in it
+DONT_USE_CELLS := $(filter-out *_ASAP7_75t_R,$(DONT_USE_CELLS))
+
 # Sources
 RTL_FILES ?= rtl/egc_config_pkg.sv $(filter-out rtl/egc_config_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC    ?= constraints/egc_func.sdc

@@ -17,3 +17,7 @@ set port_own_driver 1
 # Vt recovery: the setup slack in ps that it leaves in the flow's timing, the flow's 5 ps margin
 # and 5 ps for the spread between the flow's and the sign-off's timing
 set recovery_setup_margin 10
+
+# A moved cell keeps the slews at its loads under 150 ps at SS. Above that the flow's timer reads
+# up to 12 ps below the sign-off's on the recovered high-Vt nets (run 023).
+set recovery_max_slew 150
