@@ -11,8 +11,12 @@ set pin_abstract views/derivative/egc.lef
 set m5_width 0.216
 set m6_width 0.416
 
-# Timing repair: an output port that shares its net with another port gets a buffer of its own
+# Timing repair: every output port gets a buffer that drives its pin alone
 set port_own_driver 1
+
+# Routed ECO: hold cells come out where the extracted wires leave the hold margin and 10 ps more
+# without them. With 5 ps the routed result fell to +3.2 ps at FF, under the margin (run 023).
+set hold_trim_guard 10
 
 # Vt recovery: the setup slack in ps that it leaves in the flow's timing, the flow's 5 ps margin
 # and 5 ps for the spread between the flow's and the sign-off's timing
