@@ -332,17 +332,86 @@ work on it (F1 to F5).
      - run 019
      - passed
 
+Release 1.2
+===========
+
+The plan of the 1.2 GHz grade (release 1.2) got the same review before any work on it (G1 to
+G4), and release 1.1 was reviewed after its release run (H1 and H2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - At 833 ps the logic, the SRAM views and the counted macro power rise by about 13%, so
+       release 1.1's grid would give about 1.9% of drop and leave the top's mesh 0.1 points. The
+       hot spot lies beside a VDD M7 strap, and the M7 straps are the abstract's supply pins.
+     - serious
+     - The grade's M5 and M6 straps are wider (0.216 and 0.416 um). The M7 straps and supply pins
+       stay as on release 1.1.
+     - static IR drop of run 023, on release 1.1's grid first (1.71% and 1.67%)
+     - passed. 1.46% VDD and 1.41% VSS, under release 1.1's 1.67 points
+   * - G2
+     - The shift constraints bound the resets and both crossings at 941 ps, and the shared
+       sign-off settings name the 941 ps constraint files for every configuration. Editing them
+       would move release 1.1's synthesis and views.
+     - serious
+     - Constraint files of the grade's own for both modes, every bound at 833 ps, named in the
+       grade's own mode table. The released files and mode tables are unchanged.
+     - sign-off of run 023; released final DEFs rebuilt byte for byte after each shared change
+     - passed
+   * - G3
+     - The bench and the power workload run core_clk at the locked design file's 941 ps, so power
+       and drop could not be judged at 833 ps.
+     - serious
+     - A design file of the grade's own, equal to ``design.json`` but for core_clk and the
+       constraints. A check in CI holds it so, and fails on a copy with one bench run dropped.
+     - power check of run 023 (workload at 0.833 ns), ``grade_design`` step of CI
+     - passed
+   * - G4
+     - The plan took the shortfall and the path groups from the recovered layout, whose slacks are
+       flat at the recovery floor.
+     - minor
+     - The groups are ranked from the first placed run at 833 ps.
+     - run 022
+     - passed. No group fell short by more than 8.2 ps, and repair closed them
+   * - H1
+     - The integration notes gave the macros 38.7 mW as their views' figure. The views give 24.3 mW
+       and the drop analysis counts 14.4 mW more.
+     - minor
+     - The Power tables of both releases show view power and counted power apart.
+     - integration notes, Power and Release 1.0
+     - passed
+   * - H2
+     - An output port's net reaches another port through the logic behind it (``cfg_rdata[13]``
+       and ``scan_out[7]`` on release 1.1, ``out_data[127]`` and ``scan_out[6]`` on release 1.0),
+       and the Liberty model is off by up to 286 ps there.
+     - serious
+     - Every output of the grade is driven by a buffer of its own. ``scripts/port_nets_check.py``
+       checks it on the final DEF. The notes name the nets of the released layouts.
+     - ``make signoff VARIANT=grade1200``; the check fails on both released layouts (10 and 13
+       ports); Liberty comparison of run 023
+     - passed on the grade. The released layouts keep their nets
+
 Still open
 ==========
 
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
-021, the others in run 013. These points remain open:
+021, G1 to G4, H1 and H2 in runs 022 and 023, the others in run 013. These points remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered (runs 016 and 017).
-* The Liberty models differ from flat timing beyond 5 ps on the reset checks, on two output
-  ports whose nets reach a scan output or another port, and on the clock insertion delays
-  (runs 019 and 021).
+* The Liberty models differ from flat timing beyond 5 ps on the reset checks and on the clock
+  insertion delays, and on release 1.1 and 1.0 also on two output ports whose nets reach a scan
+  output or another port (runs 019, 021 and 023).
+* On the 1.2 GHz grade the flow reads one SRAM write-data pin 19.1 ps below the sign-off at SS
+  (run 023).
 * The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and
   in shift mode (run 009).
 * The IR feed points rest on an assumed pitch of the top's M8 straps until the top's grid is

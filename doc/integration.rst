@@ -13,7 +13,8 @@ The block is flat, on ASAP7, with eight SRAM macros, and runs ``core_clk`` at 94
 the derivative outline. Figures are from run 020, the whole sign-off of that layout, unless
 another source is named, and release 1.1 (run 021) rebuilt the same layout. Release 1.0 (commit
 9b37c0d, runs 013 and 014) has the outline fixed at RTL freeze, and Release 1.0 below lists where
-it differs.
+it differs. Release 1.2 is a faster grade of release 1.1 at 833 ps (1.2 GHz) on the same outline
+and pins, and the section 1.2 GHz grade lists where it differs.
 
 Outline
 =======
@@ -220,7 +221,10 @@ scan_*     4 ns in shift  4 ns in shift  5 fF         376 ps in functional mode
 The 358 port registers of ``core_clk`` lie within 22.4 ps of the mean arrival at SS (15.3 ps at
 TT, 11.5 ps at FF), against a limit of 47 ps. The 83 port registers of ``cfg_clk`` lie within
 2.4 ps. Each input port goes into one BUFx2 first, and each output gets a BUFx2 unless its driver
-is already a buffer of its own. The sign-off found no port that meets logic without a buffer.
+is already a buffer of its own. The sign-off found no port that meets logic without a buffer. On
+the released layouts the output's buffer also drives the other loads of its net for 10 outputs
+(13 on release 1.0), the eight scan outputs among them (Scan). The 1.2 GHz grade gives each
+output a buffer that drives its pin alone.
 
 ``out_ready`` is the one input that meets logic before a flop. It drives the load enables of the
 row port registers, whose budget is in the specification (Timing budgets). The reset pins have no
@@ -447,6 +451,54 @@ The pin positions of release 1.0 differ from the table in Outline by up to 2.5 u
 edges, and ``scan_in[6]`` and ``scan_in[7]`` sit at the south-east corner (x = 200.304 and
 200.400 um). Its abstract gives them.
 
+1.2 GHz grade (release 1.2)
+===========================
+
+The 1.2 GHz grade runs ``core_clk`` at 833 ps for the accelerator's faster product. It has the
+function, ports, outline, signal pins and macro plan of release 1.1, so the die's floorplan takes
+either grade unchanged. It is built with ``VARIANT=grade1200``, its views are committed under
+``views/grade1200``, and ``make handoff VARIANT=grade1200`` fills ``build/grade1200/handoff``.
+These figures are from run 023 and differ from release 1.1:
+
+========================================  ==========================================================
+Item                                      1.2 GHz grade
+========================================  ==========================================================
+core_clk                                  833 ps in functional mode, 10 ns in shift
+Ingress budgets (``in_*``)                333 ps in and out (40%), 3 fF
+Egress budgets (``out_*``)                416.5 ps in and out (50%), 10 fF
+Register port (``cfg_*``)                 1.8 ns on cfg_clk, as release 1.1
+Scan ports                                333 ps in functional mode, 4 ns in shift
+Crossing and reset bounds                 833 ps in both modes
+Clock arrival, core_clk (SS, TT, FF)      285, 214, 174 ps
+Clock arrival, cfg_clk (SS, TT, FF)       119, 86, 67 ps
+Port-register skew, core_clk, SS          14.3 ps over 360 registers (limit 41.6 ps)
+Slack, func setup SS and hold FF          +30.4 ps and +9.4 ps
+Signal pins                               equal to release 1.1's abstract in every shape, held so
+                                          by ``scripts/abstract_pins_check.py``
+Supply pins                               the M7 straps of release 1.1, unchanged (Power)
+Grid under them                           M5 straps 0.216 um and M6 straps 0.416 um wide (0.12
+                                          and 0.288 um on release 1.1), same pitches
+Static IR drop                            1.46% VDD, 1.41% VSS at the same feed points, 0.54
+                                          points left to the top
+Power per copy at TT, workload at 833 ps  65.5 mW: 49.2 mW of view power (27.3 mW of it in the
+                                          SRAM views) and 16.3 mW counted for the macros
+Leakage, SS, TT, FF                       1.46, 1.08, 1.06 mW, 1.03 mW of each in the SRAM views
+Cells                                     44,116 (7,441.7 um2), utilization 51.5% taps aside
+                                          (52.5% with taps)
+Vt mix                                    LVT 38.7%, SLVT 1.1%, RVT 60.2%
+Output ports                              each driven by a buffer of its own, no net reaches two
+                                          ports
+Throughput                                512 cycles a batch, 426.5 ns
+Committed views                           ``views/grade1200/egc.lef`` and ``egc_*.lib``
+========================================  ==========================================================
+
+The grade's budgets are the same shares of the shorter period, so the distributor and the engine
+must meet them at 833 ps. They count from the mean clock arrival at the block's registers, as on
+release 1.1, and the top balances its clocks against the arrivals above, which lie 25 ps later at
+SS than release 1.1's because the grade's tree has 875 buffers against 703. The power per copy is
+15% above release 1.1's, 2.09 W for 32 copies against 1.83 W, and the top's mesh must carry that.
+The SRAM figures rest on typical-only views and are estimates.
+
 What was not checked
 ====================
 
@@ -456,9 +508,11 @@ What was not checked
   * The setup checks of ``core_rst_n`` and ``cfg_rst_n`` read 229 and 106 ps optimistic at SS in
     the model, by the clock tree to their synchronizers. A top that times its resets through the
     model must add that tree delay to their bound.
-  * ``cfg_rdata[13]`` (``out_data[127]`` on release 1.0) shares its output buffer's net with
-    ``scan_out[7]`` (``scan_out[6]``), and ``out_ready`` meets ``out_valid``'s net at a gate. The
-    model takes the extremes of the other port's load there and reads up to 286 ps pessimistic.
+  * ``cfg_rdata[13]`` (``out_data[127]`` on release 1.0) is driven through the net of
+    ``scan_out[7]`` (``scan_out[6]``), and ``out_ready`` meets ``out_valid``'s net at a gate (Scan).
+    The model takes the extremes of the other port's load there and reads up to 286 ps
+    pessimistic. The 1.2 GHz grade gives every output a driver of its own, and its models agree
+    on every data port.
   * The models' clock insertion delays carry no derates and differ by 6 to 14 ps from flat
     timing with its 5% OCV.
 * The abstract has not been used in a top placement or route.
@@ -469,7 +523,8 @@ What was not checked
   analyzed.
 * There are no RC corners beyond the one rules set. The wire capacitance is 55.9 pF at SS, TT
   and FF alike.
-* Leakage was not analyzed at the slow corner, where the Vt recovery saves most.
+* Leakage was measured at SS, TT and FF (``make leakage``) with the SRAMs' typical figure at
+  every corner, so the totals are estimates.
 * The kit has no antenna rules, so antennas were not checked.
 * The port budgets were set for the neighbours described above and have not been checked against
   the distributor's or the engine's own timing.

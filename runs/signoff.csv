@@ -34,7 +34,7 @@ egc_derivative,wire_length_um,368735
 egc_grade1200,batch_cycles_vs_plan,1
 egc_grade1200,bench_batch_cycles,512
 egc_grade1200,bench_lanes,4
-egc_grade1200,cell_area_um2,7502.34
+egc_grade1200,cell_area_um2,7441.72
 egc_grade1200,core_area_um2,31580.3
 egc_grade1200,die_area_um2,33140.7
 egc_grade1200,excepted_endpoints,316
@@ -42,8 +42,8 @@ egc_grade1200,exceptions,14
 egc_grade1200,hold_slack_ns,0.009441
 egc_grade1200,max_delays_ns,0.833
 egc_grade1200,period_ns,0.833
-egc_grade1200,power_mw,65.5623
-egc_grade1200,setup_slack_ns,0.030473
+egc_grade1200,power_mw,65.4615
+egc_grade1200,setup_slack_ns,0.030443
 egc_grade1200,synth_cells,39225
 egc_grade1200,timed_endpoints,47820
-egc_grade1200,wire_length_um,393127
+egc_grade1200,wire_length_um,392535

@@ -15,6 +15,11 @@ release run (run 021) rebuilt it from a clean checkout with `make release` and e
 at the release bars, with every recorded figure, the final DEF and the GDS equal to run 020's.
 The hand-off views and their manifest are in `build/derivative/handoff`.
 
+Release 1.2 is the 1.2 GHz grade (`VARIANT=grade1200`): the same frozen RTL, outline and
+signal pins as release 1.1, with `core_clk` at 833 ps, its own constraints, design file,
+settings and sign-off configuration (`signoff/egc_grade1200.toml`). Its whole sign-off (run 023)
+ends SIGNOFF PASS, and its release run is run 024. Release 1.1 stays the default build.
+
 Release 1.0 is commit 9b37c0d, on the outline fixed at RTL freeze. It also builds at HEAD with
 `VARIANT=freeze` (build tree `build/flow`, hand-off `build/handoff`, sign-off configuration
 `signoff/egc.toml`), which gives release 1.0's final DEF unchanged.
@@ -38,7 +43,7 @@ unless another run is named.
 | Utilization of the area left after macros, halos, keep-out | 52% | 51.1% routed, taps and fill aside (52.1% with taps) | 020 |
 | Outline, 1.2 to 1 | derivative of the one fixed at RTL freeze | core 194.616 x 162.27 um, die 198.936 x 166.59 um (33,141 um2) | 020 |
 | Static IR drop per rail | at most 2% | 1.67% VDD, 1.49% VSS (0.33 points left to the top) | 020 |
-| Power at workload activity | | 57.0 mW at TT (38.7 mW macros, estimate) | 020 |
+| Power at workload activity | | 57.0 mW at TT (24.3 mW of SRAM view power and 14.4 mW counted for the macros, estimates) | 020 |
 | Register file peak bin density (10 x 10 um) | at most 70% | 66.6% on the final layout | 020, `make final-checks` |
 | SLVT share | at most 35% | 1.4% routed (LVT 34.6%, RVT 64.0%) | 020 |
 | Keep-out, layers, pin sides, macro orientation | as specified | floorplan check passes on the placed and the final layout | 020 |
@@ -62,6 +67,47 @@ breakdowns of runs 018 and 020):
 | Hold cells | 2,927 (244.3 um2) | 1,863 (124.5 um2) | -1,064 (-36%), 702 to 35 on shift paths |
 | SLVT share | 2.9% | 1.4% | -1.5 points |
 
+## The 1.2 GHz grade
+
+The grade's targets are the specification's with `core_clk` at 833 ps (ingress 333 ps, egress
+416.5 ps, port-register skew 41.6 ps) on release 1.1's outline. Figures are from run 023, the
+whole sign-off of `signoff/egc_grade1200.toml`.
+
+| Target | Grade's bound | 1.2 GHz grade (run 023) | Release 1.1 (run 020) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks and the record written | SIGNOFF PASS, 29 checks |
+| Setup at SS with OCV, func and shift | at least 0 | +30.4 ps, +273.9 ps | +45.0 ps, +354.6 ps at 941 ps |
+| Hold at FF | at least 0 | +9.4 ps | +10.7 ps |
+| Flow against sign-off, register endpoints | within 10 ps | every flop at func SS; one SRAM write-data pin 19.1 ps pessimistic, and port-started scan paths 11 to 25 ps pessimistic at TT and in shift | within 9.4 ps at func SS |
+| SLVT share (LVT, RVT) | at most 35% | 1.1% (38.7%, 60.2%) | 1.4% (34.6%, 64.0%) |
+| Static IR drop per rail | at most 2%, and release 1.1's 1.67 points | 1.46% VDD, 1.41% VSS | 1.67%, 1.49% |
+| Register file peak bin | at most 70% | 67.6% | 66.6% |
+| Port-register skew, core_clk | at most 41.6 ps | 14.3 ps | 22.4 ps |
+| Global route, router, DRC, LVS | no overflow or violation | 0 edges, 0 violations, DRC under seeds 1 to 5 and LVS pass | the same |
+| Die and signal pins | release 1.1's | 198.936 x 166.59 um, all 439 pins equal to release 1.1's abstract | |
+| Utilization, taps aside (with taps) | 52%, within one point | 51.5% (52.5%) | 51.1% (52.1%) |
+| Batch of 128 lookups | 512 cycles | 512 cycles, 426.5 ns | 512 cycles, 481.8 ns |
+| Output ports with a driver of their own | every port | all 206 | 196 of 206 |
+
+What the grade costs against release 1.1:
+
+| Figure | Release 1.1 | 1.2 GHz grade | Change |
+|---|---|---|---|
+| Power at TT on the workload | 57.0 mW | 65.5 mW | +8.4 mW (+15%) |
+| Logic power without the SRAMs (breakdown) | 18.50 mW | 22.04 mW | +3.54 mW (+19%) |
+| Leakage at SS, TT, FF | 1.44, 1.07, 1.06 mW | 1.46, 1.08, 1.06 mW | +0.02 mW at SS |
+| SLVT cells | 631 (1.4%) | 488 (1.1%) | -143 |
+| Standard cell area | 7,377.1 um2 | 7,441.7 um2 | +64.6 um2 (+0.9%) |
+| Hold cells | 1,863 (35 on shift paths) | 1,781 (25 on shift paths) | -82 (-4%) |
+| Clock tree buffers | 703 | 875 | +172 |
+
+The grade closed with the flow's own repair at 833 ps (run 022): after the clock tree the worst
+group missed the flow's 5 ps margin by 8.2 ps, and neither SLVT by hand, placement of the cones
+nor RTL retiming was needed. The grade's own parts are output ports driven by their own
+buffers, pins copied from release 1.1's abstract, wider M5 and M6 straps for the static drop,
+hold cells taken out where the routed wires show them unneeded, and a Vt recovery with a 10 ps
+floor and a 150 ps slew bound (run 023).
+
 The shift-path hold buffers went because the scan chains are now cut from the clock tree's
 depth-first order, the functional ones shrank with the kit's delay cells, and a Vt recovery on
 the routed layout moved 29,302 cells to a higher Vt (run 020).
@@ -70,14 +116,16 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 Release 1.1 is signed off at 1.0625 GHz on the derivative outline: `make signoff` rebuilds it
 from a clean checkout to GDS and ends with SIGNOFF PASS. `make signoff VARIANT=freeze` does the
-same for release 1.0's outline. RTL freeze was declared at
+same for release 1.0's outline, and `make signoff VARIANT=grade1200` for the 1.2 GHz grade at
+833 ps. RTL freeze was declared at
 commit 016631f, and the RTL has not changed since. After run 007 the flow's timer was brought
 into line with the sign-off (run 009), the sort channel was widened so that global routing ends
 with no overflow (run 010), the scan chains were reordered after the tree so that the accumulator
 file's density on the final layout meets its limit (run 011), and the register port monitor was
 strengthened (run 012). The five mutants that survive the testbench, 1, 3, 22, 25 and 95, were
 then proved equivalent to the frozen RTL (runs 015 to 017). Release 1.1 followed from the
-breakdown of run 018 and was signed off in run 020.
+breakdown of run 018 and was signed off in run 020. The 1.2 GHz grade was ranked by unit on its
+first placed run (run 022) and signed off in run 023.
 
 Still open:
 
@@ -88,11 +136,14 @@ Still open:
   top's mesh has 0.33 points (integration notes, Power).
 - Utilization is 51.1% taps aside. A core sized for 52.0% missed the setup floor (run 020).
 - The Liberty models differ from flat timing beyond 5 ps on the reset checks (optimistic by the
-  clock tree to the synchronizers), on two output ports whose nets reach another port, and on the
-  clock insertion delays (runs 019 and 021).
+  clock tree to the synchronizers) and on the clock insertion delays. On releases 1.0 and 1.1
+  they also differ on two output ports whose nets reach another port (runs 019, 021 and 023).
 - 572 functional hold cells sit at SRAM write-data pins, and the breakdown finds 709 repaired
-  endpoints that would keep their margin without their hold cells (run 020). Leakage at the slow
-  corner was not measured.
+  endpoints that would keep their margin without their hold cells (run 020). On the 1.2 GHz grade
+  the routed ECO takes such cells out with a 10 ps guard, and 607 remain (run 023).
+- The flow reads one SRAM write-data pin of the grade 19.1 ps below the sign-off at SS, outside
+  the 10 ps bound, on the safe side (run 023).
+- Leakage is measured with the SRAMs' typical figure at every corner (`make leakage`).
 - The flow reads output ports 15 to 36 ps more pessimistically than the sign-off at TT, FF and in
   shift mode, so `make correlation` reports a miss there (run 009).
 - The IR feed points assume the top's M8 straps at a 43.2 um pitch (integration notes, Power).
@@ -113,7 +164,8 @@ Verilator and Python 3.
 
     make ci
 
-This runs the model's tests, checks the committed cases against the model, runs the sign-off's
+This runs the model's tests, checks the committed cases against the model, holds the 1.2 GHz
+grade's design file equal to `design.json` but for its clock and constraints, runs the sign-off's
 lock, design, bench, coverage and mutant checks, the LANES = 2 testbench build, the flow through
 detailed placement, the floorplan, register-file and Vt checks, equivalence of the placed netlist
 with the RTL, the scan shift and four-state reset runs, the early sign-off on the placed DEF, and
@@ -127,6 +179,9 @@ Other targets:
 | `make signoff` | the whole block to GDS, the hand-off views and the whole sign-off run |
 | `make handoff` | the hand-off folder `build/derivative/handoff` with its manifest |
 | `VARIANT=freeze` | any target on release 1.0's outline, in `build/flow` and `build/handoff` |
+| `VARIANT=grade1200` | any target for the 1.2 GHz grade, in `build/grade1200` |
+| `make leakage` | leakage of the final layout at SS, TT and FF |
+| `make unit-slack UNIT_STAGE=...` | setup slack by unit of a stage's database (run 022) |
 | `make breakdown` | power, area and hold buffers of the final layout by group (run 018) |
 | `make liberty-compare`, `make liberty-compare-control` | the Liberty models against flat timing in a small top, and the damaged-model control (run 019) |
 | `make final-checks` | floorplan check and register-file report on the final layout |
