@@ -68,6 +68,16 @@ an SRAM pin kept, the ECO ended at +3.2 ps at FF, under the margin. With a guard
 cells come out, the ECO ends at +7.9 ps and the final layout at +9.5 ps, and the router reports 0
 violations. The grade now has 1,781 hold cells.
 
+Design file. ``design_grade1200.json`` is ``design.json`` with core_clk's period and target at
+0.833 ns and the grade's func constraints, so the sign-off runs the testbench and the power
+workload at 833 ps. ``scripts/grade_design_check.py``, a step of CI, holds it so. On a copy with
+the ``+test=backpressure`` run dropped it fails as it must:
+
+.. code-block:: text
+
+   bench.plusargs[5]: base "+test=backpressure", grade (missing)
+   grade_design_check: FAIL: 1 difference(s) of /tmp/grade_drop_plusarg.json from design.json
+
 scan_en. In functional mode the grade's constraints cut only the setup paths from ``scan_en`` in
 the flow, and the sign-off holds it at 0. Neither times it as a live ``core_clk`` input, and hold
 repair still pads the shift paths.

@@ -15,10 +15,12 @@ release run (run 021) rebuilt it from a clean checkout with `make release` and e
 at the release bars, with every recorded figure, the final DEF and the GDS equal to run 020's.
 The hand-off views and their manifest are in `build/derivative/handoff`.
 
-Release 1.2 is the 1.2 GHz grade (`VARIANT=grade1200`): the same frozen RTL, outline and
-signal pins as release 1.1, with `core_clk` at 833 ps, its own constraints, design file,
-settings and sign-off configuration (`signoff/egc_grade1200.toml`). Its whole sign-off (run 023)
-ends SIGNOFF PASS, and its release run is run 024. Release 1.1 stays the default build.
+Release 1.2 is commit 2f49a61, the 1.2 GHz grade (`VARIANT=grade1200`): the same frozen RTL,
+outline and signal pins as release 1.1, with `core_clk` at 833 ps, its own constraints, design
+file, settings and sign-off configuration (`signoff/egc_grade1200.toml`). Its release run (run
+024) rebuilt it from a clean checkout with `make release VARIANT=grade1200` and ended SIGNOFF
+PASS at the release bars, with every recorded figure, the final DEF and the GDS equal to run
+023's. The hand-off views are in `build/grade1200/handoff`. Release 1.1 stays the default build.
 
 Release 1.0 is commit 9b37c0d, on the outline fixed at RTL freeze. It also builds at HEAD with
 `VARIANT=freeze` (build tree `build/flow`, hand-off `build/handoff`, sign-off configuration
