@@ -47,3 +47,7 @@ run_bench_build = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -Wno-lint -W
 
 # Versions recorded beside each stage
 tool_versions  = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version; } 2>&1
+
+# SAT solver of the equivalence checker alone, for the ECO comparison's proofs of the nets that
+# the copy joins (a CNF file and a proof file; exit 20 unsatisfiable, 10 satisfiable)
+SAT_SOLVER    := $(EQUIV_TOOL) sat
