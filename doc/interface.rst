@@ -165,14 +165,14 @@ Register map
 ============
 
 Registers are 32-bit words at byte addresses in ``cfg_addr``, which is decoded on all 16 bits.
-Any address other than the nine below, an unaligned one such as 0x0006 included, is unmapped.
+Any address other than the ten below, an unaligned one such as 0x0006 included, is unmapped.
 It reads 0 and ignores writes. Writes to read-only registers are ignored, and unused bits read as
 0. All registers are in the core domain and are reset by the core reset only.
 
 =======  ==========  ======  ==========  ===================================================
 Address  Name        Access  Reset       Contents
 =======  ==========  ======  ==========  ===================================================
-0x0000   ID          RO      0x45474301  constant
+0x0000   ID          RO      0x45474302  constant, 0x45474301 before release 1.3
 0x0004   CONTROL     RW      0x00000003  bit 0 in_enable, bit 1 out_enable
 0x0008   BATCH_SIZE  RW      0x00000080  bits [7:0], batch size for the next batch to open
 0x000C   FLUSH       WO                  write with bit 0 set requests a flush, reads 0
@@ -181,7 +181,11 @@ Address  Name        Access  Reset       Contents
 0x0018   ROWS        RO      0           rows sent
 0x001C   BATCHES     RO      0           batches closed
 0x0020   LANES       RO      LANES       the LANES parameter of the build (2 or 4)
+0x0024   NONFINITE   RO      0           rows sent with at least one non-finite element
 =======  ==========  ======  ==========  ===================================================
+
+NONFINITE was added in release 1.3. On releases 1.0 to 1.2 the address 0x0024 is unmapped and
+reads 0, and ID reads 0x45474301, so software can tell the builds apart by ID.
 
 CONTROL.in_enable allows ``in_ready`` and CONTROL.out_enable allows ``out_valid``. With in_enable at
 0 the partial lookup, if any, stays in place and continues when in_enable returns to 1. With
@@ -207,6 +211,18 @@ window, a read of LOOKUPS returns at least the number of fourth beats accepted b
 and at most the number accepted before ``cfg_ack`` rose, and likewise for ROWS and BATCHES. A
 batch closed by a flush at a boundary is counted in BATCHES before the FLUSH write is
 acknowledged.
+
+NONFINITE counts a row at the handshake of its beat 3 when any of its 32 elements, as sent on
+``out_data``, has all eight exponent bits [14:7] set. That is an infinity or a NaN of either sign,
+a sum that rounding to BF16 carries to infinity included. The largest finite value (0x7F7F) and
+an element whose mantissa bits alone are all ones do not count. Each row is judged on its own
+four beats only, whatever the row before it held. NONFINITE wraps at 2^32, is cleared only by
+the core reset, and is read as ROWS is: the value in cycle P before that cycle's increment, never
+torn, at least the number of counted beat 3 handshakes before the window and at most the number
+before ``cfg_ack`` rose. A row counted in NONFINITE is always counted in ROWS too, so NONFINITE
+never exceeds ROWS when both are read after the traffic has stopped. A host that skips an
+update step on overflow reads NONFINITE at the end of the step and compares it with the value
+read at its start.
 
 Resets
 ======
@@ -243,7 +259,9 @@ a row of traffic sent after the reset.
 Core reset alone
 ----------------
 
-Registers return to their reset values, counters to 0. While the core is in reset no register
+Registers return to their reset values, counters to 0, NONFINITE included. A row cut short by
+the reset is never counted, since its beat 3 is never handed over, and the first row after the
+reset is judged on its own beats. While the core is in reset no register
 access is performed and the core's acknowledge is 0. A pending access waits and is performed
 after the reset ends. The cfg side is not reset.
 
@@ -333,10 +351,20 @@ CONTROL write clearing in_enable               No beat is accepted after ``cfg_a
 CONTROL write clearing out_enable              No beat is offered after ``cfg_ack`` rises. An
                                                offered beat is withdrawn and offered again later
 Counter read while it counts                   The value in cycle P before its increment, bounded
-                                               as in Register map
+                                               as in Register map. This holds for NONFINITE too
+NONFINITE row's beat 3 handshake and the next  Both rows are judged on their own beats. The
+row's beat 0 on the same edge                  first is counted if it has a non-finite element,
+                                               and the second's beat 0 starts its own flag, so
+                                               an infinity in that beat 0 alone is counted at
+                                               the second row's beat 3
+NONFINITE at 0xFFFFFFFF and a counted row      It wraps to 0
+Core reset with a counted row at the port      NONFINITE returns to 0, and the cut row is not
+                                               counted. A row whose beat 3 was handed over
+                                               before the reset is cleared with the rest
 STATUS read while it changes                   The value in cycle P
 Register access and core reset                 As in Core reset alone
-Register access and cfg reset                  As in Cfg reset alone
+Register access and cfg reset                  As in Cfg reset alone. A cfg reset does not
+                                               change NONFINITE or any other register
 Core and cfg resets together                   As in Both resets together
 Core reset in mid-lookup                       The partial lookup is discarded and the distributor
                                                restarts with a first beat

@@ -465,6 +465,23 @@ drives only the load enables of the port registers and the skid FIFO, because it
 leaves little room for logic. Each beat-3 handshake at the port pulses ``row_sent`` for the ROWS
 counter.
 
+Non-finite rows
+---------------
+
+Release 1.3 adds a count of rows that leave with an infinity or a NaN, which mixed-precision
+training needs to skip an update step whose gradients overflowed. The detection sits on the beat
+at the head of the skid FIFO, ahead of the port registers, so no port net gains a load. Each of
+the beat's eight elements is tested by an 8-input AND of its exponent bits [14:7], and the OR over
+the eight is taken into a row flag as the beat is loaded into the port registers. Beat 0 loads the
+flag with its own result and beats 1 to 3 OR theirs in, so the flag held beside beat 3 covers the
+whole row. At a beat-3 handshake with the flag set, ``row_nonfinite`` pulses in the next cycle, as
+``row_sent`` does.
+
+At full rate the next row's beat 0 is loaded on the same edge as the last row's beat-3 handshake.
+The pulse is taken from the flag before that edge, and the flag is loaded from beat 0 alone, so
+the new row starts clean even if the old one was counted, and a non-finite beat 0 is never lost.
+The flag and the pulse are cleared by the core reset, so a row cut by the reset is not counted.
+
 Index read-back
 ---------------
 
@@ -514,7 +531,9 @@ Registers
 
 u_regs holds all registers in the core domain and is reset by the core reset only. It drives the
 ``flush`` pulse, the CONTROL enables and the batch size, and counts ``lookup_done``, ``row_sent``
-and ``batch_closed``. STATUS bit 1 is the OR of the ``busy`` outputs of u_ingress, u_park, u_sort,
+and ``batch_closed``, and from release 1.3 ``row_nonfinite`` in NONFINITE. Each counter sits
+behind a clock gate of its own, enabled by its pulse, and the ID constant is 0x45474302 in
+release 1.3 (0x45474301 before). STATUS bit 1 is the OR of the ``busy`` outputs of u_ingress, u_park, u_sort,
 u_gather, u_acc and u_egress. u_cfg runs the port on ``cfg_clk``, as the interface specification
 (Register transfer) describes.
 
