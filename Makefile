@@ -255,6 +255,7 @@ $(PICTURE): $(FINAL_DIR)/final.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	cp $(BUILD)/picture.png $@
 
+ifeq ($(ECO),)
 # Own checks on the placed layout and the Vt mix of the final one, then the whole sign-off run.
 # The configuration reads the latest links, so they are pointed at this build first. After a
 # change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -274,6 +275,8 @@ signoff-quick: $(FINAL_DIR)/final.odb
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_DIR)/quick
+
+endif
 
 # The flow's timer on the final layout against the sign-off's, at the sign-off's 100 worst setup
 # and hold endpoints of each mode and corner. It reads the timing reports of the last whole
@@ -346,6 +349,7 @@ final-checks: $(FINAL_DIR)/final.odb
 	  $(call run_layout,scripts/regfile_report.tcl,$(FINAL_DIR)/regfile_report.log)
 	sed -n '/^Accumulator file report/,$$p' $(FINAL_DIR)/regfile_report.log > $(FINAL_DIR)/regfile_report.txt
 
+ifeq ($(ECO),)
 # Hand-off folder: every view of the final layout, then a manifest that names the commit and
 # the sign-off run of this layout. The LEF and Liberty are also committed under views/, and
 # the sign-off holds those copies to the ones built here.
@@ -373,6 +377,7 @@ handoff: handoff-views
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) handoff
+endif
 
 # Testbench at LANES = 2, every run of design.json (finding R7 shows only at two lanes)
 LANES2_DIR := build/lanes2
@@ -422,3 +427,205 @@ include scripts/liberty_compare.mk
 
 # Leakage at every corner
 include scripts/leakage.mk
+
+# Functional ECO on the routed database of the variant (ECO=nonfinite). The frozen sources stay as
+# they are: the patches in eco/NAME/ are applied to a copy under the build tree, shared by both
+# variants, and a check holds the copy to the frozen sources and the patches.
+ECO ?=
+ECO_SOURCE  := build/eco_$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_FROZEN  := $(shell git ls-files rtl model tb tests models design.json design_grade1200.json)
+ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_source_check.py,$(ECO))
+ECO_SOURCE_DONE := build/eco_$(ECO)/source_$(ECO_SOURCE_KEY).done
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE_DONE)
+
+$(ECO_SOURCE_DONE): $(ECO_PATCHES)
+	test -n "$(ECO)" -a -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_SOURCE) build/eco_$(ECO)/source_*.done && mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_FROZEN) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(ROOT)/$$patch; done
+	python3 scripts/eco_source_check.py $(ECO_SOURCE) --frozen $(ECO_FROZEN) --patch $(ECO_PATCHES)
+	touch $@
+
+# The ECO's stages run on the routed database of the variant, each in a folder keyed on its
+# inputs. Synthesis takes the patched copy with the base's script, constraints and settings.
+ifneq ($(ECO),)
+ifeq ($(VARIANT),freeze)
+  $(error the functional ECO runs on the derivative or grade1200 variant)
+endif
+ECO_BUILD     := $(patsubst %/flow,%,$(BUILD))/eco_$(ECO)
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_STAGE_COMMON := flow/eco_common.tcl $(COMMON)
+
+ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES))
+ECO_SYNTH_KEY   := $(call content_key,$(RTL_FILES) $(ECO_RTL_PATCHES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS))
+ECO_COMPARE_KEY := $(call content_key,scripts/eco_compare.py,$(ECO_SYNTH_KEY) $(SYNTH_KEY) $(FINAL_KEY))
+ECO_COPY_KEY    := $(call content_key,flow/eco_copy.tcl $(ECO_STAGE_COMMON),$(ECO_COMPARE_KEY))
+ECO_PLACE_KEY   := $(call content_key,flow/eco_place.tcl $(ECO_STAGE_COMMON),$(ECO_COPY_KEY))
+ECO_CLOCK_KEY   := $(call content_key,flow/eco_clock.tcl $(ECO_STAGE_COMMON),$(ECO_PLACE_KEY))
+ECO_SCAN_KEY    := $(call content_key,flow/eco_scan.tcl $(ECO_STAGE_COMMON),$(ECO_CLOCK_KEY) $(ORDER_KEY))
+ECO_ROUTE_KEY   := $(call content_key,flow/eco_route.tcl $(ECO_STAGE_COMMON),$(ECO_SCAN_KEY))
+ECO_REPAIR_KEY  := $(call content_key,flow/eco_repair.tcl $(ECO_STAGE_COMMON) flow/corners.tcl,$(ECO_ROUTE_KEY) $(FAST_LIB_FILES) $(RC_RULES))
+ECO_FILL_KEY    := $(call content_key,flow/eco_fill.tcl $(ECO_STAGE_COMMON),$(ECO_REPAIR_KEY))
+ECO_FINAL_KEY   := $(call content_key,flow/final.tcl $(CORNERS),$(ECO_FILL_KEY) $(RC_RULES))
+ECO_GDS_KEY     := $(call content_key,flow/gds.py,$(ECO_FINAL_KEY))
+ECO_VIEWS_KEY   := $(call content_key,flow/views.tcl $(SETTING_FILES) $(SHIFT_SDC) $(TIMER_HOOK),$(ECO_FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
+
+ECO_SYNTH_DIR   := $(ECO_BUILD)/synth/$(ECO_SYNTH_KEY)
+ECO_COMPARE_DIR := $(ECO_BUILD)/compare/$(ECO_COMPARE_KEY)
+ECO_COPY_DIR    := $(ECO_BUILD)/eco_copy/$(ECO_COPY_KEY)
+ECO_PLACE_DIR   := $(ECO_BUILD)/eco_place/$(ECO_PLACE_KEY)
+ECO_CLOCK_DIR   := $(ECO_BUILD)/eco_clock/$(ECO_CLOCK_KEY)
+ECO_SCAN_DIR    := $(ECO_BUILD)/eco_scan/$(ECO_SCAN_KEY)
+ECO_ROUTE_DIR   := $(ECO_BUILD)/eco_route/$(ECO_ROUTE_KEY)
+ECO_REPAIR_DIR  := $(ECO_BUILD)/eco_repair/$(ECO_REPAIR_KEY)
+ECO_FILL_DIR    := $(ECO_BUILD)/eco_fill/$(ECO_FILL_KEY)
+ECO_FINAL_DIR   := $(ECO_BUILD)/final/$(ECO_FINAL_KEY)
+ECO_GDS_DIR     := $(ECO_BUILD)/gds/$(ECO_GDS_KEY)
+ECO_VIEWS_DIR   := $(ECO_BUILD)/views/$(ECO_VIEWS_KEY)
+ECO_NETLIST     := $(ECO_SYNTH_DIR)/egc.v
+
+export ECO_NAME := $(ECO)
+export ECO_CELLS := $(ROOT)/$(ECO_COMPARE_DIR)/cells.tsv
+export ECO_BASE_CHAINS := $(ROOT)/$(ORDER_DIR)/chains.txt
+export ECO_FILLERS := $(ROOT)/$(ECO_PLACE_DIR)/fillers.txt
+
+.PHONY: eco-synth eco-compare eco-copy eco-place eco-clock eco-scan eco-route eco-repair eco-fill eco-final
+eco-synth: $(ECO_NETLIST)
+eco-compare: $(ECO_COMPARE_DIR)/cells.tsv
+eco-copy: $(ECO_COPY_DIR)/eco_copy.odb
+eco-place: $(ECO_PLACE_DIR)/eco_place.odb
+eco-clock: $(ECO_CLOCK_DIR)/eco_clock.odb
+eco-scan: $(ECO_SCAN_DIR)/eco_scan.odb
+eco-route: $(ECO_ROUTE_DIR)/eco_route.odb
+eco-repair: $(ECO_REPAIR_DIR)/eco_repair.odb
+eco-fill: $(ECO_FILL_DIR)/eco_fill.odb
+eco-final: $(ECO_FINAL_DIR)/final.odb
+
+$(ECO_NETLIST): | $(ECO_SOURCE_DONE)
+	rm -rf $(ECO_SYNTH_DIR).tmp && mkdir -p $(ECO_SYNTH_DIR).tmp
+	$(tool_versions) > $(ECO_SYNTH_DIR).tmp/versions.txt
+	SYNTH_OUT=$(ECO_SYNTH_DIR).tmp RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	  $(run_synth) > $(ECO_SYNTH_DIR).tmp/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR).tmp/synth.log; exit 1; }
+	rm -rf $(ECO_SYNTH_DIR) && mv $(ECO_SYNTH_DIR).tmp $(ECO_SYNTH_DIR)
+	ln -sfn $(ECO_SYNTH_KEY) $(ECO_BUILD)/synth/latest
+
+# Register-by-register comparison with the base synthesis; its summary is committed under runs/
+$(ECO_COMPARE_DIR)/cells.tsv: $(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/final.odb
+	rm -rf $(ECO_COMPARE_DIR).tmp && mkdir -p $(ECO_COMPARE_DIR).tmp
+	python3 scripts/eco_compare.py $(NETLIST) $(ECO_NETLIST) --lef $(LEF_FILES) --lib $(LIB_FILES) \
+	  --routed $(FINAL_DIR)/egc.v --placed $(FINAL_DEF) --sat "$(SAT_SOLVER)" --out $(ECO_COMPARE_DIR).tmp/cells.tsv | tee $(ECO_COMPARE_DIR).tmp/compare.txt
+	rm -rf $(ECO_COMPARE_DIR) && mv $(ECO_COMPARE_DIR).tmp $(ECO_COMPARE_DIR)
+	ln -sfn $(ECO_COMPARE_KEY) $(ECO_BUILD)/compare/latest
+
+$(eval $(call layout_stage,eco_copy,$(ECO_COPY_DIR),$(FINAL_DIR)/final.odb))
+$(ECO_COPY_DIR)/eco_copy.odb: $(ECO_COMPARE_DIR)/cells.tsv
+$(eval $(call layout_stage,eco_place,$(ECO_PLACE_DIR),$(ECO_COPY_DIR)/eco_copy.odb))
+$(eval $(call layout_stage,eco_clock,$(ECO_CLOCK_DIR),$(ECO_PLACE_DIR)/eco_place.odb))
+$(eval $(call layout_stage,eco_scan,$(ECO_SCAN_DIR),$(ECO_CLOCK_DIR)/eco_clock.odb))
+$(ECO_SCAN_DIR)/eco_scan.odb: $(ORDER_DIR)/scan_order.odb
+$(eval $(call layout_stage,eco_route,$(ECO_ROUTE_DIR),$(ECO_SCAN_DIR)/eco_scan.odb))
+$(eval $(call layout_stage,eco_repair,$(ECO_REPAIR_DIR),$(ECO_ROUTE_DIR)/eco_route.odb))
+$(eval $(call layout_stage,eco_fill,$(ECO_FILL_DIR),$(ECO_REPAIR_DIR)/eco_repair.odb))
+$(eval $(call layout_stage,final,$(ECO_FINAL_DIR),$(ECO_FILL_DIR)/eco_fill.odb))
+$(ECO_ROUTE_DIR)/eco_route.odb $(ECO_REPAIR_DIR)/eco_repair.odb: private THREADS := 8
+
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/egc.def
+ECO_GDS       := $(ECO_GDS_DIR)/egc.gds
+ECO_CHAINS    := $(ECO_SCAN_DIR)/chains.txt
+ECO_TAG       := $(if $(filter derivative,$(VARIANT)),,$(VARIANT)_)$(ECO)
+ECO_SIGNOFF_CONFIG := signoff/egc_$(ECO_TAG).toml
+ECO_FROZEN_TABLE   := signoff/egc_$(ECO_TAG)_frozen.toml
+ECO_SIGNOFF_DIR    := $(ECO_BUILD)/signoff
+ECO_HANDOFF_DIR    := $(ECO_BUILD)/handoff
+ECO_PICTURE        := runs/egc_layout_$(ECO_TAG).png
+ECO_PIN_REFERENCE  := $(if $(PIN_REFERENCE),$(patsubst views/derivative/%,views/$(VARIANT)/%,$(PIN_REFERENCE)),views/derivative/egc.lef)
+
+.PHONY: eco-gds eco-views eco-frozen eco-equiv eco-final-checks
+eco-gds: $(ECO_GDS)
+eco-views: $(ECO_VIEWS_DIR)/views.done
+
+$(ECO_GDS): $(ECO_FINAL_DIR)/final.odb flow/gds.py
+	rm -rf $(ECO_GDS_DIR).tmp && mkdir -p $(ECO_GDS_DIR).tmp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_FINAL_DEF) -rd out=$(ECO_GDS_DIR).tmp/egc.gds \
+	  -rd lefs="$(LEF_FILES)" -rd gds="$(CELL_GDS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(ECO_GDS_DIR).tmp/gds.log 2>&1 || { tail -30 $(ECO_GDS_DIR).tmp/gds.log; exit 1; }
+	rm -rf $(ECO_GDS_DIR) && mv $(ECO_GDS_DIR).tmp $(ECO_GDS_DIR)
+	ln -sfn $(ECO_GDS_KEY) $(ECO_BUILD)/gds/latest
+
+$(ECO_VIEWS_DIR)/views.done: $(ECO_FINAL_DIR)/final.odb flow/views.tcl
+	rm -rf $(ECO_VIEWS_DIR).tmp && mkdir -p $(ECO_VIEWS_DIR).tmp
+	for step in $(VIEW_STEPS); do \
+	  VIEW_STEP=$$step STAGE_IN=$(ROOT)/$(ECO_FINAL_DIR)/final.odb STAGE_OUT=$(ROOT)/$(ECO_VIEWS_DIR).tmp \
+	    $(call run_layout,flow/views.tcl,$(ECO_VIEWS_DIR).tmp/$$step.log) > /dev/null || { tail -30 $(ECO_VIEWS_DIR).tmp/$$step.log; exit 1; }; \
+	done
+	cp $(ECO_FINAL_DEF) $(ECO_FINAL_DIR)/egc.v $(ECO_VIEWS_DIR).tmp/
+	touch $(ECO_VIEWS_DIR).tmp/views.done
+	rm -rf $(ECO_VIEWS_DIR) && mv $(ECO_VIEWS_DIR).tmp $(ECO_VIEWS_DIR)
+	ln -sfn $(ECO_VIEWS_KEY) $(ECO_BUILD)/views/latest
+
+$(ECO_PICTURE): $(ECO_FINAL_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(ROOT)/$(ECO_FINAL_DEF) PICTURE_OUT=$(ROOT)/$(ECO_BUILD)/picture.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	cp $(ECO_BUILD)/picture.png $@
+
+# The [frozen] table and goals of the ECO's sign-off, written from its lists. make signoff holds
+# the committed table to the one that this build gives.
+ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
+  --compare $(ECO_COMPARE_DIR)/compare.txt --cells $(ECO_COMPARE_DIR)/cells.tsv \
+  --removed $(ECO_COPY_DIR)/removed_cells.txt --clock $(ECO_CLOCK_DIR)/clock_cells.txt \
+  --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
+eco-frozen: $(ECO_FINAL_DIR)/final.odb
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN_TABLE)
+
+# Equivalence of the ECO's final netlist with the patched RTL, in scan-off functional mode
+eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv: $(ECO_FINAL_DIR)/final.odb
+	$(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_FINAL_DIR)/egc.v,$(ECO_SYNTH_DIR)/stages)
+
+eco-final-checks: $(ECO_FINAL_DIR)/final.odb
+	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
+	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(ECO_FINAL_DIR)/egc.spef \
+	  $(call run_layout,scripts/regfile_report.tcl,$(ECO_FINAL_DIR)/regfile_report.log)
+	sed -n '/^Accumulator file report/,$$p' $(ECO_FINAL_DIR)/regfile_report.log > $(ECO_FINAL_DIR)/regfile_report.txt
+
+ECO_HANDOFF_VIEWS = layout=$(ECO_GDS) placement=$(ECO_FINAL_DEF) abstract=$(ECO_VIEWS_DIR)/egc.lef \
+  routed_netlist=$(ECO_FINAL_DIR)/egc.v logic_netlist=$(ECO_VIEWS_DIR)/egc_logic.v \
+  parasitics_slow=$(ECO_VIEWS_DIR)/egc_slow.spef parasitics_fast=$(ECO_VIEWS_DIR)/egc_fast.spef \
+  timing_func_slow=$(ECO_VIEWS_DIR)/egc_func_slow.lib timing_func_fast=$(ECO_VIEWS_DIR)/egc_func_fast.lib \
+  timing_shift_slow=$(ECO_VIEWS_DIR)/egc_shift_slow.lib timing_shift_fast=$(ECO_VIEWS_DIR)/egc_shift_fast.lib \
+  constraints_func=$(ECO_VIEWS_DIR)/egc_func.sdc constraints_shift=$(ECO_VIEWS_DIR)/egc_shift.sdc \
+  regfile_report=$(ECO_FINAL_DIR)/regfile_report.txt scan_chains=$(ECO_CHAINS)
+
+.PHONY: signoff handoff handoff-views release
+handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks
+	rm -rf $(ECO_HANDOFF_DIR)
+	python3 scripts/handoff.py views $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_VIEWS)
+
+# The base is built and checked as its release was, then the ECO's stages run on its routed
+# database, and the ECO's own checks and sign-off follow
+SIGNOFF_ARGS ?=
+signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) handoff-views
+	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
+	ln -sfn $(ECO_SYNTH_KEY) $(ECO_BUILD)/synth/latest
+	ln -sfn $(ECO_FINAL_KEY) $(ECO_BUILD)/final/latest
+	ln -sfn $(ECO_GDS_KEY) $(ECO_BUILD)/gds/latest
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_BUILD)/frozen.toml
+	diff $(ECO_BUILD)/frozen.toml $(ECO_FROZEN_TABLE) || { echo "$(ECO_FROZEN_TABLE) is not the table of this build: make eco-frozen"; exit 1; }
+	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(ECO_FINAL_DEF)
+	python3 scripts/abstract_pins_check.py $(ECO_VIEWS_DIR)/egc.lef $(ECO_PIN_REFERENCE)
+	$(if $(OWN_PORT_DRIVERS),python3 scripts/port_nets_check.py $(ECO_FINAL_DEF))
+	$(MAKE) eco-equiv
+	$(MAKE) scan-sim xstate-sim NETLIST=$(ECO_FINAL_DIR)/egc.v SCAN_RECORD=$(ECO_CHAINS) NETSIM_DIR=$(ECO_BUILD)/netsim_final
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR)/full
+
+handoff: handoff-views
+	python3 scripts/handoff.py manifest $(ECO_HANDOFF_DIR) --report $(ECO_SIGNOFF_DIR)/full/report.json \
+	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
+
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) handoff
+endif
