@@ -1,0 +1,19 @@
+--- a/tests/netlist/xstate_tb.sv
++++ b/tests/netlist/xstate_tb.sv
+@@ -12,13 +12,13 @@
+   localparam int TAIL_CYCLES = 100;
+   localparam int REGISTER_TIMEOUT = 100;
+   localparam int REPORTED = 10;
+-  localparam int REGISTERS = 9;
++  localparam int REGISTERS = 10;
+ 
+   localparam logic [15:0] ADDRESSES [REGISTERS] = '{
+-    16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0018, 16'h001C, 16'h0020
++    16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0018, 16'h001C, 16'h0020, 16'h0024
+   };
+   localparam logic [31:0] RESET_VALUES [REGISTERS] = '{
+-    32'h4547_4301, 32'd3, 32'd128, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0
++    32'h4547_4302, 32'd3, 32'd128, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0
+   };
+   localparam int LANES_REGISTER = 8;
+ 
