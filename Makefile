@@ -449,6 +449,18 @@ $(ECO_SOURCE_DONE): $(ECO_PATCHES)
 	python3 scripts/eco_source_check.py $(ECO_SOURCE) --frozen $(ECO_FROZEN) --patch $(ECO_PATCHES)
 	touch $@
 
+# The copy check must fail on a copy with one frozen file edited and one file added
+.PHONY: eco-source-fault
+eco-source-fault: $(ECO_SOURCE_DONE)
+	rm -rf build/eco_$(ECO)/fault && cp -r $(ECO_SOURCE) build/eco_$(ECO)/fault
+	echo "// edited outside the patches" >> build/eco_$(ECO)/fault/rtl/egc_sort.sv
+	touch build/eco_$(ECO)/fault/rtl/egc_extra.sv
+	if python3 scripts/eco_source_check.py build/eco_$(ECO)/fault --frozen $(ECO_FROZEN) --patch $(ECO_PATCHES) \
+	  > build/eco_$(ECO)/fault.log; then echo "the copy check passed a faulty copy"; exit 1; fi
+	grep -q "differs from the frozen source with the patches: rtl/egc_sort.sv" build/eco_$(ECO)/fault.log
+	grep -q "not in the frozen sources or the patches: rtl/egc_extra.sv" build/eco_$(ECO)/fault.log
+	echo "eco-source-fault: the copy check failed on the edited and the added file, as it must"
+
 # The ECO's stages run on the routed database of the variant, each in a folder keyed on its
 # inputs. Synthesis takes the patched copy with the base's script, constraints and settings.
 ifneq ($(ECO),)
@@ -571,6 +583,12 @@ $(ECO_PICTURE): $(ECO_FINAL_DIR)/final.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 	cp $(ECO_BUILD)/picture.png $@
 
+# The ECO's cells marked on the whole layout, drawn by KLayout
+ECO_CELLS_PICTURE := runs/eco_$(ECO_TAG)_cells.png
+$(ECO_CELLS_PICTURE): $(ECO_FINAL_DIR)/final.odb scripts/eco_picture.py
+	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def_file=$(ECO_FINAL_DEF) -rd lefs="$(LEF_FILES)" \
+	  -rd cells=$(ECO_COMPARE_DIR)/cells.tsv -rd prefix=eco_$(ECO)_ -rd out=$@
+
 # The [frozen] table and goals of the ECO's sign-off, written from its lists. make signoff holds
 # the committed table to the one that this build gives.
 ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
@@ -607,7 +625,7 @@ handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks
 # The base is built and checked as its release was, then the ECO's stages run on its routed
 # database, and the ECO's own checks and sign-off follow
 SIGNOFF_ARGS ?=
-signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) handoff-views
+signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) $(ECO_CELLS_PICTURE) handoff-views
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(ECO_SYNTH_KEY) $(ECO_BUILD)/synth/latest
 	ln -sfn $(ECO_FINAL_KEY) $(ECO_BUILD)/final/latest
@@ -618,7 +636,8 @@ signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) handoff-vi
 	python3 scripts/abstract_pins_check.py $(ECO_VIEWS_DIR)/egc.lef $(ECO_PIN_REFERENCE)
 	$(if $(OWN_PORT_DRIVERS),python3 scripts/port_nets_check.py $(ECO_FINAL_DEF))
 	$(MAKE) eco-equiv
-	$(MAKE) scan-sim xstate-sim NETLIST=$(ECO_FINAL_DIR)/egc.v SCAN_RECORD=$(ECO_CHAINS) NETSIM_DIR=$(ECO_BUILD)/netsim_final
+	$(MAKE) scan-sim xstate-sim NETLIST=$(ECO_FINAL_DIR)/egc.v SCAN_RECORD=$(ECO_CHAINS) NETSIM_DIR=$(ECO_BUILD)/netsim_final \
+	  XSTATE_OPTIONS="--testbench $(ECO_SOURCE)/tests/netlist/xstate_tb.sv"
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR)/full
 
 handoff: handoff-views

@@ -34,5 +34,13 @@ step reset_xstate make xstate-sim
 step early make early
 step proof_controls make proof-controls
 
+# Functional ECO of release 1.3: the patched copy, its own models and cases, and the patched
+# bench with coverage and mutants on the patched RTL
+step eco_source make eco-source ECO=nonfinite
+step eco_source_fault make eco-source-fault ECO=nonfinite
+step eco_grade_design python3 scripts/grade_design_check.py --root . build/eco_nonfinite/src/design.json build/eco_nonfinite/src/design_grade1200.json
+step eco_function signoff run signoff/egc_nonfinite.toml --only design,bench,coverage,mutants --out build/ci/signoff_eco_function
+step eco_grade_bench signoff run signoff/egc_grade1200_nonfinite.toml --only design,bench --out build/ci/signoff_eco_grade_bench
+
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

@@ -67,6 +67,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compares a speed grade design file with the base one.")
     parser.add_argument("base", help="design.json of the released layouts")
     parser.add_argument("grade", help="design file of the speed grade")
+    parser.add_argument("--root", help="project root, where the design files lie below it")
     args = parser.parse_args()
     try:
         with open(args.base) as f:
@@ -79,7 +80,8 @@ def main():
     if not isinstance(base, dict) or not isinstance(grade, dict):
         print("grade_design_check: FAIL: a design file is not a JSON object")
         return 2
-    root = os.path.dirname(os.path.abspath(args.base))  # paths are relative to the project root
+    # Paths are relative to the project root, which holds the base design file unless named
+    root = os.path.abspath(args.root) if args.root else os.path.dirname(os.path.abspath(args.base))
     diffs, skip = [], {"flow.sdc", "files"}
 
     # (a) the core clock of the grade runs at the grade's period, in the same place in the list

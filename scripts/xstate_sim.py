@@ -34,6 +34,7 @@ def parse_arguments():
     parser.add_argument("--idle-cycles", type=int, default=300)
     parser.add_argument("--release", choices=("together", "own"), default="together",
                         help="end both resets together, or each after its own cycles from time 0")
+    parser.add_argument("--testbench", default=TESTBENCH, help="four-state testbench, the frozen one by default")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True,
                         help="simulator command, which reads OUT/files.f with tests/netlist/xstate_tb.sv as top")
@@ -56,7 +57,7 @@ def main():
         write_config(config_path, arguments.reset_cycles, arguments.idle_cycles, arguments.release == "together")
         with open(os.path.join(out, "files.f"), "w") as stream:
             for path in [config_path, cells_path] + [os.path.abspath(model) for model in models] + \
-                        [os.path.abspath(arguments.netlist), TESTBENCH]:
+                        [os.path.abspath(arguments.netlist), os.path.abspath(arguments.testbench)]:
                 stream.write(path + "\n")
 
         log_path = os.path.join(out, "sim.log")
