@@ -25,13 +25,14 @@ TIMER_HOOK    := $(ROOT)/tools/hooks/timer.tcl
 export CTS_HOOK TIMER_HOOK
 
 # Equivalence of a placed netlist ($(2)) with the RTL, in folder $(1). The checker refuses
-# links and inputs in its own folder, and compares in functional mode without the scan outputs.
+# links and inputs in its own folder, and compares in functional mode without the scan outputs,
+# which become wires, since a routed netlist may drive them from cells of its own.
 EQUIV_TOOL    := eqcheck
 EQUIV_JOB     := tools/eqcheck/placed.yaml
 define run_equiv
 rm -rf $(1) && mkdir -p $(1)/in
 $(call run_reference,$(1)/in/reference.v,$(RTL_FILES)) > $(1)/reference.log 2>&1
-sed -z -e 's/,\n *scan_out);/);/' -e 's/\n *output \[7:0\] scan_out;//' -e 's/\n *assign scan_out\[[0-9]*\] = [^;]*;//g' \
+sed -z -e 's/,\n *scan_out);/);/' -e 's/\n *output \[7:0\] scan_out;/\n  wire [7:0] scan_out;/' -e 's/\n *assign scan_out\[[0-9]*\] = [^;]*;//g' \
   $(2) > $(1)/in/placed.v
 cp -r $(3) $(1)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),"$(lib)"))|' -e 's|@THREADS@|$(THREADS)|' \
