@@ -598,6 +598,11 @@ ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
 eco-frozen: $(ECO_FINAL_DIR)/final.odb
 	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN_TABLE)
 
+# Quick check of the ECO's routed netlist against the patched synthesis, by random values
+.PHONY: eco-verify
+eco-verify: $(ECO_FINAL_DIR)/final.odb
+	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES)
+
 # Equivalence of the ECO's final netlist with the patched RTL, in scan-off functional mode
 eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv: $(ECO_FINAL_DIR)/final.odb
@@ -635,7 +640,7 @@ signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) $(ECO_CELL
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(ECO_FINAL_DEF)
 	python3 scripts/abstract_pins_check.py $(ECO_VIEWS_DIR)/egc.lef $(ECO_PIN_REFERENCE)
 	$(if $(OWN_PORT_DRIVERS),python3 scripts/port_nets_check.py $(ECO_FINAL_DEF))
-	$(MAKE) eco-equiv
+	$(MAKE) eco-verify eco-equiv
 	$(MAKE) scan-sim xstate-sim NETLIST=$(ECO_FINAL_DIR)/egc.v SCAN_RECORD=$(ECO_CHAINS) NETSIM_DIR=$(ECO_BUILD)/netsim_final \
 	  XSTATE_OPTIONS="--testbench $(ECO_SOURCE)/tests/netlist/xstate_tb.sv"
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR)/full

@@ -31,21 +31,6 @@ proc reference_net {reference} {
       set net [[$block findBTerm $target] getNet]
     }
     base {
-      # A join to a net that a removed cell of the old cone read takes the wire that reached
-      # that cell, a local branch behind any buffers, where the cell is still there
-      set at [string first @ $target]
-      if {$at >= 0} {
-        set reader [string range $target [expr {$at + 1}] end]
-        set target [string range $target 0 [expr {$at - 1}]]
-        set slash [string last / $reader]
-        set inst [$block findInst [string range $reader 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $reader [expr {$slash + 1}] end]]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-          }
-        }
-      }
       set slash [string last / $target]
       set inst [$block findInst [string range $target 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {

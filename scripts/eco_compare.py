@@ -75,6 +75,7 @@ def read_liberty_functions(paths):
                 if match and cell and pin:
                     text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[cell][pin] = text
+    functions["ASSIGN"] = {"Y": "A"}
     for cell in functions:
         if cell.startswith("TIEHI"):
             functions[cell]["H"] = "1"
@@ -260,8 +261,14 @@ class Netlist:
                     self.driver[bit] = ("port", bit)
                 else:
                     self.outputs.add(bit)
-        if re.search(r"^\s*assign\s", text, re.M):
-            raise SystemExit(f"{path}: assign statements are not handled")
+        # An assignment of one net to another is read as a buffer
+        directions.setdefault("ASSIGN", {"A": "INPUT", "Y": "OUTPUT"})
+        for number, match in enumerate(re.finditer(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", text, re.M)):
+            target, source = strip_escape(match.group(1)), strip_escape(match.group(2))
+            self.cells[f"assign {number}"] = ("ASSIGN", {"A": source, "Y": target})
+            self.driver[target] = (f"assign {number}", "Y")
+        if len(re.findall(r"^\s*assign\s", text, re.M)) != sum(1 for name in self.cells if name.startswith("assign ")):
+            raise SystemExit(f"{path}: an assign statement that is not a plain net is not handled")
         lines = text.split("\n")
         index = 0
         while index < len(lines):
@@ -487,45 +494,43 @@ def main():
                 if patched.is_input(master, pin) and base_values.get(base.cells[name][1].get(pin)) != patched_values.get(net):
                     changed_outputs.append(f"{name}/{pin}")
 
-    # Base nets by value, for the copy to join. Only nets whose driver is still in the routed
-    # database are offered. Where several carry the same values, the copy takes one that a removed
-    # cell of the old cones read, else the nearest to where the value is used. A gate's output
-    # farther than the radius is not joined: the gate is copied instead, so that no long wire
-    # loads a base path elsewhere on the die.
-    routed_cells = set()
-    for line in open(args.routed):
-        match = CELL_LINE.match(line)
-        if match and match.group(1) not in ("module", "input", "output", "wire"):
-            routed_cells.add(strip_escape(match.group(2)))
+    # Base nets to join come from the routed netlist, simulated on the same values. The layout's
+    # repair may have moved the loads of a synthesized gate or put inverters on a branch, so a net
+    # of the routed database is trusted only as it stands there. Where several carry the same
+    # values, the copy takes one that the old cones read, else the one whose driver is nearest to
+    # where the value is used. A gate's output farther than the radius is not joined: the gate is
+    # copied instead, so that no long wire loads a base path elsewhere on the die.
+    routed = Netlist(args.routed, directions)
+    routed_values = routed.simulate(functions, leaf_value)
     positions = read_def_positions(args.placed)
 
-    base_keep_roots = list(base.outputs)
-    for name, (master, pins) in base.cells.items():
-        if is_register(master) and name not in changed:
-            base_keep_roots.extend(register_inputs(base, name).values())
+    # Nets that the old cones read in the layout: the copy joins these first, since they are the
+    # branches that reached the old logic
+    keep = list(routed.outputs)
+    old_roots = []
+    for name, (master, pins) in routed.cells.items():
+        if is_register(master):
+            inputs = register_inputs(routed, name)
+            if name.replace("\\", "") in changed:
+                old_roots.extend(net for pin, net in inputs.items() if pin not in ("SI", "SE", "CLK"))
+                keep.extend(net for pin, net in inputs.items() if pin in ("SI", "SE", "CLK"))
+            else:
+                keep.extend(inputs.values())
         if is_macro(master):
-            base_keep_roots.extend(net for pin, net in pins.items() if base.is_input(master, pin))
-    still_used = base.cone(base_keep_roots, set())
-    old_cells = set()
-    for name in changed:
-        old_cells |= base.cone(register_inputs(base, name).values(), set())
-    freed = {}
-    for cell in sorted(old_cells - still_used):
-        for pin, net in sorted(base.inputs_of(cell).items()):
-            freed.setdefault(net, f"{cell}/{pin}")
+            keep.extend(net for pin, net in pins.items() if routed.is_input(master, pin))
+    freed = {net for cell in routed.cone(old_roots, set()) - routed.cone(keep, set())
+             for net in routed.inputs_of(cell).values()}
 
     candidates = {}
-    for net, (cell, pin) in base.driver.items():
-        if cell != "port" and cell not in routed_cells:
-            continue
-        value = base_values[net]
+    for net, (cell, pin) in routed.driver.items():
+        value = routed_values[net]
         spread = bin(value).count("1")
         if spread < MIN_SPREAD or spread > WIDTH - MIN_SPREAD:
             continue
         candidates.setdefault(value, []).append(net)
 
     def primary(cell):
-        return cell == "port" or is_register(base.cells[cell][0]) or is_macro(base.cells[cell][0])
+        return cell == "port" or is_register(routed.cells[cell][0]) or is_macro(routed.cells[cell][0])
 
     # Where each patched net is used: the places of the registers that it feeds, a new register
     # taking those of the base registers whose names share the most with its own
@@ -553,8 +558,10 @@ def main():
             feeds.setdefault(net, []).append(place)
 
     def distance(net, place):
-        cell = base.driver[net][0]
-        if cell == "port" or cell not in positions or place is None:
+        cell = routed.driver[net][0]
+        if cell == "port":
+            return float("inf")
+        if cell not in positions or place is None:
             return 0.0
         x, y = positions[cell]
         return abs(x - place[0]) + abs(y - place[1])
@@ -575,15 +582,15 @@ def main():
         places = feeds.get(net, [])
         place = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places)) if places else None
         options = sorted(candidates[value], key=lambda n: (n not in freed, distance(n, place)))
-        options = [n for n in options if n in freed or primary(base.driver[n][0]) or distance(n, place) <= args.radius]
+        options = [n for n in options if n in freed or primary(routed.driver[n][0]) or distance(n, place) <= args.radius]
         if not options:
             counts["far"] += 1
             return None
 
         # Equal values on the random inputs are not enough: each join is proved
         for choice in options[:4]:
-            if prove_equal(patched, net, base, choice, trees, args.sat, scratch):
-                shared[net] = base.driver[choice] + (freed.get(choice),)
+            if prove_equal(patched, net, routed, choice, trees, args.sat, scratch):
+                shared[net] = routed.driver[choice]
                 counts["proved"] += 1
                 return shared[net]
             counts["refuted"] += 1
@@ -616,10 +623,8 @@ def main():
         if re.match(r"^1'b[01]$", net):
             return f"const:{net[-1]}"
         if net in shared:
-            cell, pin, reader = shared[net]
-            if cell == "port":
-                return f"port:{pin}"
-            return f"base:{cell}/{pin}" + (f"@{reader}" if reader else "")
+            cell, pin = shared[net]
+            return f"port:{pin}" if cell == "port" else f"base:{cell}/{pin}"
         driver = patched.driver.get(net)
         if driver is None:
             raise SystemExit(f"net {net} has no driver")
@@ -631,20 +636,14 @@ def main():
             return f"base:{driver[0]}/{driver[1]}"
         raise SystemExit(f"net {net} has no place in the base or the copy")
 
-    # Base cells that only the old inputs of changed registers use
+    # Cells of the base synthesis that only the old inputs of changed registers use, an estimate
+    # of what the layout will remove: the copy may still join some of them there
     keep_roots = list(base.outputs)
     for name, (master, pins) in base.cells.items():
         if is_register(master) and name not in changed:
             keep_roots.extend(register_inputs(base, name).values())
         if is_macro(master):
             keep_roots.extend(net for pin, net in pins.items() if base.is_input(master, pin))
-    joined_nets = [net for net in roots if net in shared]
-    for name in copy:
-        joined_nets.extend(net for net in patched.inputs_of(name).values() if net in shared)
-    for net in joined_nets:
-        cell, pin, _ = shared[net]
-        if cell != "port":
-            keep_roots.append(base.cells[cell][1][pin])
     used = base.cone(keep_roots, set())
     old = set()
     for name in changed:
