@@ -603,6 +603,14 @@ eco-frozen: $(ECO_FINAL_DIR)/final.odb
 eco-verify: $(ECO_FINAL_DIR)/final.odb
 	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES)
 
+# The ECO's Liberty models against its base's, table by table, beyond 5 ps
+BASE_VIEWS := views/$(VARIANT)
+.PHONY: eco-liberty-diff
+eco-liberty-diff:
+	for view in func_slow func_fast shift_slow shift_fast; do \
+	  echo "== $$view"; python3 scripts/liberty_diff.py $(BASE_VIEWS)/egc_$$view.lib views/$(VARIANT)_$(ECO)/egc_$$view.lib --tolerance 5; \
+	done | tee $(ECO_BUILD)/liberty_diff.txt
+
 # Equivalence of the ECO's final netlist with the patched RTL, in scan-off functional mode
 eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv: $(ECO_FINAL_DIR)/final.odb

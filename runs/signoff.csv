@@ -50,7 +50,7 @@ egc_grade1200,wire_length_um,392535
 egc_nonfinite,batch_cycles_vs_plan,1
 egc_nonfinite,bench_batch_cycles,512
 egc_nonfinite,bench_lanes,4
-egc_nonfinite,cell_area_um2,7424.91
+egc_nonfinite,cell_area_um2,7424.94
 egc_nonfinite,core_area_um2,31580.3
 egc_nonfinite,die_area_um2,33140.7
 egc_nonfinite,excepted_endpoints,316
@@ -58,8 +58,8 @@ egc_nonfinite,exceptions,14
 egc_nonfinite,hold_slack_ns,0.010705
 egc_nonfinite,max_delays_ns,0.941
 egc_nonfinite,period_ns,0.941
-egc_nonfinite,power_mw,56.9879
-egc_nonfinite,setup_slack_ns,0.020788
+egc_nonfinite,power_mw,56.984
+egc_nonfinite,setup_slack_ns,0.011396
 egc_nonfinite,synth_cells,39128
 egc_nonfinite,timed_endpoints,47958
-egc_nonfinite,wire_length_um,373214
+egc_nonfinite,wire_length_um,372126

@@ -636,20 +636,11 @@ def main():
             return f"base:{driver[0]}/{driver[1]}"
         raise SystemExit(f"net {net} has no place in the base or the copy")
 
-    # Cells of the base synthesis that only the old inputs of changed registers use, an estimate
-    # of what the layout will remove: the copy may still join some of them there
-    keep_roots = list(base.outputs)
-    for name, (master, pins) in base.cells.items():
-        if is_register(master) and name not in changed:
-            keep_roots.extend(register_inputs(base, name).values())
-        if is_macro(master):
-            keep_roots.extend(net for pin, net in pins.items() if base.is_input(master, pin))
-    used = base.cone(keep_roots, set())
-    old = set()
-    for name in changed:
-        old |= base.cone(register_inputs(base, name).values(), set())
-    dead = sorted(old - used)
-
+    # Cells of the routed netlist that only the old inputs of changed registers use, less those
+    # that the copy joins: what the layout's sweep will remove
+    joined_nets = [routed.cells[cell][1][pin] for cell, pin in shared.values() if cell != "port"]
+    kept = routed.cone(keep, set()) | routed.cone(joined_nets, set())
+    dead = sorted(routed.cone(old_roots, set()) - kept)
     joined = set()
     with open(args.out, "w") as out:
         out.write("# Written by scripts/eco_compare.py: the cells to copy into the routed database and\n")
@@ -675,7 +666,7 @@ def main():
                 out.write(f"join\t{name}\t{pin}\t{reference(net)}\n")
                 joined.add(f"register:{name}/{pin}")
         for name in dead:
-            out.write(f"unloaded\t{name}\t{base.cells[name][0]}\n")
+            out.write(f"unloaded\t{name}\t{routed.cells[name][0]}\n")
 
     new_nets = {net for name in copy | set(added) for pin, net in patched.cells[name][1].items()
                 if not patched.is_input(patched.cells[name][0], pin)}

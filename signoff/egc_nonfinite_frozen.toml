@@ -6,7 +6,7 @@ start = "build/derivative/flow/final/latest/egc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO: the old cones of the changed registers come out, and the new clock gate joins the tree with its branch and sinks"
 except = [
-  # Removed: base cells that the moved register inputs left without loads (89)
+  # Removed: base cells that the moved register inputs left without loads (93)
   "_51015_",
   "_51018_",
   "_51022_",
@@ -93,6 +93,10 @@ except = [
   "_51320_",
   "_51321_",
   "_51325_",
+  "rebuffer288",
+  "rebuffer289",
+  "rebuffer290",
+  "rebuffer291",
   "rebuffer663",
   "rebuffer664",
   "rebuffer665",
@@ -145,7 +149,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 860
+max = 858
 
 [[goal]]
 figure = "nets_rerouted"
