@@ -88,6 +88,9 @@ foreach net [$block getNets] {
 }
 puts "held for the repair: $held_cells cells, $held_nets nets"
 
+# The start cells are locked through the repair too, since its own legalization of a new buffer
+# moved one of them by a site on the grade
+lock_start_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -108,7 +111,6 @@ foreach inst $held_insts {
 foreach net $held_net_list {
   $net setDoNotTouch 0
 }
-lock_start_cells
 detailed_placement
 release_start_cells
 check_placement -verbose
