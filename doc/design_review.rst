@@ -399,11 +399,78 @@ G4), and release 1.1 was reviewed after its release run (H1 and H2).
        ports); Liberty comparison of run 023
      - passed on the grade. The released layouts keep their nets
 
+Release 1.3
+===========
+
+The plan of the non-finite row counter (release 1.3), a functional ECO on the routed databases of
+releases 1.1 and 1.2, was reviewed against the requirements and the released sources before any
+work on it (E1 to E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The plan repaired as the released routed ECO stage does. On the grade that stage takes out
+       hold cells whose slack allows it and the Vt recovery has raised those slacks since, so
+       released hold cells come out, and its legalization locks nothing, so a new buffer can push
+       a released cell. The frozen placement check then fails.
+     - serious
+     - The ECO has its own repair stage (``flow/eco_repair.tcl``) on the new and changed nets only,
+       with every other cell and net held, no trim and no Vt recovery, and every start cell locked
+       around each legalization.
+     - frozen check of runs 025 and 026 (no start cell moved). An earlier sign-off of the grade
+       found one start cell moved by a site by the repair's own legalization, and the lock now
+       spans the repair (run 026)
+     - passed
+   * - E2
+     - The bench and the power workload run at the design file's first clock. A single patched
+       ``design.json`` would run the grade's ECO at 941 ps, and the unpatched grade file lists
+       the frozen RTL, so the ``rtl`` check fails at the read mux. Both files already hold
+       twelve bench runs.
+     - serious
+     - The patch carries both design files, equal but for the clock and constraints, which CI
+       holds so. The new cases join the existing runs.
+     - ``eco_grade_design`` step of CI; bench and power of runs 025 and 026
+     - passed
+   * - E3
+     - The counter sits beside ``u_cfg`` at the south edge, where chain 7 (cfg_clk) ends. The
+       chain that passes nearest would put core_clk flops on chain 7.
+     - serious
+     - New flip-flops join chains 0 to 6 only, right after a flip-flop of the same clock branch
+       (``flow/eco_scan.tcl``).
+     - scan shift and floorplan check of runs 025 and 026
+     - passed
+   * - E4
+     - One clock gate cell drives 32 flip-flops with no tree. Either the clock slew limit fails, or
+       added clock buffers are missing from ``except`` and the frozen clock tree check fails.
+     - serious
+     - The new gate's branch copies the ROWS gate's (two buffers, BUFx16f then BUFx12f), and the
+       gate, its buffers and its sinks are named in ``except``.
+     - frozen and electrical checks of runs 025 and 026
+     - passed
+   * - E5
+     - At full rate a row's beat 3 handshake and the next row's beat 0 load share an edge. A flag
+       that clears at beat 3 with priority drops the next row's infinity in beat 0.
+     - serious
+     - The flag of a beat loaded on that edge starts the new row, and the pulse takes the old
+       row's flag.
+     - testbench pairs run, which requires such rows and counts them (13 finite after counted,
+       13 counted after counted, 6 counted with beat 0 alone)
+     - passed
+
 Still open
 ==========
 
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
-021, G1 to G4, H1 and H2 in runs 022 and 023, the others in run 013. These points remain open:
+021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, the others in run
+013. These points remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered (runs 016 and 017).
@@ -418,3 +485,10 @@ All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 
   drawn (integration notes, Power and IR drop). Release 1.1 takes 1.67 points of the 2% limit.
 * SRAM timing and power rest on typical-only views and are estimates.
 * The build at LANES = 2 passes the testbench but has not been taken through layout.
+* NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0 to 5 (release
+  1.3).
+* The ECO's comparison classifies registers by random values and by what they read. A register
+  changed only under a rare input that no draw reaches would be missed there, and would be
+  found only by the sign-off's equivalence checks, as in runs 025 and 026, where none was.
+* The unit testbench of the back end (``tests/unit/egc_back_tb.sv``) is not patched and still
+  expects release 1.1's register map. It is not among the ECO's checks.

@@ -499,6 +499,53 @@ SS than release 1.1's because the grade's tree has 875 buffers against 703. The 
 15% above release 1.1's, 2.09 W for 32 copies against 1.83 W, and the top's mesh must carry that.
 The SRAM figures rest on typical-only views and are estimates.
 
+Non-finite row counter (release 1.3)
+====================================
+
+Release 1.3 adds one register, NONFINITE at 0x0024, the count of rows sent with an infinity or a
+NaN in any element, and ID reads 0x45474302 (0x45474301 on releases 1.0 to 1.2). The interface
+specification (Register map) gives its rules. It was made as a functional ECO on the routed
+databases of release 1.1 and of the 1.2 GHz grade, so the outline, the pins, the macro plan and
+every placed cell of those releases stay where they were, and the die's floorplan takes the
+ECO'd layouts unchanged. ``make handoff ECO=nonfinite`` fills
+``build/derivative/eco_nonfinite/handoff`` and ``make handoff VARIANT=grade1200 ECO=nonfinite``
+fills ``build/grade1200/eco_nonfinite/handoff``, and the views are committed under
+``views/derivative_nonfinite`` and ``views/grade1200_nonfinite``.
+
+What the top sees change:
+
+========================================  ===========================  ===========================
+Item                                      On release 1.1 (run 025)     On the grade (run 026)
+========================================  ===========================  ===========================
+Registers                                 ID 0x45474302, NONFINITE     the same
+                                          at 0x0024
+Scan chains                               chain 0 1,580 flops, chain   chain 2 1,579, chain 4
+                                          5 1,610, 11,168 in all       1,610, chain 5 1,579
+Power per copy at TT, workload            56.98 mW (57.04 before)      65.37 mW (65.46 before)
+Static IR drop, VDD and VSS               1.66%, 1.49% (1.67%,         1.45%, 1.41% (1.46%,
+                                          1.49% before)                1.41% before)
+Liberty arcs beyond 5 ps of the base's    out_beat[0] clock to output  core_clk minimum period
+                                          up to 12.8 ps slower at SS,  18.5 ps and out_ready setup
+                                          out_ready setup up to 7.7    11.4 ps at SS, cfg_clk
+                                          ps, out_valid and two        minimum period 6.4 ps; none
+                                          out_data bits up to 7.5 ps   at FF
+                                          at FF, cfg_rdata[16] 12.8
+                                          ps at FF
+========================================  ===========================  ===========================
+
+The arcs move because the new logic reads the port registers of ``out_beat`` and ``out_valid``
+and the buffered ``out_ready``, as ``row_sent`` does, and because the router took new paths
+beside some port nets. No port net itself gained a load. A top that timed the block with the
+base's models should take the new ones. The figures come from ``make eco-liberty-diff``, which
+compares every timing table of the committed models.
+
+What stays the same: every port, pin shape and pin order, the outline, the supply pins and grid,
+the clock arrival at the registers (core_clk 260, 195 and 158 ps at SS, TT and FF on release
+1.1, 285, 214 and 175 ps on the grade), the port budgets, the reset and register-port behaviour, and 512 cycles a batch. The
+abstract LEF of the ECO'd release 1.1 is byte for byte release 1.1's. The block's share of the
+static drop moved by less than 0.01 point on release 1.1, so the top keeps the 0.33 points that
+release 1.1 leaves it.
+
 What was not checked
 ====================
 

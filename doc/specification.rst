@@ -846,6 +846,30 @@ and closes, and k-induction proves it (run 017). No test can kill these five. Th
 hold for the batch sizes of 1 to 128 that the register block accepts. ``make proof-controls`` shows, in CI,
 that each harness fails on a mutation that the testbench catches.
 
+Release 1.3 is tested by the same twelve runs, patched with the non-finite row counter as the
+RTL is. The patched model flags each row that has a non-finite element and gives each case's
+NONFINITE count, and the testbench compares the register with it after every case and at the
+end of every run. A new case holds a row with an infinity in beat 0 only, one with a NaN in beat
+3 only, sums that round to infinity and ones that round just below, rows at 0x7F7F and rows with
+all mantissa bits set but one exponent bit clear, which must not count, and a non-finite element
+at each position of a beat. The pairs run sends it at full rate and fails unless some rows load
+their beat 0 on the edge of the previous row's beat 3 handshake, among them rows with an infinity
+in beat 0 alone behind a counted and behind a finite row. The registers run reads NONFINITE while
+it counts, against the same window as ROWS, and checks ID, 0x0024 after reset, writes to it, and
+0x0028. The reset_core run cuts a counted row with a core reset and reads NONFINITE 0 after it.
+Wrap at 2^32 is not simulated, and the runs reach only bits 0 to 5 of the counter.
+
+================================  =============================================================
+Check, release 1.3                Result (runs 025 and 026)
+================================  =============================================================
+Testbench, patched RTL            pass, all twelve runs with both design files
+Testbench, both netlists          pass, all twelve runs
+Line and branch coverage          100% and 100%
+Mutants caught                    26 of 30 and 19 of 20 in control, the same five survivors as
+                                  before (the new logic's mutant in the draw is caught)
+Scan shift, four-state reset      pass on both routed netlists
+================================  =============================================================
+
 Sizes and margins
 =================
 

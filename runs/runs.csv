@@ -23,3 +23,5 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 022,full RTL,1.2 GHz grade placed and globally routed before any fix,,,,31.9,0.0,,0 gcell edges over the adjusted capacity,not routed,"VARIANT=grade1200 at 833 ps; placed with ideal clocks +31.9 ps (lane adders); after the tree before repair -3.2 ps (runs SRAM chip enable), 770 endpoints within 100 ps, shortfall 8.2 ps against the 5 ps margin; repair closed it, +25.7 ps on global routes"
 023,full RTL,1.2 GHz grade signed off,44116,7442,51.5,30.4,0.0,9.4,0 gcell edges over the adjusted capacity,0,"VARIANT=grade1200, core_clk 833 ps; SIGNOFF PASS, 29 checks with the record written; IR 1.46% VDD, 1.41% VSS with M5 0.216 and M6 0.416 um straps; power 65.5 mW at TT; SLVT 1.1%, RVT 60.2%; 1,781 hold cells after 957 taken out on the routed wires; port skew 14.3 ps; all outputs with their own driver; pins equal to release 1.1's; DRC seeds 1 to 5 pass"
 024,full RTL,release 1.2 from a clean checkout,44116,7442,51.5,30.4,0.0,9.4,0 gcell edges over the adjusted capacity,0,"make release VARIANT=grade1200 at 2f49a61 with an empty build folder and HOME, 11 min 38 s; SIGNOFF PASS at the release bars, 29 checks (lock not applicable outside the work tree); all 18 recorded figures equal to run 023; DEF and GDS SHA-256 equal to run 023's"
+025,full RTL with the ECO patch,functional ECO signed off,44379,7425,51.4,11.4,0.0,10.7,0 gcell edges over the adjusted capacity,0,"ECO=nonfinite on release 1.1's routed database; SIGNOFF PASS, 30 checks, record written; frozen against release 1.1's final DEF: 0 start cells moved, 437 cells added (goal 858), 93 removed, 1,050 nets rerouted (goal 1,790); IR 1.66% VDD, 1.49% VSS; power 56.98 mW at TT; SLVT 1.5%; port skew 22.4 ps; equivalence checker pass on the routed netlist; utilization scaled from release 1.1's by cell area; first layouts failed on a far join (-71 ps) and on joins named by the base synthesis (run 026)"
+026,full RTL with the ECO patch,functional ECO signed off,44438,7489,51.8,17.1,0.0,9.4,0 gcell edges over the adjusted capacity,0,"VARIANT=grade1200 ECO=nonfinite on release 1.2's routed database at 833 ps; SIGNOFF PASS, 30 checks, record written; 0 start cells moved, 407 cells added (goal 808), 85 removed, 1,017 nets rerouted (goal 1,738); IR 1.45% VDD, 1.41% VSS; power 65.37 mW; SLVT 1.2%; port skew 14.2 ps; utilization scaled from release 1.2's by cell area; earlier sign-offs failed rtl on 28 registers (a join that repair had inverted) and frozen placement on one cell moved by the repair"

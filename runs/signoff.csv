@@ -47,6 +47,22 @@ egc_grade1200,setup_slack_ns,0.030443
 egc_grade1200,synth_cells,39225
 egc_grade1200,timed_endpoints,47820
 egc_grade1200,wire_length_um,392535
+egc_grade1200_nonfinite,batch_cycles_vs_plan,1
+egc_grade1200_nonfinite,bench_batch_cycles,512
+egc_grade1200_nonfinite,bench_lanes,4
+egc_grade1200_nonfinite,cell_area_um2,7488.52
+egc_grade1200_nonfinite,core_area_um2,31580.3
+egc_grade1200_nonfinite,die_area_um2,33140.7
+egc_grade1200_nonfinite,excepted_endpoints,316
+egc_grade1200_nonfinite,exceptions,14
+egc_grade1200_nonfinite,hold_slack_ns,0.009441
+egc_grade1200_nonfinite,max_delays_ns,0.833
+egc_grade1200_nonfinite,period_ns,0.833
+egc_grade1200_nonfinite,power_mw,65.3714
+egc_grade1200_nonfinite,setup_slack_ns,0.017064
+egc_grade1200_nonfinite,synth_cells,39311
+egc_grade1200_nonfinite,timed_endpoints,47958
+egc_grade1200_nonfinite,wire_length_um,397024
 egc_nonfinite,batch_cycles_vs_plan,1
 egc_nonfinite,bench_batch_cycles,512
 egc_nonfinite,bench_lanes,4

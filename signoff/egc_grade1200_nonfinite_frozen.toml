@@ -141,8 +141,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 826
+max = 808
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1764
+max = 1738

@@ -7,7 +7,17 @@ gradients of lookups that share a row in FP32, and streams one BF16 row per dist
 sparse-update engine. The die carries 32 copies. The block holds 44,035 placed cells and eight
 SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
 
-<img src="runs/egc_layout.png" alt="Routed layout of egc" width="400">
+<img src="runs/egc_layout_nonfinite.png" alt="Routed layout of egc, release 1.3 on release 1.1" width="400">
+
+Release 1.3 adds NONFINITE (0x0024), the count of rows sent with an infinity or a NaN, which
+mixed-precision training reads to skip an update step whose gradients overflowed, and ID
+0x45474302. It is a functional ECO on the routed databases of releases 1.1 and 1.2, selected by
+`ECO=nonfinite` with either variant: the frozen RTL, testbench and scripts stay as they are, the
+patches in `eco/nonfinite/` are applied to a copy under the build tree, and the ECO's own stages
+(`flow/eco_*.tcl`) copy the changed logic into the routed database without moving a pin, the
+outline or any placed cell. `make release ECO=nonfinite` and `make release VARIANT=grade1200
+ECO=nonfinite` build the base from a clean checkout, run the ECO and sign it off with
+`signoff/egc_nonfinite.toml` and `signoff/egc_grade1200_nonfinite.toml`.
 
 Release 1.1 is commit bbc4706: the derivative outline, the same frozen RTL and floorplan on a
 core 849 um2 smaller per copy, at 51.1% utilization, with fewer hold cells and less power. Its
@@ -29,6 +39,33 @@ Release 1.0 is commit 9b37c0d, on the outline fixed at RTL freeze. It also build
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
+
+## Release 1.3 against its targets and bases
+
+Both ECO'd layouts are held to their base's limits and to the ECO's own goals. Figures are from
+runs 025 (on release 1.1) and 026 (on the grade), the whole sign-offs of
+`signoff/egc_nonfinite.toml` and `signoff/egc_grade1200_nonfinite.toml`.
+
+| Target | Bound | On release 1.1 (run 025) | Release 1.1 (run 020) | On the grade (run 026) | Grade (run 023) |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
+| Setup at SS, func and shift | at least 0 | +11.4 ps, +334.2 ps | +45.0 ps, +354.6 ps | +17.1 ps, +224.7 ps | +30.4 ps, +273.9 ps |
+| Hold at FF | at least 0 | +10.7 ps | +10.7 ps | +9.4 ps | +9.4 ps |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | no change outside the listed ECO cells | 0 changes, no start cell moved | | 0 changes, no start cell moved | |
+| Cells added, removed; nets rerouted | at most twice the comparison's 429 and 895 (grade 404 and 869) | 437 added, 93 removed; 1,050 rerouted | | 407 added, 85 removed; 1,017 rerouted | |
+| Static IR drop per rail | at most 2% | 1.66% VDD, 1.49% VSS | 1.67%, 1.49% | 1.45% VDD, 1.41% VSS | 1.46%, 1.41% |
+| Register file peak bin | at most 70% | 66.6% | 66.6% | 67.6% | 67.6% |
+| SLVT share | at most 35% | 1.5% | 1.4% | 1.2% | 1.1% |
+| Port-register skew, core_clk | at most 47 ps (41.6 on the grade) | 22.4 ps | 22.4 ps | 14.2 ps | 14.3 ps |
+| Global route, router, DRC, LVS | no overflow or violation | 0, 0, pass, pass | the same | 0, 0, pass, pass | the same |
+| Equivalence | equiv, rtl and the equivalence checker pass | pass against the patched synthesis and RTL | | pass against the patched synthesis and RTL | |
+| Patched testbench, RTL and netlists | all twelve runs | pass; gate-level on both netlists | | pass at 833 ps; gate-level on both netlists | |
+| Scan shift, four-state reset (routed netlist) | pass | 8 chains, 11,168 flops; pass | | 8 chains, 11,168 flops; pass | |
+| Abstract signal pins | equal to the base's | 439 equal, the LEF byte for byte release 1.1's | | 439 equal, the LEF byte for byte release 1.2's; all 206 outputs with their own driver | |
+| Coverage; mutants all and control | 90%; 85% and 70% | 100% and 100%; 86.7% and 95% | 100%; 86.7% and 95% | the same RTL | |
+| Batch of 128 lookups | 512 cycles | 512 | 512 | 512 | 512 |
+| Power at TT, workload | | 56.98 mW | 57.04 mW | 65.37 mW | 65.46 mW |
+| Cell area | | 7,424.9 um2 | 7,377.1 um2 | 7,488.5 um2 | 7,441.7 um2 |
 
 ## Targets and results
 
@@ -116,6 +153,14 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 ## Status
 
+Release 1.3 is signed off on both bases: `make signoff ECO=nonfinite` builds release 1.1 from a
+clean checkout, runs the ECO's stages on its routed database and ends with SIGNOFF PASS (run
+025), and `make signoff VARIANT=grade1200 ECO=nonfinite` does the same on the 1.2 GHz grade
+(run 026). Before the sign-off it checks the patched copy against the frozen sources, the ECO's
+routed netlist against the patched synthesis by random values, and proves it equal to the patched
+RTL with the equivalence checker. Releases 1.0, 1.1 and 1.2 build unchanged with the commands
+below.
+
 Release 1.1 is signed off at 1.0625 GHz on the derivative outline: `make signoff` rebuilds it
 from a clean checkout to GDS and ends with SIGNOFF PASS. `make signoff VARIANT=freeze` does the
 same for release 1.0's outline, and `make signoff VARIANT=grade1200` for the 1.2 GHz grade at
@@ -151,6 +196,11 @@ Still open:
 - The IR feed points assume the top's M8 straps at a 43.2 um pitch (integration notes, Power).
 - SRAM timing and power rest on typical-only views and are estimates.
 - LANES = 2 is simulated but not taken through layout.
+- Release 1.3: NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0
+  to 5. The ECO's netlist comparison finds changed registers by random values and by what they
+  read, and rests on the sign-off's equivalence checks for the rest. The unit testbench of the
+  back end is not patched. The ECO moves Liberty arcs of `out_beat`, `out_valid`, `out_ready`
+  and one `cfg_rdata` bit by up to 12.8 ps (integration notes, Non-finite row counter).
 
 The list of open sign-off items, `tb/pending`, is empty.
 
@@ -171,7 +221,10 @@ grade's design file equal to `design.json` but for its clock and constraints, ru
 lock, design, bench, coverage and mutant checks, the LANES = 2 testbench build, the flow through
 detailed placement, the floorplan, register-file and Vt checks, equivalence of the placed netlist
 with the RTL, the scan shift and four-state reset runs, the early sign-off on the placed DEF, and
-the controls of the mutant proofs. `.ci/run` installs what it needs and calls it.
+the controls of the mutant proofs. For release 1.3 it then applies the ECO's patches to a copy
+and checks it against the frozen sources, shows that this check fails on an edited and an added
+file, holds the patched design files to each other, and runs the patched bench with coverage and
+mutants, and the grade's patched bench. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
@@ -182,6 +235,7 @@ Other targets:
 | `make handoff` | the hand-off folder `build/derivative/handoff` with its manifest |
 | `VARIANT=freeze` | any target on release 1.0's outline, in `build/flow` and `build/handoff` |
 | `VARIANT=grade1200` | any target for the 1.2 GHz grade, in `build/grade1200` |
+| `ECO=nonfinite` | `signoff`, `handoff` and `release` of release 1.3 on the variant, in `build/VARIANT/eco_nonfinite`; `make eco-final`, `eco-verify`, `eco-equiv`, `eco-frozen` and `eco-liberty-diff` run its parts |
 | `make leakage` | leakage of the final layout at SS, TT and FF |
 | `make unit-slack UNIT_STAGE=...` | setup slack by unit of a stage's database (run 022) |
 | `make breakdown` | power, area and hold buffers of the final layout by group (run 018) |
