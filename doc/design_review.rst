@@ -490,5 +490,10 @@ All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 
 * The ECO's comparison classifies registers by random values and by what they read. A register
   changed only under a rare input that no draw reaches would be missed there, and would be
   found only by the sign-off's equivalence checks, as in runs 025 and 026, where none was.
+* A probe with other mutant draws (seeds 2 to 5) on the patched RTL caught every mutant of the
+  new logic, but in the draw of seed 2 the register block's ``request_seen`` inverted survived.
+  By reading the RTL, it performs an access again in each cycle while the synchronized request
+  stays high, and no run of the bench shows that at the ports. No test was added for it, and it
+  lies outside the locked draw.
 * The unit testbench of the back end (``tests/unit/egc_back_tb.sv``) is not patched and still
   expects release 1.1's register map. It is not among the ECO's checks.

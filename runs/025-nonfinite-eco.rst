@@ -70,7 +70,9 @@ Stages
    * - Route
      - 900 nets routed again, 0 gcell edges over capacity, 0 router violations
    * - Repair
-     - 48,416 cells and 45,300 nets held. 6 cells added, no base cell removed or resized
+     - 48,416 cells and 45,300 nets held. 6 cells beyond the patch's: a buffer for the slew
+       limit on one new net and five hold buffers on new paths. 11 new cells resized or moved
+       to a faster Vt for setup. No base cell removed or resized
    * - Fill
      - 71,397 of the start layout's 71,914 fillers and decaps back in place, 517 under new cells
 

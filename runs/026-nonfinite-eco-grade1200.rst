@@ -52,7 +52,9 @@ Stages
    * - Route
      - 885 nets routed again, 0 gcell edges over capacity, 0 router violations
    * - Repair
-     - 48,504 cells and 45,086 nets held. 1 cell added, no base cell removed or resized
+     - 48,504 cells and 45,086 nets held. 1 cell beyond the patch's, a hold buffer on a new
+       path. 22 new cells resized or moved to a faster Vt for setup. No base cell removed or
+       resized
    * - Fill
      - 73,361 of the start layout's 73,894 fillers and decaps back in place, 533 under new cells
 

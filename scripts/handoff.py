@@ -64,13 +64,17 @@ def signoff_run(report_path, out):
         return f"none: {report_path} is missing"
     with open(report_path) as stream:
         report = json.load(stream)
+    # A run may read several files of one name, such as the start of a frozen check beside the
+    # final DEF, so the hand-off's file must be among them
     inputs = report.get("inputs", {})
-    read = {os.path.basename(path): digest for path, digest in inputs.items()}
+    read = {}
+    for path, digest in inputs.items():
+        read.setdefault(os.path.basename(path), set()).add(digest)
     for name in ("egc.def", "egc.gds"):
         mine = os.path.join(out, name)
         if name not in read:
             return f"none: {report_path} read no {name}"
-        if read[name] != checksum(mine):
+        if checksum(mine) not in read[name]:
             return f"none: {report_path} read another {name}"
     kind = "release" if report.get("release") else "sign-off"
     return f"{report_path} ({kind}, SIGNOFF {report.get('verdict')}, signoff {report.get('version')})"
