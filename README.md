@@ -9,7 +9,7 @@ SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sor
 
 <img src="runs/egc_layout_nonfinite.png" alt="Routed layout of egc, release 1.3 on release 1.1" width="400">
 
-Release 1.3 adds NONFINITE (0x0024), the count of rows sent with an infinity or a NaN, which
+Release 1.3 is commit 2d721ac. It adds NONFINITE (0x0024), the count of rows sent with an infinity or a NaN, which
 mixed-precision training reads to skip an update step whose gradients overflowed, and ID
 0x45474302. It is a functional ECO on the routed databases of releases 1.1 and 1.2, selected by
 `ECO=nonfinite` with either variant: the frozen RTL, testbench and scripts stay as they are, the
@@ -17,7 +17,11 @@ patches in `eco/nonfinite/` are applied to a copy under the build tree, and the 
 (`flow/eco_*.tcl`) copy the changed logic into the routed database without moving a pin, the
 outline or any placed cell. `make release ECO=nonfinite` and `make release VARIANT=grade1200
 ECO=nonfinite` build the base from a clean checkout, run the ECO and sign it off with
-`signoff/egc_nonfinite.toml` and `signoff/egc_grade1200_nonfinite.toml`.
+`signoff/egc_nonfinite.toml` and `signoff/egc_grade1200_nonfinite.toml`. Its release run (run
+027) did both from a clean checkout and ended SIGNOFF PASS at the release bars twice, with every
+recorded figure, final DEF and GDS equal to runs 025 and 026. The hand-off views and their
+manifests are in `build/derivative/eco_nonfinite/handoff` and
+`build/grade1200/eco_nonfinite/handoff`.
 
 Release 1.1 is commit bbc4706: the derivative outline, the same frozen RTL and floorplan on a
 core 849 um2 smaller per copy, at 51.1% utilization, with fewer hold cells and less power. Its
