@@ -149,7 +149,9 @@ a requester must wait for ``cfg_ack`` rather than count cycles.
 
 Reads have no side effects, and a repeated write leaves the same register value. This is what
 lets the block repeat an access that a reset has cut, as Resets describes. FLUSH is the one write
-whose repetition can matter.
+whose repetition can matter. A clear of STATUS bit 2 repeated after a core reset finds the bit
+already cleared by the reset, and no row can be counted in the few cycles between, so it has no
+effect.
 
 Order against the streams
 -------------------------
@@ -169,23 +171,32 @@ Any address other than the ten below, an unaligned one such as 0x0006 included, 
 It reads 0 and ignores writes. Writes to read-only registers are ignored, and unused bits read as
 0. All registers are in the core domain and are reset by the core reset only.
 
-=======  ==========  ======  ==========  ===================================================
-Address  Name        Access  Reset       Contents
-=======  ==========  ======  ==========  ===================================================
-0x0000   ID          RO      0x45474302  constant, 0x45474301 before release 1.3
-0x0004   CONTROL     RW      0x00000003  bit 0 in_enable, bit 1 out_enable
-0x0008   BATCH_SIZE  RW      0x00000080  bits [7:0], batch size for the next batch to open
-0x000C   FLUSH       WO                  write with bit 0 set requests a flush, reads 0
-0x0010   STATUS      RO      0           bit 0 batch open, bit 1 busy
-0x0014   LOOKUPS     RO      0           lookups accepted
-0x0018   ROWS        RO      0           rows sent
-0x001C   BATCHES     RO      0           batches closed
-0x0020   LANES       RO      LANES       the LANES parameter of the build (2 or 4)
-0x0024   NONFINITE   RO      0           rows sent with at least one non-finite element
-=======  ==========  ======  ==========  ===================================================
+=======  ==========  =======  ==========  ===========================================================
+Address  Name        Access   Reset       Contents
+=======  ==========  =======  ==========  ===========================================================
+0x0000   ID          RO       0x45474303  constant, see below for earlier releases
+0x0004   CONTROL     RW       0x00000003  bit 0 in_enable, bit 1 out_enable
+0x0008   BATCH_SIZE  RW       0x00000080  bits [7:0], batch size for the next batch to open
+0x000C   FLUSH       WO                   write with bit 0 set requests a flush, reads 0
+0x0010   STATUS      RO, W1C  0           bit 0 batch open, bit 1 busy, bit 2 nonfinite_seen (W1C)
+0x0014   LOOKUPS     RO       0           lookups accepted
+0x0018   ROWS        RO       0           rows sent
+0x001C   BATCHES     RO       0           batches closed
+0x0020   LANES       RO       LANES       the LANES parameter of the build (2 or 4)
+0x0024   NONFINITE   RO       0           rows sent with at least one non-finite element
+=======  ==========  =======  ==========  ===========================================================
 
-NONFINITE was added in release 1.3. On releases 1.0 to 1.2 the address 0x0024 is unmapped and
-reads 0, and ID reads 0x45474301, so software can tell the builds apart by ID.
+NONFINITE was added in release 1.3 and STATUS bit 2 in release 1.4. ID tells the builds apart:
+
+=======================================  ==========  =======================================
+Build                                    ID          Registers
+=======================================  ==========  =======================================
+Releases 1.0 to 1.2                      0x45474301  0x0024 unmapped (reads 0), STATUS bit 2
+                                                     reads 0
+Release 1.3, and the spare base of 1.4   0x45474302  NONFINITE at 0x0024, STATUS bit 2 reads
+                                                     0 and ignores writes
+Release 1.4 with STATUS bit 2            0x45474303  NONFINITE and STATUS.nonfinite_seen
+=======================================  ==========  =======================================
 
 CONTROL.in_enable allows ``in_ready`` and CONTROL.out_enable allows ``out_valid``. With in_enable at
 0 the partial lookup, if any, stays in place and continues when in_enable returns to 1. With
@@ -224,6 +235,18 @@ never exceeds ROWS when both are read after the traffic has stopped. A host that
 update step on overflow reads NONFINITE at the end of the step and compares it with the value
 read at its start.
 
+STATUS bit 2 (nonfinite_seen) gives the same answer in one read. It is set in the cycle after the
+beat 3 handshake of any row that NONFINITE counts, on the same edge as NONFINITE's increment, and
+stays set until a write to STATUS with bit 2 set clears it (write 1 to clear). A write to STATUS
+with bit 2 at 0 changes nothing, and bits 0, 1 and 31 to 3 of any write to STATUS are ignored.
+The clear is performed in cycle P. A row counted in cycle P sets the bit in the same cycle, and
+the set wins, so no counted row is lost. In terms of the window, a row whose beat 3 handshake is
+before the window is cleared by the write, and one after ``cfg_ack`` has risen leaves the bit set.
+The core reset clears the bit and a cfg reset does not change it. A host that skips an update step
+on overflow clears the bit at the start of the step and reads STATUS at its end. For example, a
+step whose rows are all finite reads STATUS = 0x00000002 while the block is busy, and one row
+with an infinity in it makes that read 0x00000006.
+
 Resets
 ======
 
@@ -259,7 +282,8 @@ a row of traffic sent after the reset.
 Core reset alone
 ----------------
 
-Registers return to their reset values, counters to 0, NONFINITE included. A row cut short by
+Registers return to their reset values, counters to 0, NONFINITE and STATUS bit 2 included. A
+row cut short by
 the reset is never counted, since its beat 3 is never handed over, and the first row after the
 reset is judged on its own beats. While the core is in reset no register
 access is performed and the core's acknowledge is 0. A pending access waits and is performed
@@ -362,9 +386,20 @@ Core reset with a counted row at the port      NONFINITE returns to 0, and the c
                                                counted. A row whose beat 3 was handed over
                                                before the reset is cleared with the rest
 STATUS read while it changes                   The value in cycle P
+STATUS read while bit 2 is set                 Bit 2 reads 1, as often as it is read, and the
+                                               read does not clear it
+STATUS bit 2 cleared in the cycle of a set     The bit stays set (the set wins)
+STATUS bit 2 cleared in the cycle before a     The bit is set after the row's count, so the
+set                                            next read returns 1
+STATUS bit 2 cleared in the cycle after a set  The bit is 0 after the clear. NONFINITE holds the
+                                               row's count
+STATUS write with bit 2 at 0                   No effect on any bit
+Core reset with STATUS bit 2 set               The bit returns to 0
+Cfg reset alone with STATUS bit 2 set          The bit stays set
 Register access and core reset                 As in Core reset alone
 Register access and cfg reset                  As in Cfg reset alone. A cfg reset does not
-                                               change NONFINITE or any other register
+                                               change NONFINITE, STATUS bit 2 or any other
+                                               register
 Core and cfg resets together                   As in Both resets together
 Core reset in mid-lookup                       The partial lookup is discarded and the distributor
                                                restarts with a first beat

@@ -537,6 +537,19 @@ release 1.3 (0x45474301 before). STATUS bit 1 is the OR of the ``busy`` outputs 
 u_gather, u_acc and u_egress. u_cfg runs the port on ``cfg_clk``, as the interface specification
 (Register transfer) describes.
 
+Release 1.4 adds STATUS bit 2, ``nonfinite_seen``, and ID 0x45474303. It is one flop on the
+ungated ``core_clk`` with the next state
+
+``nonfinite_seen <= !rst & (row_nonfinite | (nonfinite_seen & !status_clear))``
+
+where ``status_clear`` is ``access & access_write & (access_address == 0x0010) & access_data[2]``.
+The set term is the same ``row_nonfinite`` pulse that enables the NONFINITE gate, so the bit and
+the counter change on the same edge, and a set in the cycle of a clear wins. The bit joins the
+STATUS arm of the read mux as bit 2. Since ``read_data`` loads only on an access, a read returns
+the bit as it was in cycle P. The change is made as a metal-only ECO on a layout with spare cells,
+so the flop is a spare scan flop whose only output is QN. Its D takes the next state above, the
+read term takes the bit as ``!QN``, and the flop keeps its place in its scan chain.
+
 Clocks and resets
 =================
 
