@@ -52,3 +52,8 @@ tool_versions  = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TO
 # SAT solver of the equivalence checker alone, for the ECO comparison's proofs of the nets that
 # the copy joins (a CNF file and a proof file; exit 20 unsatisfiable, 10 satisfiable)
 SAT_SOLVER    := $(EQUIV_TOOL) sat
+
+# Mapping of a metal-only ECO's patch module ($(1)) onto the spare cell types alone, every other
+# cell named in the file $(2) barred, into netlist $(3)
+run_spare_map  = $(SYNTH_TOOL) --top spare_patch $(foreach lib,$(SPARE_MAP_LIBS),--lib $(lib)) \
+                 $$(sed 's/^/--dont-use /' $(2)) -o $(3) $(1)
