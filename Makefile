@@ -40,8 +40,18 @@ else ifeq ($(VARIANT),grade1200)
   PIN_REFERENCE  := views/derivative/egc.lef
   OWN_PORT_DRIVERS := yes
   TOP_SDC_SUFFIX := _grade1200
+else ifeq ($(VARIANT),spare)
+  BUILD          := build/spare/flow
+  PICTURE        := runs/egc_layout_spare.png
+  SETTING_FILES  := flow/settings.tcl flow/settings_derivative.tcl flow/settings_spare.tcl
+  SIGNOFF_CONFIG := signoff/egc_spare.toml
+  SIGNOFF_DIR    := build/spare/signoff
+  HANDOFF_DIR    := build/spare/handoff
+  LAYOUT_VTS     := L SL R
+  PIN_REFERENCE  := views/derivative/egc.lef
+  BASE_ECO       := nonfinite
 else
-  $(error VARIANT is freeze, derivative or grade1200, not $(VARIANT))
+  $(error VARIANT is freeze, derivative, grade1200 or spare, not $(VARIANT))
 endif
 
 include tools/flow.mk
@@ -85,6 +95,17 @@ RTL_FILES ?= rtl/egc_config_pkg.sv $(filter-out rtl/egc_config_pkg.sv,$(sort $(w
 FUNC_SDC    ?= constraints/egc_func.sdc
 SHIFT_SDC   ?= constraints/egc_shift.sdc
 DESIGN_FILE ?= design.json
+
+# The spare base lays out the function of an earlier ECO anew: synthesis reads that ECO's patched
+# copy, and its key covers the frozen sources and the patches that make the copy
+ifneq ($(BASE_ECO),)
+  BASE_SOURCE       := build/eco_$(BASE_ECO)/src
+  SYNTH_RTL_FILES   := $(addprefix $(BASE_SOURCE)/,$(RTL_FILES))
+  SYNTH_SOURCE_KEYS := $(RTL_FILES) $(shell grep -l '^+++ b/rtl/' eco/$(BASE_ECO)/*.patch)
+else
+  SYNTH_RTL_FILES   := $(RTL_FILES)
+  SYNTH_SOURCE_KEYS := $(RTL_FILES)
+endif
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 SETTINGS  := $(lastword $(SETTING_FILES))
 COMMON    := $(SETTING_FILES) flow/common.tcl $(TIMER_HOOK)
@@ -94,12 +115,18 @@ CORNERS   := $(COMMON) flow/corners.tcl
 # before it, so a fresh checkout with new file dates rebuilds nothing that is unchanged.
 content_key = $(shell cat $(1) | { cat; echo '$(2)'; } | sha1sum | cut -c1-12)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS))
+SYNTH_KEY     := $(call content_key,$(SYNTH_SOURCE_KEYS) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call content_key,flow/floorplan.tcl $(COMMON) $(FUNC_SDC),$(SYNTH_KEY) $(call run_layout,,) $(LEF_FILES))
 SWAP_KEY      := $(call content_key,flow/scan_swap.tcl $(COMMON),$(FLOORPLAN_KEY))
 PDN_KEY       := $(call content_key,flow/pdn.tcl $(COMMON),$(SWAP_KEY))
 GLOBAL_KEY    := $(call content_key,flow/place_global.tcl $(COMMON),$(PDN_KEY))
-STITCH_KEY    := $(call content_key,flow/scan_stitch.tcl $(COMMON),$(GLOBAL_KEY))
+ifneq ($(BASE_ECO),)
+  SPARE_KEY   := $(call content_key,flow/spare_cells.tcl $(COMMON),$(GLOBAL_KEY))
+  STITCH_FROM := $(SPARE_KEY)
+else
+  STITCH_FROM := $(GLOBAL_KEY)
+endif
+STITCH_KEY    := $(call content_key,flow/scan_stitch.tcl $(COMMON),$(STITCH_FROM))
 DETAIL_KEY    := $(call content_key,flow/place_detail.tcl $(COMMON),$(STITCH_KEY))
 EARLY_KEY     := $(call content_key,flow/write_early_def.tcl $(COMMON),$(DETAIL_KEY))
 CTS_KEY       := $(call content_key,flow/cts.tcl $(COMMON) $(CTS_HOOK),$(DETAIL_KEY))
@@ -124,6 +151,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan/$(FLOORPLAN_KEY)
 SWAP_DIR      := $(BUILD)/scan_swap/$(SWAP_KEY)
 PDN_DIR       := $(BUILD)/pdn/$(PDN_KEY)
 GLOBAL_DIR    := $(BUILD)/place_global/$(GLOBAL_KEY)
+SPARE_DIR     := $(BUILD)/spare_cells/$(SPARE_KEY)
 STITCH_DIR    := $(BUILD)/scan_stitch/$(STITCH_KEY)
 DETAIL_DIR    := $(BUILD)/place_detail/$(DETAIL_KEY)
 EARLY_DIR     := $(BUILD)/early/$(EARLY_KEY)
@@ -155,7 +183,7 @@ export FLOW_SETTINGS := $(ROOT)/$(SETTINGS)
 export FLOW_SDC := $(ROOT)/$(FUNC_SDC)
 export SHIFT_SDC_FILE := $(ROOT)/$(SHIFT_SDC)
 
-.PHONY: synth floorplan scan_swap pdn place_global scan_stitch place early equiv checks lanes2-sim clean keys
+.PHONY: synth floorplan scan_swap pdn place_global spare_cells scan_stitch place early equiv checks lanes2-sim clean keys
 .PHONY: cts scan_order repair_timing route_global route eco vt_recovery fill final gds views picture signoff signoff-quick
 
 synth: $(NETLIST)
@@ -163,6 +191,7 @@ floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 scan_swap: $(SWAP_DIR)/scan_swap.odb
 pdn: $(PDN_DIR)/pdn.odb
 place_global: $(GLOBAL_DIR)/place_global.odb
+spare_cells: $(SPARE_DIR)/spare_cells.odb
 scan_stitch: $(STITCH_DIR)/scan_stitch.odb
 place: $(PLACED)
 cts: $(CTS_DIR)/cts.odb
@@ -184,9 +213,10 @@ keys:
 
 # Synthesis
 $(NETLIST):
+	$(if $(BASE_ECO),$(MAKE) eco-source VARIANT=derivative ECO=$(BASE_ECO))
 	rm -rf $(SYNTH_DIR).tmp && mkdir -p $(SYNTH_DIR).tmp
 	$(tool_versions) > $(SYNTH_DIR).tmp/versions.txt
-	SYNTH_OUT=$(SYNTH_DIR).tmp RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR).tmp RTL_FILES="$(SYNTH_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(run_synth) > $(SYNTH_DIR).tmp/synth.log 2>&1 || { tail -30 $(SYNTH_DIR).tmp/synth.log; exit 1; }
 	rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).tmp $(SYNTH_DIR)
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
@@ -206,7 +236,12 @@ $(eval $(call layout_stage,floorplan,$(FLOORPLAN_DIR),$(NETLIST)))
 $(eval $(call layout_stage,scan_swap,$(SWAP_DIR),$(FLOORPLAN_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(PDN_DIR),$(SWAP_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,place_global,$(GLOBAL_DIR),$(PDN_DIR)/pdn.odb))
+ifneq ($(BASE_ECO),)
+$(eval $(call layout_stage,spare_cells,$(SPARE_DIR),$(GLOBAL_DIR)/place_global.odb))
+$(eval $(call layout_stage,scan_stitch,$(STITCH_DIR),$(SPARE_DIR)/spare_cells.odb))
+else
 $(eval $(call layout_stage,scan_stitch,$(STITCH_DIR),$(GLOBAL_DIR)/place_global.odb))
+endif
 $(eval $(call layout_stage,place_detail,$(DETAIL_DIR),$(STITCH_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,write_early_def,$(EARLY_DIR),$(PLACED)))
 $(eval $(call layout_stage,cts,$(CTS_DIR),$(PLACED)))
@@ -249,6 +284,12 @@ $(VIEWS_DIR)/views.done: $(FINAL_DIR)/final.odb flow/views.tcl
 	rm -rf $(VIEWS_DIR) && mv $(VIEWS_DIR).tmp $(VIEWS_DIR)
 	ln -sfn $(VIEWS_KEY) $(BUILD)/views/latest
 
+# The spare groups marked on the whole layout, drawn by KLayout
+SPARE_PICTURE := $(if $(BASE_ECO),runs/spare_groups.png)
+runs/spare_groups.png: $(FINAL_DIR)/final.odb scripts/eco_picture.py
+	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def_file=$(FINAL_DEF) -rd lefs="$(LEF_FILES)" \
+	  -rd cells=/dev/null -rd prefix=spare_ -rd out=$@
+
 # Layout picture from the final DEF, drawn by OpenROAD without a display
 $(PICTURE): $(FINAL_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(ROOT)/$(FINAL_DEF) PICTURE_OUT=$(ROOT)/$(BUILD)/picture.png \
@@ -260,14 +301,15 @@ ifeq ($(ECO),)
 # The configuration reads the latest links, so they are pointed at this build first. After a
 # change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE) handoff-views
+signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE) $(SPARE_PICTURE) handoff-views
 	ln -sfn $(SYNTH_KEY) $(BUILD)/synth/latest
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
 	ln -sfn $(GDS_KEY) $(BUILD)/gds/latest
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(FINAL_DEF)
 	$(if $(PIN_REFERENCE),python3 scripts/abstract_pins_check.py $(VIEWS_DIR)/egc.lef $(PIN_REFERENCE))
 	$(if $(OWN_PORT_DRIVERS),python3 scripts/port_nets_check.py $(FINAL_DEF))
-	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final
+	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final \
+	  $(if $(BASE_ECO),XSTATE_OPTIONS="--testbench $(BASE_SOURCE)/tests/netlist/xstate_tb.sv")
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full
 
 # Timing and electrical checks alone, between layouts
@@ -332,6 +374,7 @@ early: $(EARLY_DIR)/write_early_def.odb
 
 # Equivalence of the placed netlist with the RTL, in scan-off functional mode
 EQUIV_DIR := $(BUILD)/equiv/$(DETAIL_KEY)
+equiv: private RTL_FILES := $(SYNTH_RTL_FILES)
 equiv: $(PLACED)
 	$(call run_equiv,$(EQUIV_DIR),$(DETAIL_DIR)/egc_placed.v,$(SYNTH_DIR)/stages)
 
@@ -340,6 +383,19 @@ checks: $(EARLY_DIR)/write_early_def.odb
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/floorplan_check.tcl,$(DETAIL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(EARLY_DEF)
+
+# The spare rules of the placed-design check must fail on a copy with three spare gates damaged
+.PHONY: spare-check-fault
+spare-check-fault: $(EARLY_DIR)/write_early_def.odb
+	test -n "$(BASE_ECO)"
+	CHECK_DB=$(ROOT)/$(PLACED) FAULT_DB=$(ROOT)/$(BUILD)/spare_fault.odb \
+	  $(call run_layout,scripts/spare_fault.tcl,$(BUILD)/spare_fault.log) > /dev/null
+	if CHECK_DB=$(ROOT)/$(BUILD)/spare_fault.odb $(call run_layout,scripts/floorplan_check.tcl,$(BUILD)/spare_fault_check.log) \
+	  > /dev/null; then echo "the placed-design check passed a layout with damaged spares"; exit 1; fi
+	grep -q "^FAIL  spare cells out of the keep-out (1)" $(BUILD)/spare_fault_check.log
+	grep -q "^FAIL  unused spare gates have inputs on their group's ties (1 not)" $(BUILD)/spare_fault_check.log
+	grep -q "^FAIL  spare gates and ties are dont_touch (1 not" $(BUILD)/spare_fault_check.log
+	echo "spare-check-fault: the spare rules failed on the moved, the rewired and the loose gate, as they must"
 
 # Own checks on the final layout, with the accumulator file timed on its extracted wires
 .PHONY: final-checks
@@ -360,11 +416,13 @@ HANDOFF_VIEWS   = layout=$(GDS) placement=$(FINAL_DEF) abstract=$(VIEWS_DIR)/egc
   timing_func_slow=$(VIEWS_DIR)/egc_func_slow.lib timing_func_fast=$(VIEWS_DIR)/egc_func_fast.lib \
   timing_shift_slow=$(VIEWS_DIR)/egc_shift_slow.lib timing_shift_fast=$(VIEWS_DIR)/egc_shift_fast.lib \
   constraints_func=$(VIEWS_DIR)/egc_func.sdc constraints_shift=$(VIEWS_DIR)/egc_shift.sdc \
-  regfile_report=$(FINAL_DIR)/regfile_report.txt scan_chains=$(ORDER_DIR)/chains.txt
+  regfile_report=$(FINAL_DIR)/regfile_report.txt scan_chains=$(ORDER_DIR)/chains.txt \
+  $(if $(BASE_ECO),spare_cells=$(FINAL_DIR)/spare_cells.txt)
 
 .PHONY: handoff handoff-views
 handoff-views: $(GDS) $(VIEWS_DIR)/views.done final-checks
 	rm -rf $(HANDOFF_DIR)
+	$(if $(BASE_ECO),python3 scripts/spare_list.py $(SPARE_DIR)/spare_cells.txt $(FINAL_DEF) --out $(FINAL_DIR)/spare_cells.txt)
 	python3 scripts/handoff.py views $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 handoff: handoff-views
@@ -433,7 +491,10 @@ include scripts/leakage.mk
 # variants, and a check holds the copy to the frozen sources and the patches.
 ECO ?=
 ECO_SOURCE  := build/eco_$(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+
+# An ECO made on a layout of an earlier ECO's function stacks its patches on that ECO's
+ECO_STACK_flag := nonfinite
+ECO_PATCHES := $(foreach eco,$(ECO_STACK_$(ECO)) $(ECO),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_FROZEN  := $(shell git ls-files rtl model tb tests models design.json design_grade1200.json)
 ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_source_check.py,$(ECO))
 ECO_SOURCE_DONE := build/eco_$(ECO)/source_$(ECO_SOURCE_KEY).done
@@ -467,13 +528,28 @@ ifneq ($(ECO),)
 ifeq ($(VARIANT),freeze)
   $(error the functional ECO runs on the derivative or grade1200 variant)
 endif
+ifneq ($(filter spare,$(VARIANT))$(filter flag,$(ECO)),)
+ifneq ($(VARIANT) $(ECO),spare flag)
+  $(error the metal-only ECO flag runs on the spare variant, and it alone)
+endif
+endif
 ECO_BUILD     := $(patsubst %/flow,%,$(BUILD))/eco_$(ECO)
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_STAGE_COMMON := flow/eco_common.tcl $(COMMON)
 
 ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES))
 ECO_SYNTH_KEY   := $(call content_key,$(RTL_FILES) $(ECO_RTL_PATCHES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS))
-ECO_COMPARE_KEY := $(call content_key,scripts/eco_compare.py,$(ECO_SYNTH_KEY) $(SYNTH_KEY) $(FINAL_KEY))
+# A metal-only change adds no gate where a base net already carries the value, however far
+ECO_COMPARE_ARGS := $(if $(filter flag,$(ECO)),--radius 1000)
+ECO_COMPARE_KEY := $(call content_key,scripts/eco_compare.py,$(ECO_SYNTH_KEY) $(SYNTH_KEY) $(FINAL_KEY)$(if $(ECO_COMPARE_ARGS), $(ECO_COMPARE_ARGS)))
+ifeq ($(ECO),flag)
+SPARE_MAP_LIBS  := $(call corner_cell_libs,SS,L)
+
+ECO_PATCH_KEY   := $(call content_key,scripts/spare_map.py,$(ECO_COMPARE_KEY) $(run_spare_map))
+ECO_CONNECT_KEY := $(call content_key,flow/spare_connect.tcl $(ECO_STAGE_COMMON),$(ECO_PATCH_KEY))
+ECO_ROUTE_KEY   := $(call content_key,flow/eco_route.tcl $(ECO_STAGE_COMMON),$(ECO_CONNECT_KEY))
+ECO_FINAL_KEY   := $(call content_key,flow/final.tcl $(CORNERS),$(ECO_ROUTE_KEY) $(RC_RULES))
+else
 ECO_COPY_KEY    := $(call content_key,flow/eco_copy.tcl $(ECO_STAGE_COMMON),$(ECO_COMPARE_KEY))
 ECO_PLACE_KEY   := $(call content_key,flow/eco_place.tcl $(ECO_STAGE_COMMON),$(ECO_COPY_KEY))
 ECO_CLOCK_KEY   := $(call content_key,flow/eco_clock.tcl $(ECO_STAGE_COMMON),$(ECO_PLACE_KEY))
@@ -482,11 +558,14 @@ ECO_ROUTE_KEY   := $(call content_key,flow/eco_route.tcl $(ECO_STAGE_COMMON),$(E
 ECO_REPAIR_KEY  := $(call content_key,flow/eco_repair.tcl $(ECO_STAGE_COMMON) flow/corners.tcl,$(ECO_ROUTE_KEY) $(FAST_LIB_FILES) $(RC_RULES))
 ECO_FILL_KEY    := $(call content_key,flow/eco_fill.tcl $(ECO_STAGE_COMMON),$(ECO_REPAIR_KEY))
 ECO_FINAL_KEY   := $(call content_key,flow/final.tcl $(CORNERS),$(ECO_FILL_KEY) $(RC_RULES))
+endif
 ECO_GDS_KEY     := $(call content_key,flow/gds.py,$(ECO_FINAL_KEY))
 ECO_VIEWS_KEY   := $(call content_key,flow/views.tcl $(SETTING_FILES) $(SHIFT_SDC) $(TIMER_HOOK),$(ECO_FINAL_KEY) $(FAST_LIB_FILES) $(RC_RULES))
 
 ECO_SYNTH_DIR   := $(ECO_BUILD)/synth/$(ECO_SYNTH_KEY)
 ECO_COMPARE_DIR := $(ECO_BUILD)/compare/$(ECO_COMPARE_KEY)
+ECO_PATCH_DIR   := $(ECO_BUILD)/spare_map/$(ECO_PATCH_KEY)
+ECO_CONNECT_DIR := $(ECO_BUILD)/spare_connect/$(ECO_CONNECT_KEY)
 ECO_COPY_DIR    := $(ECO_BUILD)/eco_copy/$(ECO_COPY_KEY)
 ECO_PLACE_DIR   := $(ECO_BUILD)/eco_place/$(ECO_PLACE_KEY)
 ECO_CLOCK_DIR   := $(ECO_BUILD)/eco_clock/$(ECO_CLOCK_KEY)
@@ -528,10 +607,41 @@ $(ECO_NETLIST): | $(ECO_SOURCE_DONE)
 $(ECO_COMPARE_DIR)/cells.tsv: $(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/final.odb
 	rm -rf $(ECO_COMPARE_DIR).tmp && mkdir -p $(ECO_COMPARE_DIR).tmp
 	python3 scripts/eco_compare.py $(NETLIST) $(ECO_NETLIST) --lef $(LEF_FILES) --lib $(LIB_FILES) \
-	  --routed $(FINAL_DIR)/egc.v --placed $(FINAL_DEF) --sat "$(SAT_SOLVER)" --out $(ECO_COMPARE_DIR).tmp/cells.tsv | tee $(ECO_COMPARE_DIR).tmp/compare.txt
+	  --routed $(FINAL_DIR)/egc.v --placed $(FINAL_DEF) --sat "$(SAT_SOLVER)" $(ECO_COMPARE_ARGS) \
+	  --out $(ECO_COMPARE_DIR).tmp/cells.tsv | tee $(ECO_COMPARE_DIR).tmp/compare.txt
 	rm -rf $(ECO_COMPARE_DIR) && mv $(ECO_COMPARE_DIR).tmp $(ECO_COMPARE_DIR)
 	ln -sfn $(ECO_COMPARE_KEY) $(ECO_BUILD)/compare/latest
 
+ifeq ($(ECO),flag)
+# Metal-only: the comparison's new logic as a patch module, mapped onto the spare types alone by
+# synthesis, each gate on the nearest free spare of its type; then the spares' pins and the
+# changed register inputs are connected, and the touched nets routed again
+export SPARE_PLAN := $(ROOT)/$(ECO_PATCH_DIR)/plan.tsv
+$(ECO_PATCH_DIR)/plan.tsv: $(ECO_COMPARE_DIR)/cells.tsv scripts/spare_map.py
+	rm -rf $(ECO_PATCH_DIR).tmp && mkdir -p $(ECO_PATCH_DIR).tmp
+	python3 scripts/spare_map.py patch --cells $< --lib $(LIB_FILES) --lef $(LEF_FILES) --base-synth $(NETLIST) \
+	  --patched-synth $(ECO_NETLIST) --sat "$(SAT_SOLVER)" --out $(ECO_PATCH_DIR).tmp | tee $(ECO_PATCH_DIR).tmp/patch.txt
+	$(call run_spare_map,$(ECO_PATCH_DIR).tmp/patch.v,$(ECO_PATCH_DIR).tmp/dont_use.txt,$(ECO_PATCH_DIR).tmp/mapped.v) \
+	  > $(ECO_PATCH_DIR).tmp/map.log 2>&1 || { tail -20 $(ECO_PATCH_DIR).tmp/map.log; exit 1; }
+	python3 scripts/spare_map.py assign --cells $< --lef $(LEF_FILES) --mapped $(ECO_PATCH_DIR).tmp/mapped.v \
+	  --ports $(ECO_PATCH_DIR).tmp/ports.tsv --spares $(SPARE_DIR)/spare_cells.txt --placed $(FINAL_DEF) --routed $(FINAL_DIR)/egc.v \
+	  --out $(ECO_PATCH_DIR).tmp/plan.tsv | tee $(ECO_PATCH_DIR).tmp/assign.txt
+	rm -rf $(ECO_PATCH_DIR) && mv $(ECO_PATCH_DIR).tmp $(ECO_PATCH_DIR)
+	ln -sfn $(ECO_PATCH_KEY) $(ECO_BUILD)/spare_map/latest
+
+.PHONY: eco-map eco-connect eco-route eco-final
+eco-map: $(ECO_PATCH_DIR)/plan.tsv
+eco-connect: $(ECO_CONNECT_DIR)/spare_connect.odb
+eco-route: $(ECO_ROUTE_DIR)/eco_route.odb
+eco-final: $(ECO_FINAL_DIR)/final.odb
+
+$(eval $(call layout_stage,spare_connect,$(ECO_CONNECT_DIR),$(FINAL_DIR)/final.odb))
+$(ECO_CONNECT_DIR)/spare_connect.odb: $(ECO_PATCH_DIR)/plan.tsv
+$(eval $(call layout_stage,eco_route,$(ECO_ROUTE_DIR),$(ECO_CONNECT_DIR)/spare_connect.odb))
+$(eval $(call layout_stage,final,$(ECO_FINAL_DIR),$(ECO_ROUTE_DIR)/eco_route.odb))
+$(ECO_ROUTE_DIR)/eco_route.odb: private THREADS := 8
+
+else
 $(eval $(call layout_stage,eco_copy,$(ECO_COPY_DIR),$(FINAL_DIR)/final.odb))
 $(ECO_COPY_DIR)/eco_copy.odb: $(ECO_COMPARE_DIR)/cells.tsv
 $(eval $(call layout_stage,eco_place,$(ECO_PLACE_DIR),$(ECO_COPY_DIR)/eco_copy.odb))
@@ -544,16 +654,18 @@ $(eval $(call layout_stage,eco_fill,$(ECO_FILL_DIR),$(ECO_REPAIR_DIR)/eco_repair
 $(eval $(call layout_stage,final,$(ECO_FINAL_DIR),$(ECO_FILL_DIR)/eco_fill.odb))
 $(ECO_ROUTE_DIR)/eco_route.odb $(ECO_REPAIR_DIR)/eco_repair.odb: private THREADS := 8
 
+endif
+
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/egc.def
 ECO_GDS       := $(ECO_GDS_DIR)/egc.gds
-ECO_CHAINS    := $(ECO_SCAN_DIR)/chains.txt
+ECO_CHAINS    := $(if $(filter flag,$(ECO)),$(ORDER_DIR)/chains.txt,$(ECO_SCAN_DIR)/chains.txt)
 ECO_TAG       := $(if $(filter derivative,$(VARIANT)),,$(VARIANT)_)$(ECO)
 ECO_SIGNOFF_CONFIG := signoff/egc_$(ECO_TAG).toml
 ECO_FROZEN_TABLE   := signoff/egc_$(ECO_TAG)_frozen.toml
 ECO_SIGNOFF_DIR    := $(ECO_BUILD)/signoff
 ECO_HANDOFF_DIR    := $(ECO_BUILD)/handoff
 ECO_PICTURE        := runs/egc_layout_$(ECO_TAG).png
-ECO_PIN_REFERENCE  := $(if $(PIN_REFERENCE),$(patsubst views/derivative/%,views/$(VARIANT)/%,$(PIN_REFERENCE)),views/derivative/egc.lef)
+ECO_PIN_REFERENCE  := $(if $(filter-out spare,$(VARIANT)),$(if $(PIN_REFERENCE),$(patsubst views/derivative/%,views/$(VARIANT)/%,$(PIN_REFERENCE)),views/derivative/egc.lef),views/derivative/egc.lef)
 
 .PHONY: eco-gds eco-views eco-frozen eco-equiv eco-final-checks
 eco-gds: $(ECO_GDS)
@@ -585,18 +697,26 @@ $(ECO_PICTURE): $(ECO_FINAL_DIR)/final.odb flow/picture.tcl
 
 # The ECO's cells marked on the whole layout, drawn by KLayout
 ECO_CELLS_PICTURE := runs/eco_$(ECO_TAG)_cells.png
+ECO_MARKED := $(if $(filter flag,$(ECO)),$(ECO_CONNECT_DIR)/spares_marked.tsv,$(ECO_COMPARE_DIR)/cells.tsv)
 $(ECO_CELLS_PICTURE): $(ECO_FINAL_DIR)/final.odb scripts/eco_picture.py
 	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def_file=$(ECO_FINAL_DEF) -rd lefs="$(LEF_FILES)" \
-	  -rd cells=$(ECO_COMPARE_DIR)/cells.tsv -rd prefix=eco_$(ECO)_ -rd out=$@
+	  -rd cells=$(ECO_MARKED) -rd prefix=eco_$(ECO)_ -rd out=$@
 
 # The [frozen] table and goals of the ECO's sign-off, written from its lists. make signoff holds
 # the committed table to the one that this build gives.
+ifeq ($(ECO),flag)
+ECO_FROZEN_SCRIPT := scripts/spare_frozen.py
+ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
+  --touched $(ECO_CONNECT_DIR)/touched_nets.txt --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
+else
+ECO_FROZEN_SCRIPT := scripts/eco_frozen.py
 ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
   --compare $(ECO_COMPARE_DIR)/compare.txt --cells $(ECO_COMPARE_DIR)/cells.tsv \
   --removed $(ECO_COPY_DIR)/removed_cells.txt --clock $(ECO_CLOCK_DIR)/clock_cells.txt \
   --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
+endif
 eco-frozen: $(ECO_FINAL_DIR)/final.odb
-	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN_TABLE)
+	python3 $(ECO_FROZEN_SCRIPT) $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN_TABLE)
 
 # Quick check of the ECO's routed netlist against the patched synthesis, by random values
 .PHONY: eco-verify
@@ -617,7 +737,7 @@ eco-equiv: $(ECO_FINAL_DIR)/final.odb
 	$(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_FINAL_DIR)/egc.v,$(ECO_SYNTH_DIR)/stages)
 
 eco-final-checks: $(ECO_FINAL_DIR)/final.odb
-	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
+	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(if $(filter flag,$(ECO)),CHECK_SPARES_USED=$(ROOT)/$(ECO_CONNECT_DIR)/spares_used.txt) $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(ECO_FINAL_DIR)/egc.spef \
 	  $(call run_layout,scripts/regfile_report.tcl,$(ECO_FINAL_DIR)/regfile_report.log)
 	sed -n '/^Accumulator file report/,$$p' $(ECO_FINAL_DIR)/regfile_report.log > $(ECO_FINAL_DIR)/regfile_report.txt
@@ -643,7 +763,7 @@ signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) $(ECO_CELL
 	ln -sfn $(ECO_SYNTH_KEY) $(ECO_BUILD)/synth/latest
 	ln -sfn $(ECO_FINAL_KEY) $(ECO_BUILD)/final/latest
 	ln -sfn $(ECO_GDS_KEY) $(ECO_BUILD)/gds/latest
-	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_BUILD)/frozen.toml
+	python3 $(ECO_FROZEN_SCRIPT) $(ECO_FROZEN_ARGS) --out $(ECO_BUILD)/frozen.toml
 	diff $(ECO_BUILD)/frozen.toml $(ECO_FROZEN_TABLE) || { echo "$(ECO_FROZEN_TABLE) is not the table of this build: make eco-frozen"; exit 1; }
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(ECO_FINAL_DEF)
 	python3 scripts/abstract_pins_check.py $(ECO_VIEWS_DIR)/egc.lef $(ECO_PIN_REFERENCE)

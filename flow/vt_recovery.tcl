@@ -62,8 +62,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-set before [slow_endpoints $recovery_setup_margin]
-puts "Vt recovery: [dict size $before] endpoints already under $recovery_setup_margin ps, worst [corner_slack slow max] ps"
+# Endpoints where later metal-only changes land keep a floor of their own where the settings name
+# them, or what they had if that is less
+set guard_pins [expr {[info exists recovery_guard_pins] ? $recovery_guard_pins : {}}]
+set bound [expr {[llength $guard_pins] ? max($recovery_setup_margin, $recovery_guard_margin) : $recovery_setup_margin}]
+
+proc floor_of {pin} {
+  foreach pattern $::guard_pins {
+    if {[string match $pattern $pin]} {
+      return $::recovery_guard_margin
+    }
+  }
+  return $::recovery_setup_margin
+}
+
+# An endpoint under its floor counts as lost once it falls by more than the tolerance, or by any
+# amount where it is guarded
+set tolerance [expr {[info exists recovery_loss_tolerance] ? $recovery_loss_tolerance : 0.01}]
+
+set before [slow_endpoints $bound]
+puts "Vt recovery: [dict size $before] endpoints already under $bound ps, worst [corner_slack slow max] ps"
 set moved_total 0
 foreach threshold $recovery_rounds {
   set moved {}
@@ -106,8 +124,12 @@ foreach threshold $recovery_rounds {
   # Cells back on each path that fell under the floor, or lost slack where it was under already
   for {set pass 0} {$pass < 50} {incr pass} {
     set lost {}
-    dict for {pin slack} [slow_endpoints $recovery_setup_margin] {
-      if {![dict exists $before $pin] || $slack < [dict get $before $pin] - 0.01} {
+    dict for {pin slack} [slow_endpoints $bound] {
+      if {[llength $guard_pins] && $slack >= [floor_of $pin]} {
+        continue
+      }
+      set allowed [expr {[floor_of $pin] == $recovery_setup_margin ? $tolerance : 0.01}]
+      if {![dict exists $before $pin] || $slack < [dict get $before $pin] - $allowed} {
         lappend lost $pin
       }
     }
@@ -157,4 +179,20 @@ foreach threshold $recovery_rounds {
 puts "Vt recovery: $moved_total cells kept one Vt up, slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
 
 save_stage vt_recovery
+
+# Slacks of the guarded endpoints before and after, the budget of a later metal-only change
+if {[llength $guard_pins]} {
+  set report [open $out/guard_slacks.rpt w]
+  puts $report "# endpoint slack_before_ps slack_after_ps floor_ps (slow corner, endpoints under $bound ps)"
+  set after [slow_endpoints $bound]
+  foreach pin [lsort [dict keys [dict merge $before $after]]] {
+    if {[floor_of $pin] != $recovery_guard_margin} {
+      continue
+    }
+    set old [expr {[dict exists $before $pin] ? [format %.1f [dict get $before $pin]] : "-"}]
+    set new [expr {[dict exists $after $pin] ? [format %.1f [dict get $after $pin]] : "-"}]
+    puts $report "$pin $old $new $recovery_guard_margin"
+  }
+  close $report
+}
 report_corners $out

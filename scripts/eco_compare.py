@@ -421,28 +421,10 @@ def register_inputs(netlist, name):
     return netlist.inputs_of(name)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("base")
-    parser.add_argument("patched")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--routed", required=True, help="routed netlist of the base, whose nets the copy may join")
-    parser.add_argument("--placed", required=True, help="routed DEF of the base, for the places of its cells")
-    parser.add_argument("--radius", type=float, default=30.0,
-                        help="farthest driver in um that a copied gate may join, registers and ports aside")
-    parser.add_argument("--sat", required=True, help="command of a SAT solver that takes a CNF file and a proof file")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    directions = read_lef_directions(args.lef)
-    functions = read_liberty_functions(args.lib)
-    base = Netlist(args.base, directions)
-    patched = Netlist(args.patched, directions)
-
-    # The random values come in eight groups, from even odds to 1 in 64 and 63 in 64, so that
-    # decodes of mostly zeros or ones are reached too
-    generator = random.Random(1)
+def random_leaves(seed):
+    """Random values of the netlists' leaves by key. They come in eight groups, from even odds to
+    1 in 64 and 63 in 64, so that decodes of mostly zeros or ones are reached too."""
+    generator = random.Random(seed)
     leaves = {}
     group = WIDTH // 8
 
@@ -462,7 +444,29 @@ def main():
             even = biased([1, 1, 0, 0, 0, 0, 0, 0])
             leaves[key] = (rare & MASK_RARE) | (~common & MASK_COMMON) | (even & MASK_EVEN)
         return leaves[key]
+    return leaf_value
 
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("patched")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--routed", required=True, help="routed netlist of the base, whose nets the copy may join")
+    parser.add_argument("--placed", required=True, help="routed DEF of the base, for the places of its cells")
+    parser.add_argument("--radius", type=float, default=30.0,
+                        help="farthest driver in um that a copied gate may join, registers and ports aside")
+    parser.add_argument("--sat", required=True, help="command of a SAT solver that takes a CNF file and a proof file")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    directions = read_lef_directions(args.lef)
+    functions = read_liberty_functions(args.lib)
+    base = Netlist(args.base, directions)
+    patched = Netlist(args.patched, directions)
+
+    leaf_value = random_leaves(1)
     base_values = base.simulate(functions, leaf_value)
     patched_values = patched.simulate(functions, leaf_value)
 

@@ -293,5 +293,159 @@ result [expr {$chained == $flops}] "chains hold all $flops scan flops ($chained)
 result [expr {![llength $forks]}] "no shift path reaches two scan inputs ([llength $forks] nets)"
 result [expr {![llength $split_synchronizers]}] "each synchronizer's first stage shifts into its second ([llength $split_synchronizers] apart)"
 
+# Spare groups, where the settings ask for them. A gate that a metal-only change has taken is
+# named in the file CHECK_SPARES_USED and is not held to the unused rules.
+if {[info exists spare_masters]} {
+  set used {}
+  if {[info exists ::env(CHECK_SPARES_USED)]} {
+    set file [open $::env(CHECK_SPARES_USED)]
+    foreach line [split [read $file] \n] {
+      if {[string trim $line] ne "" && ![string match #* $line]} {
+        dict set used [lindex $line 0] 1
+      }
+    }
+    close $file
+  }
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label]} {
+      dict lappend groups $label $inst
+    }
+  }
+  set expected_mix [lsort $spare_masters]
+  set bad_mix {}
+  set bad_ties {}
+  set bad_outputs {}
+  set loose {}
+  set bad_flops {}
+  set in_keepout {}
+  set in_file_bins {}
+  set spare_area 0.0
+  set kind_count {}
+
+  # Bins of the accumulator file's density limit, as the file report takes them
+  set bin 10.0
+  set file_bins {}
+  foreach inst [$block getInsts] {
+    foreach pattern $regfile_cells {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+        for {set column [expr {int($x1 / $bin)}]} {$column * $bin < $x2} {incr column} {
+          for {set row [expr {int($y1 / $bin)}]} {$row * $bin < $y2} {incr row} {
+            dict set file_bins "$column,$row" 1
+          }
+        }
+        break
+      }
+    }
+  }
+
+  dict for {label members} $groups {
+    regexp {^spare_([a-z]+)} $label -> kind
+    dict incr kind_count $kind
+    set mix [lsort [lmap inst $members { [$inst getMaster] getName }]]
+    if {$mix ne $expected_mix} {
+      lappend bad_mix $label
+    }
+    set low [$block findNet ${label}_low]
+    set high [$block findNet ${label}_high]
+    foreach inst $members {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set box [box_um [$inst getBBox]]
+      set spare_area [expr {$spare_area + [overlap $box $box]}]
+      if {[overlap $box $keepout] > 0} {
+        lappend in_keepout $name
+      }
+      lassign $box x1 y1 x2 y2
+      for {set column [expr {int($x1 / $bin)}]} {$column * $bin < $x2} {incr column} {
+        for {set row [expr {int($y1 / $bin)}]} {$row * $bin < $y2} {incr row} {
+          if {[dict exists $file_bins "$column,$row"]} {
+            lappend in_file_bins $name
+          }
+        }
+      }
+      if {[string match TIE* $master]} {
+        if {![$inst isDoNotTouch]} {
+          lappend loose $name
+        }
+        continue
+      }
+      if {[string match SDFH* $master]} {
+        set clock [expr {$kind eq "cfg" ? $scan_clock_cfg : $scan_clock_core}]
+        set d_net [[$inst findITerm D] getNet]
+        if {[clock_source [[$inst findITerm CLK] getNet]] ne $clock || [[$inst findITerm SE] getNet] eq "NULL" ||
+            (![dict exists $used $name] && $d_net ne $low)} {
+          lappend bad_flops $name
+        }
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend loose $name
+      }
+      if {[dict exists $used $name]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend bad_outputs $name
+          }
+        } elseif {$net eq "NULL" || ($net ne $low && $net ne $high)} {
+          lappend bad_ties $name
+        }
+      }
+    }
+  }
+  set grid [expr {[dict exists $kind_count grid] ? [dict get $kind_count grid] : 0}]
+  # One group per pitch square of the free rows outside the file's bins, less a fifth for the
+  # edges of macros and the keep-out
+  set grid_goal [expr {int(0.8 * ($free_area - [dict size $file_bins] * $bin * $bin) / ($spare_pitch * $spare_pitch))}]
+  result [expr {$grid >= $grid_goal}] "spare groups on the grid: $grid (at least $grid_goal, one per [expr {int($spare_pitch)}] x [expr {int($spare_pitch)}] um of the free rows outside the accumulator file's bins)"
+  foreach {unit clock count patterns} $spare_units {
+    set have [expr {[dict exists $kind_count $unit] ? [dict get $kind_count $unit] : 0}]
+    set places {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend places [lrange [box_um [$inst getBBox]] 0 1]
+          break
+        }
+      }
+    }
+    set far {}
+    dict for {label members} $groups {
+      if {![string match spare_${unit}* $label]} {
+        continue
+      }
+      set nearest 1e9
+      foreach member $members {
+        lassign [box_um [$member getBBox]] gx gy
+        foreach place $places {
+          lassign $place x y
+          set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
+        }
+      }
+      if {$nearest > $spare_unit_distance} {
+        lappend far $label
+      }
+    }
+    result [expr {$have == $count && ![llength $far]}] "spare groups beside $unit: $have of $count, within $spare_unit_distance um of its cells ([llength $far] farther)"
+  }
+  result [expr {![llength $bad_mix]}] "spare groups hold the set mix of [llength $spare_masters] cells ([llength $bad_mix] do not: [lrange $bad_mix 0 3])"
+  result [expr {![llength $in_keepout] && ![llength $in_file_bins]}] \
+    "spare cells out of the keep-out ([llength $in_keepout]) and the accumulator file's bins ([llength $in_file_bins]: [lrange $in_file_bins 0 3])"
+  result [expr {![llength $loose]}] "spare gates and ties are dont_touch ([llength $loose] not: [lrange $loose 0 3])"
+  result [expr {![llength $bad_ties] && ![llength $bad_outputs]}] \
+    "unused spare gates have inputs on their group's ties ([llength $bad_ties] not) and open outputs ([llength $bad_outputs] not: [lrange $bad_outputs 0 3])"
+  result [expr {![llength $bad_flops]}] "spare flops on their clock with scan enable and D low ([llength $bad_flops] not: [lrange $bad_flops 0 3])"
+  puts [format "INFO  spare cells: %d groups, %.1f um2, %.2f%% of the cell area, %d gates in use" \
+    [dict size $groups] $spare_area [expr {100 * $spare_area / $cell_area}] [dict size $used]]
+}
+
 puts "floorplan check: $failures failed"
 exit [expr {$failures > 0}]
