@@ -100,3 +100,53 @@ proof25-bounded: formal/patches/25.patch $(PROOF_INPUTS)
 	$(call stage_proof,$(PROOF_DIR)/bounded25,$<,proof25.sby)
 	$(call run_sby,$(PROOF_DIR)/bounded25,proof25.sby,control); tail -n 4 $(PROOF_DIR)/bounded25/sby.log; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/bounded25/sby.log
+
+# Register block counters, and STATUS bit 2 of release 1.4, on the release copies from any start state
+#   make regs-proof ECO=nonfinite   release 1.3, the frozen RTL with the NONFINITE change
+#   make regs-proof ECO=flag        release 1.4, the same with STATUS bit 2
+#   make regs-controls              a mutant of each copy that must break its assertion
+REGS_PROOF_DIR         ?= build/proofs_regs
+REGS_BUDGET            ?= 600
+regs_patches_nonfinite := eco/nonfinite/rtl.patch
+regs_patches_flag      := eco/nonfinite/rtl.patch eco/flag/rtl.patch
+REGS_INPUTS            := $(wildcard rtl/*.sv) models/ICGx1_ASAP7_75t_L.sv formal/regs_proof.sv formal/flag_proof.sv \
+                          formal/regs_proof.sby formal/proofs.mk
+
+# A control is named after its copy and breaks the assertion given here
+REGS_CONTROLS               := nonfinite_twice nonfinite_wrap flag_clear_wins
+regs_breaks_nonfinite_twice := u_nonfinite\.counted
+regs_breaks_nonfinite_wrap  := u_nonfinite\.wrapped
+regs_breaks_flag_clear_wins := flag_set
+regs_eco = $(firstword $(subst _, ,$(1)))
+
+# Stage a run: the patches applied in order to a copy of the frozen RTL, then the harnesses and the job
+define stage_regs
+rm -rf $(1) && mkdir -p $(1)/patched $(1)/src && cp -r rtl $(1)/patched/
+for file in $(2); do patch -s -p1 -F0 --no-backup-if-mismatch -d $(1)/patched < $$file || exit 1; done
+cp $(addprefix $(1)/patched/rtl/,egc_regs.sv egc_sync.sv egc_clock_gate.sv) models/ICGx1_ASAP7_75t_L.sv \
+  formal/regs_proof.sv formal/flag_proof.sv formal/regs_proof.sby $(1)/src/
+endef
+
+.PHONY: regs-proof regs-controls
+
+regs-proof: $(REGS_PROOF_DIR)/$(ECO)_prove.passed $(REGS_PROOF_DIR)/$(ECO)_cover.passed
+	@for task in prove cover; do echo "registers $(ECO) $$task: $$(tail -n 1 $(REGS_PROOF_DIR)/$(ECO)_$$task.passed)"; done
+
+regs-controls: $(foreach c,$(REGS_CONTROLS),$(REGS_PROOF_DIR)/control_$(c).failed)
+	@for c in $(REGS_CONTROLS); do echo "registers control $$c: $$(tail -n 1 $(REGS_PROOF_DIR)/control_$$c.failed)"; done
+
+# The proof and the cover of every wrap and flag case pass only on PASS from the solver
+$(REGS_PROOF_DIR)/%.passed: $$(regs_patches_$$(call regs_eco,$$*)) $(REGS_INPUTS)
+	$(if $(regs_patches_$(call regs_eco,$*)),,$(error ECO must be nonfinite or flag))
+	$(call stage_regs,$(REGS_PROOF_DIR)/$*,$(regs_patches_$(call regs_eco,$*)))
+	$(call run_sby,$(REGS_PROOF_DIR)/$*,regs_proof.sby,$*,$(REGS_BUDGET)); tail -n 4 $(REGS_PROOF_DIR)/$*/sby.log; \
+	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(REGS_PROOF_DIR)/$*/sby.log
+	grep -h 'summary: Elapsed clock time\|DONE' $(REGS_PROOF_DIR)/$*/sby.log > $@
+
+# A control passes only on a trace from the solver that breaks its assertion
+$(REGS_PROOF_DIR)/control_%.failed: formal/patches/regs_%.patch $$(regs_patches_$$(call regs_eco,$$*)) $(REGS_INPUTS)
+	$(call stage_regs,$(REGS_PROOF_DIR)/control_$*,$(regs_patches_$(call regs_eco,$*)) $<)
+	$(call run_sby,$(REGS_PROOF_DIR)/control_$*,regs_proof.sby,$(call regs_eco,$*)_control,$(REGS_BUDGET)); \
+	  tail -n 4 $(REGS_PROOF_DIR)/control_$*/sby.log; \
+	  test $$status -eq 2 && grep -q 'failed assertion .*$(regs_breaks_$*) ' $(REGS_PROOF_DIR)/control_$*/sby.log
+	grep -h 'failed assertion\|DONE' $(REGS_PROOF_DIR)/control_$*/sby.log > $@
