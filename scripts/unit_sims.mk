@@ -1,0 +1,32 @@
+# Unit testbenches, on the frozen sources or with ECO=NAME on that ECO's patched copy
+
+UNIT_BENCHES := egc_back_tb egc_front_tb egc_reduce_tb egc_sort_tb
+UNIT_SEED    ?= 1
+UNIT_SOURCE   = $(if $(ECO),$(ROOT)/build/eco_$(ECO)/src,$(ROOT))
+UNIT_DIR     ?= build/unit_sims/$(if $(ECO),eco_$(ECO),frozen)
+
+# The reduction bench has a file list of its own. The others take the package first and find
+# every other module by name in rtl/ and models/.
+unit_files = $(if $(filter egc_reduce_tb,$(1)),-f tests/unit/egc_reduce.f,-y rtl -y models +libext+.sv tests/unit/$(1).sv)
+
+# A bench passes when it exits with 0 and its last line is its own verdict with nothing failed.
+# The simulator's closing report lines start with "- " and are skipped.
+unit_verdict := ^([a-z]+: )?[1-9][0-9]* passed, 0 failed$$|^PASS$$
+
+.PHONY: unit-sims
+unit-sims: $(if $(ECO),eco-source)
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	test -f $(UNIT_SOURCE)/rtl/egc_regs.sv
+	passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  echo "rtl/egc_config_pkg.sv $(call unit_files,$$bench)" | tr ' ' '\n' > $(ROOT)/$(UNIT_DIR)/$$bench.f; \
+	  log=$(ROOT)/$(UNIT_DIR)/$$bench.run.log; \
+	  if ! ( cd $(UNIT_SOURCE) && $(call run_bench_build,$$bench,$(ROOT)/$(UNIT_DIR)/$$bench,$(ROOT)/$(UNIT_DIR)/$$bench.f) ); then \
+	    failed=$$((failed + 1)); echo "unit: $$bench did not build, see $(UNIT_DIR)/$$bench.log"; continue; fi; \
+	  status=0; ( cd $(UNIT_SOURCE) && timeout 1200 $(ROOT)/$(UNIT_DIR)/$$bench/bench +seed=$(UNIT_SEED) ) > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -qE '$(unit_verdict)'; then \
+	    passed=$$((passed + 1)); echo "unit: $$bench passed ($$verdict)"; \
+	  else failed=$$((failed + 1)); echo "unit: $$bench failed (exit $$status, $$verdict), see $(UNIT_DIR)/$$bench.run.log"; fi; \
+	done; \
+	echo "unit ($(if $(ECO),eco_$(ECO),frozen)): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(UNIT_BENCHES))
