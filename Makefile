@@ -384,6 +384,11 @@ checks: $(EARLY_DIR)/write_early_def.odb
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(EARLY_DEF)
 
+# Cell kinds of the register block's synthesized logic against those of a spare group
+.PHONY: spare-mix
+spare-mix: $(NETLIST)
+	python3 scripts/spare_mix.py $(NETLIST) --lef $(LEF_FILES) | tee $(BUILD)/spare_mix.txt
+
 # The spare rules of the placed-design check must fail on a copy with three spare gates damaged
 .PHONY: spare-check-fault
 spare-check-fault: $(EARLY_DIR)/write_early_def.odb
@@ -471,6 +476,9 @@ include formal/proofs.mk
 
 # Gate-level scan shift and four-state reset runs
 include scripts/netlist_sims.mk
+
+# Unit testbenches, on the frozen sources or on an ECO's copy
+include scripts/unit_sims.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
@@ -721,7 +729,8 @@ eco-frozen: $(ECO_FINAL_DIR)/final.odb
 # Quick check of the ECO's routed netlist against the patched synthesis, by random values
 .PHONY: eco-verify
 eco-verify: $(ECO_FINAL_DIR)/final.odb
-	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES)
+	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES) \
+	  $(if $(filter flag,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv)
 
 # The ECO's Liberty models against its base's, table by table, beyond 5 ps
 BASE_VIEWS := views/$(VARIANT)
@@ -732,9 +741,20 @@ eco-liberty-diff:
 	done | tee $(ECO_BUILD)/liberty_diff.txt
 
 # Equivalence of the ECO's final netlist with the patched RTL, in scan-off functional mode
+# A spare flop that holds a new register is named as that register in the checker's copy of the
+# netlist, so that the checker pairs them as it pairs every other register
 eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+ifeq ($(ECO),flag)
+eco-equiv: $(ECO_FINAL_DIR)/final.odb
+	awk -F'\t' '$$1 == "flop" { printf "s/ %s (/ \\\\%s  (/\n", $$2, $$4 }' $(ECO_PATCH_DIR)/plan.tsv \
+	  | sed 's/\$$/\\$$/g; s/\[/\\[/g; s/\]/\\]/g' > $(ECO_BUILD)/equiv_names.sed
+	test -s $(ECO_BUILD)/equiv_names.sed
+	sed -f $(ECO_BUILD)/equiv_names.sed $(ECO_FINAL_DIR)/egc.v > $(ECO_BUILD)/equiv_netlist.v
+	$(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_BUILD)/equiv_netlist.v,$(ECO_SYNTH_DIR)/stages)
+else
 eco-equiv: $(ECO_FINAL_DIR)/final.odb
 	$(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_FINAL_DIR)/egc.v,$(ECO_SYNTH_DIR)/stages)
+endif
 
 eco-final-checks: $(ECO_FINAL_DIR)/final.odb
 	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(if $(filter flag,$(ECO)),CHECK_SPARES_USED=$(ROOT)/$(ECO_CONNECT_DIR)/spares_used.txt) $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)

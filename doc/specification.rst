@@ -883,6 +883,84 @@ Mutants caught                    26 of 30 and 19 of 20 in control, the same fiv
 Scan shift, four-state reset      pass on both routed netlists
 ================================  =============================================================
 
+Spare cells
+===========
+
+Releases 1.1 to 1.3 carry no spare cells, so a fix to them after silicon would need new base
+layers. Release 1.4 lays out release 1.3's function again on release 1.1's outline, pins, macro
+plan, grid, constraints and settings, and adds spare cells for metal-only changes. This layout is
+the spare base (``VARIANT=spare``), and its first metal-only change is STATUS bit 2 (Registers).
+
+A spare group holds 15 cells of x1 drive, all LVT: one scan flop (SDFHx1), two NAND2, two NOR2,
+two INV, one AO22, one AOI21, one OAI21, one XOR2, one BUF (BUFx2, the smallest), one hold delay
+cell (HB1) and one each of TIEHI and TIELO. That is 5.8 um of one row, or 1.56 um2. The stage
+``flow/spare_cells.tcl`` runs after global placement and before the scan stitch and the tree:
+
+* A grid puts one group at every 15 um point of the core where the group and 2 um around it stay
+  clear of the macros and their halos, the keep-out, the hard blockages and every 10 um bin that
+  holds a cell of the accumulator file. That gives 39 groups.
+* Seven more go where control fixes land: two beside the register block, one each beside the
+  ingress batch control, the sort sequencer and the egress sequencer, and two beside the cfg_clk
+  logic. Each takes the free point nearest to the centre of its unit's cells that lies within
+  5 um of one of them.
+* Gate inputs are tied to the group's own TIEHI (NAND2, OAI21) or TIELO (the rest), and outputs
+  stay open. Gates, ties and tie nets are dont_touch, so repair and sweeps leave them.
+* The flop is left free, because a dont_touch flop stops the tree builder. Its D is on the TIELO
+  net and its clock pin on the clock root, so the tree builder makes it a sink of an ungated leaf.
+  The cfg groups' flops are on ``cfg_clk``. The scan stitch takes the spare flops like every other
+  flop, into chains 0 to 6 on ``core_clk`` and chain 7 on ``cfg_clk``.
+
+The 46 groups hold 690 cells and 71.8 um2, 1.0% of the cell area. They count in the utilization,
+and the floorplan check reports them apart. It also holds the spare rules: the grid's count, the
+unit groups within 10 um of their units, the mix of every group, nothing in the keep-out or in the
+file's bins, dont_touch gates and ties, unused gates on their ties with open outputs, and the
+flops on their clock with scan enable and D low. ``make spare-check-fault`` damages three groups
+and shows those rules failing.
+
+The register block's synthesized logic was compared with the mix (``make spare-mix``, run 028).
+Of the 775 gates in its registers' input cones, 291 are of a kind that a group holds (264 of them
+inverters). The rest are wide ANDs, AND-ORs and OR-ANDs (AND4, AND5, OA211, AO32 and the like),
+which a metal fix builds from two or three NAND2, NOR2, AOI21 and OAI21.
+
+A metal-only change can't resize a cell or change its Vt, and one x1 stage with a 15 um detour
+costs about 40 ps at SS. The base's Vt recovery therefore holds every register block endpoint, its
+clock-gate enables included, at 100 ps of setup at SS, or at what it found where that was less.
+The recovery writes those slacks before and after (``guard_slacks.rpt``), and they are the budget
+of later changes.
+
+Metal-only changes
+------------------
+
+The change is made as an ECO with its own stages, each keyed on its inputs and saving its
+database:
+
+#. Synthesis of the patched copy with the base's script and settings.
+#. The register-by-register comparison with the base's synthesis (``scripts/eco_compare.py``),
+   which lists the new and changed registers and the new gates, with each net that a routed base
+   net already carries proved by SAT and joined. For a metal-only change it joins at any distance.
+#. The patch (``scripts/spare_map.py patch``). A changed register's new input is written, where it
+   can be, as its old input ORed with a product of a few nets (or ANDed with its complement). The
+   product is searched on random values, the cheapest nets first, and proved by SAT. A refuted
+   product's counterexample joins the values and the search runs again. This keeps the read mux
+   and puts the new read terms beside it, on the decode side. Otherwise the comparison's cone is
+   taken. New registers keep their cones.
+#. Mapping of the patch onto the spare gate types alone by synthesis, every other cell barred.
+#. Assignment (``scripts/spare_map.py assign``). Each new register takes the nearest free spare
+   flop on its clock, and each gate the nearest free spare of its type to the places of the pins
+   that it joins. A base net that buffers copy on is read from the copy nearest the gate, so that
+   a far load never lands on the root of a tree such as the reset's.
+#. Connection (``flow/spare_connect.tcl``). The spares' inputs leave their ties for the patch's
+   nets and the changed register inputs move onto the patch's outputs. A spare flop's value is
+   taken from QN, ahead of any hold cell on its shift path, and its SI, SE, clock and place in
+   the chain stay as they were. No net of an output port is read. No cell is added, removed,
+   resized or moved.
+#. Incremental routing of the touched nets (``flow/eco_route.tcl``), then the final database,
+   GDS and views.
+
+Timing is repaired only by another spare or another route. The first layout of STATUS bit 2 read
+the reset from the synchronizer's own output, 45 um away, and every reset path of the parking map
+lost up to 72 ps. Reading it from the nearest buffer of the reset tree mended that (run 029).
+
 Sizes and margins
 =================
 

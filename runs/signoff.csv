@@ -79,3 +79,19 @@ egc_nonfinite,setup_slack_ns,0.011396
 egc_nonfinite,synth_cells,39128
 egc_nonfinite,timed_endpoints,47958
 egc_nonfinite,wire_length_um,372126
+egc_spare,batch_cycles_vs_plan,1
+egc_spare,bench_batch_cycles,512
+egc_spare,bench_lanes,4
+egc_spare,cell_area_um2,7583.71
+egc_spare,core_area_um2,31580.3
+egc_spare,die_area_um2,33140.7
+egc_spare,excepted_endpoints,316
+egc_spare,exceptions,14
+egc_spare,hold_slack_ns,0.010801
+egc_spare,max_delays_ns,0.941
+egc_spare,period_ns,0.941
+egc_spare,power_mw,58.0958
+egc_spare,setup_slack_ns,0.036187
+egc_spare,synth_cells,39128
+egc_spare,timed_endpoints,48050
+egc_spare,wire_length_um,391803

@@ -19,7 +19,17 @@ def main():
     parser.add_argument("final", help="routed netlist after the ECO")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--plan", help="plan of a metal-only ECO, whose spare flops hold the new registers")
     args = parser.parse_args()
+
+    # A spare flop that holds a new register stands for it under the register's name
+    spare_of = {}
+    if args.plan:
+        for line in open(args.plan):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "flop":
+                spare_of[fields[3]] = fields[1]
+    register_of = {spare: register for register, spare in spare_of.items()}
 
     directions = eco_compare.read_lef_directions(args.lef)
     functions = eco_compare.read_liberty_functions(args.lib)
@@ -34,9 +44,18 @@ def main():
             leaves[key] = generator.getrandbits(eco_compare.WIDTH)
         return leaves[key]
 
+    def final_leaf_value(key):
+        kind, _, rest = key.partition(" ")
+        cell, _, pin = rest.rpartition(" ")
+        if kind == "state" and cell.replace("\\", "") in register_of:
+            key = f"state {register_of[cell.replace(chr(92), '')]} {pin}"
+        return leaf_value(key)
+
     patched_values = patched.simulate(functions, leaf_value)
-    final_values = final.simulate(functions, leaf_value)
+    final_values = final.simulate(functions, final_leaf_value)
     final_names = {name.replace("\\", ""): name for name in final.cells}
+    for register, spare in spare_of.items():
+        final_names[register] = final_names.get(spare)
 
     # Scan pins and the scan enable of the final netlist are left out: they are not in the RTL
     checked = 0
