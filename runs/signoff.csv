@@ -95,3 +95,19 @@ egc_spare,setup_slack_ns,0.036187
 egc_spare,synth_cells,39128
 egc_spare,timed_endpoints,48050
 egc_spare,wire_length_um,391803
+egc_spare_flag,batch_cycles_vs_plan,1
+egc_spare_flag,bench_batch_cycles,512
+egc_spare_flag,bench_lanes,4
+egc_spare_flag,cell_area_um2,7583.71
+egc_spare_flag,core_area_um2,31580.3
+egc_spare_flag,die_area_um2,33140.7
+egc_spare_flag,excepted_endpoints,320
+egc_spare_flag,exceptions,14
+egc_spare_flag,hold_slack_ns,0.010801
+egc_spare_flag,max_delays_ns,0.941
+egc_spare_flag,period_ns,0.941
+egc_spare_flag,power_mw,57.4485
+egc_spare_flag,setup_slack_ns,0.036187
+egc_spare_flag,synth_cells,39156
+egc_spare_flag,timed_endpoints,48052
+egc_spare_flag,wire_length_um,391988

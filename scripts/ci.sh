@@ -42,5 +42,23 @@ step eco_grade_design python3 scripts/grade_design_check.py --root . build/eco_n
 step eco_function signoff run signoff/egc_nonfinite.toml --only design,bench,coverage,mutants --out build/ci/signoff_eco_function
 step eco_grade_bench signoff run signoff/egc_grade1200_nonfinite.toml --only design,bench --out build/ci/signoff_eco_grade_bench
 
+# Release 1.4: the spare base placed and held to the spare rules, the rules seen failing, the
+# register block proofs with their controls, the metal-only change's patched copy with its
+# benches, coverage and mutants, and the unit benches on every source
+step spare_place make place VARIANT=spare
+step spare_checks make checks VARIANT=spare
+step spare_check_fault make spare-check-fault VARIANT=spare
+step spare_equiv make equiv VARIANT=spare
+step regs_proofs make regs-proof ECO=nonfinite
+step regs_proofs_flag make regs-proof VARIANT=spare ECO=flag
+step regs_controls make regs-controls
+step flag_source make eco-source VARIANT=spare ECO=flag
+step flag_source_fault make eco-source-fault VARIANT=spare ECO=flag
+step flag_grade_design python3 scripts/grade_design_check.py --root . build/eco_flag/src/design.json build/eco_flag/src/design_grade1200.json
+step flag_function signoff run signoff/egc_spare_flag.toml --only design,bench,coverage,mutants --out build/ci/signoff_flag_function
+step unit_sims make unit-sims
+step unit_sims_nonfinite make unit-sims ECO=nonfinite
+step unit_sims_flag make unit-sims VARIANT=spare ECO=flag
+
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0
