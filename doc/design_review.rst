@@ -465,12 +465,114 @@ work on it (E1 to E5).
        13 counted after counted, 6 counted with beat 0 alone)
      - passed
 
+Release 1.4
+===========
+
+Release 1.3 was reviewed after its release against the requirements and its sources (K1 to K5),
+and the plan of release 1.4, a spare base and a first metal-only ECO on it, before any work on
+it (L1 to L4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The non-finite pulse reads the ``out_beat`` port register, so release 1.3 moved released
+       arcs (``out_beat[0]`` clock to output 12.8 ps slower at SS) that reusing ``row_sent``'s
+       decode would have left alone.
+     - minor
+     - A later change reads internal nets only. The connection stage refuses any net of an output
+       port, and the Liberty models of the change are compared with the base's.
+     - run 029: no arc beyond 0.68 ps of the spare base's (``make eco-liberty-diff``)
+     - passed
+   * - K2
+     - NONFINITE's bits 6 to 31 and its wrap are never exercised, so nothing covers the upper
+       counter.
+     - serious
+     - A proof of the register block's four counters (one added on each event, held otherwise,
+       wrap from 0xFFFFFFFF to 0, cleared by reset) and of the flag's set and clear rule, from
+       any start state by k-induction (``make regs-proof ECO=nonfinite`` and ``ECO=flag``).
+     - CI steps ``regs_proofs`` and ``regs_proofs_flag``, and ``regs_controls``: NONFINITE adding
+       2, stopping at 0xFFFFFFFF and a clear winning over a set each fail their assertion
+     - passed
+   * - K3
+     - A mutant draw outside the locked one leaves ``request_seen`` inverted alive. It repeats an
+       access while the synchronized request stays high, so FLUSH is performed more than once.
+     - serious
+     - The flush run of both patched benches writes FLUSH while beats arrive at full rate and
+       requires exactly one split of the batch. The release 1.4 unit bench also requires each
+       access, the STATUS clear among them, to be performed once.
+     - the mutation applied to both patched copies fails the flush run ("expected one split"), and
+       the unmutated copies pass. A repeated STATUS clear alone is not seen at the pins, since a
+       set that arrives during the repeats wins, so the unit bench catches that one
+     - passed
+   * - K4
+     - The patched copy holds a unit bench of the back end that expects release 1.1's register map
+       and is not run.
+     - minor
+     - Test-only patches bring the back end's unit bench to each release's map, and
+       ``make unit-sims`` runs the four unit benches on the frozen sources or on a copy.
+     - CI steps ``unit_sims``, ``unit_sims_nonfinite`` and ``unit_sims_flag``, 4 of 4 each. Before
+       its patch the bench failed on the release 1.3 copy ("read of 0000 gave 45474302")
+     - passed
+   * - K5
+     - The ECO took 33.6 ps of release 1.1's setup margin on the resynthesized read mux, because
+       the Vt recovery had left the register block's paths near the floor.
+     - minor
+     - See L2.
+     - run 028
+     - passed
+   * - L1
+     - A count-hold bit that freezes the four counters drops the events of the held cycles, about
+       50 rows at full rate over six accesses, so an infinity among a step's last rows is missed.
+     - serious
+     - The change is a sticky STATUS bit set with NONFINITE's increment and cleared by a write of
+       1, the set winning over a clear in the same cycle.
+     - the fp run sweeps 62 clears against a held beat 3, the unit bench drives the row pulse at
+       P-1 to P+3 of a clear, and the flag proof's ``flag_set`` holds a set over a clear
+     - passed
+   * - L2
+     - With release 1.1's settings the Vt recovery leaves paths just above the 42 ps floor, and a
+       metal-only change can't resize or change Vt, while one x1 spare stage at 15 um costs
+       about 40 ps at SS.
+     - serious
+     - The spare base's recovery holds every register block endpoint, clock-gate enables
+       included, at 100 ps or at what it found. New read terms join beside the read mux, on its
+       decode side.
+     - run 028: the guarded endpoints lost nothing (``guard_slacks.rpt``), and the read data of the
+       STATUS and ID bits stands at +473 ps. Run 029: those inputs end at +420 ps. The sign-off
+       reads ``read_data[1]`` at +99.0 ps, which the flow's timing held above 100 ps
+     - passed
+   * - L3
+     - SDFHx1 has only QN, which is also the chain net. Taken as Q the flag comes out inverted,
+       and a load hung after a hold cell of the shift path sees its delay.
+     - minor
+     - The patch reads the flag as the spare flop's QN, from the QN net itself, and the chain is
+       left as it is.
+     - run 029: eco-verify, equiv, rtl and the equivalence checker on the routed netlist, and the
+       scan shift against the base's chain record
+     - passed
+   * - L4
+     - Every spare flop on ``core_clk`` would make a fix on the cfg_clk side that needs a flop
+       a new crossing.
+     - minor
+     - Two groups beside the cfg logic have their flop on ``cfg_clk``, stitched into chain 7.
+     - run 028: chain 7 holds 90 flops, the two spare flops among them, and the placed-design check
+       holds each spare flop to its clock
+     - passed
+
 Still open
 ==========
 
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
-021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, the others in run
-013. These points remain open:
+021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, K1 to K5 and L1 to
+L4 in runs 028 and 029, the others in run 013. These points remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered (runs 016 and 017).
@@ -485,15 +587,13 @@ All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 
   drawn (integration notes, Power and IR drop). Release 1.1 takes 1.67 points of the 2% limit.
 * SRAM timing and power rest on typical-only views and are estimates.
 * The build at LANES = 2 passes the testbench but has not been taken through layout.
-* NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0 to 5 (release
-  1.3).
+* NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0 to 5. The
+  counters' wrap is proved on the register block alone (K2), not through the whole block.
 * The ECO's comparison classifies registers by random values and by what they read. A register
   changed only under a rare input that no draw reaches would be missed there, and would be
   found only by the sign-off's equivalence checks, as in runs 025 and 026, where none was.
-* A probe with other mutant draws (seeds 2 to 5) on the patched RTL caught every mutant of the
-  new logic, but in the draw of seed 2 the register block's ``request_seen`` inverted survived.
-  By reading the RTL, it performs an access again in each cycle while the synchronized request
-  stays high, and no run of the bench shows that at the ports. No test was added for it, and it
-  lies outside the locked draw.
-* The unit testbench of the back end (``tests/unit/egc_back_tb.sv``) is not patched and still
-  expects release 1.1's register map. It is not among the ECO's checks.
+* The metal-only change of release 1.4 cut the masks M1 to M7 and V1 to V6. Holding the route to
+  fewer layers was not tried (run 029).
+* The spare mix covers 38% of the register block's synthesized gates by kind. The rest would take
+  two or three spare gates each (run 028).
+* The grade (release 1.2) has no spare base, so a metal fix to it is not possible.

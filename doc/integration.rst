@@ -546,6 +546,52 @@ abstract LEF of the ECO'd release 1.1 is byte for byte release 1.1's. The block'
 static drop moved by less than 0.01 point on release 1.1, so the top keeps the 0.33 points that
 release 1.1 leaves it.
 
+Spare base and STATUS bit 2 (release 1.4)
+=========================================
+
+Release 1.4 is two layouts of the same outline and pins. The spare base (``VARIANT=spare``)
+carries release 1.3's function, laid out anew with release 1.1's outline, pins, macro plan, grid
+and settings and with 46 groups of spare cells, so a later fix can be made in metal alone. Its
+first such fix adds STATUS bit 2, ``nonfinite_seen`` (write 1 to clear), and ID 0x45474303
+(``VARIANT=spare ECO=flag``). The interface specification (Register map) gives the bit's rules.
+``make handoff VARIANT=spare`` fills ``build/spare/handoff`` and ``make handoff VARIANT=spare
+ECO=flag`` fills ``build/spare/eco_flag/handoff``. The LEF and Liberty views are committed under
+``views/spare`` and ``views/spare_flag``. The base's hand-off also holds ``spare_cells.txt``, the
+list of spare cells (name, type, group, clock, place) that a later fix starts from.
+
+A die that places the spare base in release 1.1's slot needs no change to its floorplan: the
+outline, the pins and their order, the supply pins and the M7 straps are release 1.1's, and the
+abstract's 439 signal pins equal ``views/derivative/egc.lef``. What the top sees change:
+
+========================================  ===========================  ===========================
+Item                                      Spare base (run 028)         With STATUS bit 2 (run 029)
+========================================  ===========================  ===========================
+Registers                                 as release 1.3 (ID           ID 0x45474303, STATUS bit 2
+                                          0x45474302)                  nonfinite_seen
+Power per copy at TT, workload            58.10 mW (57.04 on 1.1)      57.45 mW
+Static IR drop, VDD and VSS               1.55%, 1.50% (1.67%,         1.54%, 1.49%
+                                          1.49% on 1.1)
+Clock arrival at the registers            new tree, skew 24.6 ps       the base's
+                                          (38.0 on 1.1)
+Scan chains                               1,589 or 1,590 flops on      the base's chains
+                                          chains 0 to 6, 90 on chain
+                                          7, spare flops included
+Liberty arcs beyond 5 ps of the base's    new layout: take its own     none (largest 0.68 ps,
+                                          models                       ``cfg_rdata[0]``)
+========================================  ===========================  ===========================
+
+The spare base is a new layout, so its Liberty models and parasitics are its own and a top that
+timed release 1.1 must take them. The metal-only change moved no arc beyond 0.68 ps of the
+spare base's, because its new logic reads internal nets only and no port net gained a load. The
+block's share of the static drop is 1.55 points on the spare base and 1.54 with STATUS bit 2, so
+the top keeps 0.45 points of the 2% limit. The workload's power differs between the two by the
+bench's activity, which reads STATUS 93 times in the run with STATUS bit 2.
+
+What stays the same: every port, pin shape and pin order, the outline, the supply pins and grid,
+the port budgets, the reset and register-port behaviour, every register but ID and STATUS, and
+512 cycles a batch. A later metal fix on the spare base changes the masks that its routes use
+(M1 to M7 and V1 to V6 for STATUS bit 2, run 029) and leaves the base layers as they are.
+
 What was not checked
 ====================
 

@@ -4,10 +4,24 @@ Poplar-EGC is the embedding-gradient coalescer of a recommendation training acce
 flat block (`egc`) on ASAP7 at 1.0625 GHz (941 ps). It takes the gradient rows of one
 embedding-table shard in batches of up to 128 lookups, sorts each batch by row index, adds the
 gradients of lookups that share a row in FP32, and streams one BF16 row per distinct index to the
-sparse-update engine. The die carries 32 copies. The block holds 44,035 placed cells and eight
+sparse-update engine. The die carries 32 copies. The block holds 45,763 placed cells (release 1.4) and eight
 SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
 
-<img src="runs/egc_layout_nonfinite.png" alt="Routed layout of egc, release 1.3 on release 1.1" width="400">
+<img src="runs/egc_layout_spare_flag.png" alt="Routed layout of egc, release 1.4 with STATUS bit 2" width="400">
+
+Release 1.4 is commit d72fbe6, two layouts on release 1.1's outline and pins. The spare base
+(`VARIANT=spare`) lays out release 1.3's function anew with 46 groups of spare cells (690 x1
+cells, 0.95% of the cell area), so that a later fix can be made in metal alone, and its Vt
+recovery keeps 100 ps of setup on the register block where such fixes land. Its first metal-only
+ECO (`VARIANT=spare ECO=flag`) adds STATUS bit 2, `nonfinite_seen`, which tells the host in one
+read whether any row of a training step had an infinity or a NaN, and ID 0x45474303. It takes 12
+spare gates and one spare flop and adds, removes, resizes or moves no cell. The patches in
+`eco/flag/` are applied after those of `eco/nonfinite/` to a copy, and the ECO's stages
+(`scripts/spare_map.py`, `flow/spare_connect.tcl`) map the new logic onto the spares, connect
+them and route the touched nets. `make release VARIANT=spare` and `make release VARIANT=spare
+ECO=flag` build, check and sign off both with `signoff/egc_spare.toml` and
+`signoff/egc_spare_flag.toml`. Both ended SIGNOFF PASS in runs 028 and 029. The hand-off views
+are in `build/spare/handoff` (with the list of spare cells) and `build/spare/eco_flag/handoff`.
 
 Release 1.3 is commit 2d721ac. It adds NONFINITE (0x0024), the count of rows sent with an infinity or a NaN, which
 mixed-precision training reads to skip an update step whose gradients overflowed, and ID
@@ -43,6 +57,40 @@ Release 1.0 is commit 9b37c0d, on the outline fixed at RTL freeze. It also build
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
+
+## Release 1.4 against its targets and release 1.3
+
+Both layouts are held to the specification's limits (`signoff/egc.limits.toml`), the ECO also to
+its own goals. Figures are from runs 028 and 029, the whole sign-offs of `signoff/egc_spare.toml`
+and `signoff/egc_spare_flag.toml`, beside release 1.3 on release 1.1 (run 025) and release 1.1
+(run 020).
+
+| Target | Bound | Spare base (run 028) | With STATUS bit 2 (run 029) | Release 1.3 (run 025) | Release 1.1 (run 020) |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
+| Setup at SS, func and shift | at least 0 | +36.2 ps, +256.4 ps | +36.2 ps, +256.4 ps | +11.4 ps, +334.2 ps | +45.0 ps, +354.6 ps |
+| Hold at FF | at least 0 | +10.8 ps | +10.8 ps | +10.7 ps | +10.7 ps |
+| Register block setup at SS, where fixes land | at least 100 ps or as found (plan L2) | worst read data +99.0 ps, counters from +61.0 ps | STATUS and ID read data +420 ps | read data +11.4 ps | |
+| Frozen: base layers, ports, pins, pin order, outline, placement, clock tree | no change | | 0 changes, except empty | | |
+| Cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 62 | | 0, 0, 0, 0; 33 | 437, 93, 0, 0; 1,050 | |
+| Static IR drop per rail | at most 2% | 1.55% VDD, 1.50% VSS | 1.54%, 1.49% | 1.66%, 1.49% | 1.67%, 1.49% |
+| Register file peak bin | at most 70% | 68.9% | the base's | 66.6% | 66.6% |
+| SLVT share | at most 35% | 0.9% | 0.9% | 1.5% | 1.4% |
+| Utilization, spare area apart | 52%, within 1 point | 52.5%, spares 71.8 um2 (0.95%) | the base's | 51.4% | 51.1% |
+| Port-register skew, core_clk | at most 47 ps | 14.9 ps | 14.9 ps | 22.4 ps | 22.4 ps |
+| Global route, router, DRC, LVS | no overflow or violation | 0, 0, pass, pass | 0, 0, pass, pass | the same | the same |
+| Equivalence | equiv, rtl and the equivalence checker pass | pass against release 1.3's patched synthesis and RTL | pass against the stacked patched synthesis and RTL | pass | pass |
+| Patched testbench, RTL and routed netlist | all twelve runs | pass | pass | pass | pass |
+| Scan shift, four-state reset (routed netlist) | pass | 8 chains, spare flops included; pass | the base's chain record; pass | pass | pass |
+| Abstract signal pins | equal to `views/derivative/egc.lef` | 439 equal | 439 equal | 439 equal | |
+| Liberty arcs against the base | each beyond 5 ps named | new layout | none beyond 0.68 ps | five ports named | |
+| Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95% | 100%; 86.7% and 95% | 100%; 86.7% and 95% | 100%; 86.7% and 95% |
+| Batch of 128 lookups | 512 cycles | 512 | 512 | 512 | 512 |
+| Power at TT, workload | | 58.10 mW | 57.45 mW | 56.98 mW | 57.04 mW |
+| Cell area | | 7,583.7 um2 | 7,583.7 um2 | 7,424.9 um2 | 7,377.1 um2 |
+
+The metal-only change cut the masks M1 to M7 and V1 to V6 (run 029), and holding its route to
+fewer layers was not tried.
 
 ## Release 1.3 against its targets and bases
 
@@ -157,6 +205,13 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 ## Status
 
+Release 1.4 is signed off on both its layouts: `make signoff VARIANT=spare` builds the spare
+base from a clean checkout and ends with SIGNOFF PASS (run 028), and `make signoff VARIANT=spare
+ECO=flag` then runs the metal-only ECO on its routed database and ends with SIGNOFF PASS (run
+029), its frozen check keeping the base layers. Releases 1.0 to 1.3 build unchanged: their final
+DEFs were rebuilt in the work tree this release (release 1.1 b4e33f66..., 1.2 6a15eef4...,
+1.3 bbe07944... and 9c6a064d...), and release 1.0's in the release run.
+
 Release 1.3 is signed off on both bases: `make signoff ECO=nonfinite` builds release 1.1 from a
 clean checkout, runs the ECO's stages on its routed database and ends with SIGNOFF PASS (run
 025), and `make signoff VARIANT=grade1200 ECO=nonfinite` does the same on the 1.2 GHz grade
@@ -201,10 +256,18 @@ Still open:
 - SRAM timing and power rest on typical-only views and are estimates.
 - LANES = 2 is simulated but not taken through layout.
 - Release 1.3: NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0
-  to 5. The ECO's netlist comparison finds changed registers by random values and by what they
-  read, and rests on the sign-off's equivalence checks for the rest. The unit testbench of the
-  back end is not patched. The ECO moves Liberty arcs of `out_beat`, `out_valid`, `out_ready`
-  and one `cfg_rdata` bit by up to 12.8 ps (integration notes, Non-finite row counter).
+  to 5. The wrap of every counter is proved on the register block alone (`make regs-proof`). The
+  ECO's netlist comparison finds changed registers by random values and by what they read, and
+  rests on the sign-off's equivalence checks for the rest. The ECO moves Liberty arcs of
+  `out_beat`, `out_valid`, `out_ready` and one `cfg_rdata` bit by up to 12.8 ps (integration
+  notes, Non-finite row counter).
+- Release 1.4: the metal-only change cut the masks M1 to M7 and V1 to V6, and holding its route
+  to fewer layers was not tried (run 029). The spare mix covers 38% of the register block's
+  synthesized gates by kind (run 028). The spare base's Vt recovery lets sort merge endpoints
+  that already stand under the flow's 42 ps floor lose up to 1.5 ps. On the spare base the
+  sign-off reads one register block endpoint, `read_data[1]`, at +99.0 ps, 1 ps under the 100 ps
+  that the flow's timing held. DRC under other window seeds, the Liberty comparison in a small
+  top, the flow against sign-off correlation and the breakdown were not run on either layout.
 
 The list of open sign-off items, `tb/pending`, is empty.
 
@@ -228,7 +291,12 @@ with the RTL, the scan shift and four-state reset runs, the early sign-off on th
 the controls of the mutant proofs. For release 1.3 it then applies the ECO's patches to a copy
 and checks it against the frozen sources, shows that this check fails on an edited and an added
 file, holds the patched design files to each other, and runs the patched bench with coverage and
-mutants, and the grade's patched bench. `.ci/run` installs what it needs and calls it.
+mutants, and the grade's patched bench. For release 1.4 it places the spare base and holds it to
+the floorplan and spare rules, shows the spare rules failing on three damaged groups, proves the
+placed netlist equal to release 1.3's RTL, proves the register block's counters and flag and
+shows three mutants of them failing, checks the metal-only change's patched copy, runs its bench
+with coverage and mutants, and runs the unit benches on the frozen sources and both copies.
+`.ci/run` installs what it needs and calls it.
 
 Other targets:
 
