@@ -883,6 +883,31 @@ Mutants caught                    26 of 30 and 19 of 20 in control, the same fiv
 Scan shift, four-state reset      pass on both routed netlists
 ================================  =============================================================
 
+Release 1.4 keeps the twelve runs again, patched with STATUS bit 2 on top of release 1.3. The
+model gives the bit's next state and each case's STATUS value after its rows, and the testbench
+clears the bit at the start of each case and compares STATUS with the model at its end. Every
+STATUS read is judged by the window rule for bit 2. The workload run reads STATUS 93 times and
+requires bit 2 at 0 throughout, at 512 cycles a batch. The registers run sees the bit clear, set
+by a non-finite row in mid-traffic, held over four reads, cleared, and set again, and writes
+without bit 2 and with bits 0, 1 and 31 to 3 change nothing. The fp run sweeps 62 clears
+against a held beat 3 handshake, from before the window to after ``cfg_ack``. The reset_core run
+clears the bit with a core reset and the reset_cfg run keeps it over cfg resets. The back end's
+unit bench drives the row pulse at P-1 to P+3 of a clear and of a read, which the pins can't
+place, and requires every access to be performed once. Since release 1.4 the flush run of both
+patched benches writes FLUSH while beats arrive at full rate and requires one split of the batch.
+
+================================  =============================================================
+Check, release 1.4                Result (runs 028 and 029)
+================================  =============================================================
+Testbench, patched RTL            pass, all twelve runs
+Testbench, routed netlist         pass on the spare base and on the ECO's netlist
+Unit benches                      4 of 4 on the frozen sources and on both patched copies
+Line and branch coverage          100% and 100%
+Mutants caught                    26 of 30 and 19 of 20 in control, the same five survivors
+Register block proof              counters and flag proved by k-induction, three mutants fail
+Scan shift, four-state reset      pass on both routed netlists, spare flops in the chains
+================================  =============================================================
+
 Spare cells
 ===========
 
