@@ -59,7 +59,9 @@ the other 9 gates          regs39, regs40,       0.6 to 9.3 um
 The flag's set gate sits between the egress, where ``row_nonfinite`` is made, and the register
 block, 36 um from the farthest of its pins, because its inputs are that far apart. The spare
 flop's QN is read directly, ahead of any hold cell on its shift path, and its place in chain 6
-is unchanged. No net of an output port is read.
+is unchanged. No net of an output port is read: the connection stage refuses any net that
+carries a port. That rule would not see a port register whose output reaches its port through
+a buffer, which no net of this patch is.
 
 Connection and route
 --------------------
@@ -136,10 +138,14 @@ Masks
    layers changed: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 
 A fix like this one would cut the masks M1 to M7 and V1 to V6: every touched net needs M1 and V1
-at its pins, and the router took four long nets (the set term from the egress, the reset copy)
-up to M6 and M7. The route was not held to fewer layers. The layout tool stops at the old guides
-when the top layer is lowered on a routed database, and splicing held nets into a DEF as special
-wires was not tried, so whether M5 to M7 could have stayed untouched is not known.
+at its pins, and four nets were routed up to M6 and M7. A trial in a scratch folder routed the
+same connection with the signal layers held to M2 to M4. It routed clean in 6 s, and still
+changed shapes on M5 to M7 on three nets, which the patch reads and which had long routes on
+those layers before: the reset copy (``net3531``), the write strobe (``_25257_``) and
+``row_nonfinite`` (``_09024_``). The incremental route removes a touched net's whole wire and
+routes it again, so a net that gains a load loses its old upper-layer shapes too. Keeping them
+needs the held nets spliced into the DEF as special wires, which was not tried, so the fewest
+masks that this fix allows is not known. The trial was not adopted.
 
 Failed on the way
 -----------------

@@ -268,6 +268,8 @@ Still open:
   sign-off reads one register block endpoint, `read_data[1]`, at +99.0 ps, 1 ps under the 100 ps
   that the flow's timing held. DRC under other window seeds, the Liberty comparison in a small
   top, the flow against sign-off correlation and the breakdown were not run on either layout.
+  The connection stage refuses a net that carries a port, but would not see a port register
+  whose output reaches its port through a buffer.
 
 The list of open sign-off items, `tb/pending`, is empty.
 
