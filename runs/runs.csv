@@ -28,3 +28,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 027,full RTL with the ECO patch,release 1.3 from a clean checkout,44379,7425,51.4,11.4,0.0,10.7,0 gcell edges over the adjusted capacity,0,"make release ECO=nonfinite and make release VARIANT=grade1200 ECO=nonfinite at 2d721ac with an empty build folder and HOME, 17 min 27 s and 16 min 38 s; SIGNOFF PASS at the release bars twice, 30 checks each (lock not applicable outside the work tree); all 18 recorded figures of each equal to runs 025 and 026; ECO'd DEFs and GDS equal to the work tree's; base DEFs of releases 1.1 and 1.2 and release 1.0's rebuilt byte for byte; figures here are those on release 1.1, the grade's +17.1 ps and +9.4 ps"
 028,full RTL with the ECO patch,spare base signed off,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"VARIANT=spare: release 1.3's function laid out anew on release 1.1's outline, pins and settings with 46 spare groups of 15 x1 cells (71.8 um2, 0.95% of the cell area); SIGNOFF PASS, 29 checks, record written; register block endpoints held at 100 ps by the Vt recovery (worst at SS lookups[31] +61.0 ps, read_data[1] +99.0 ps); IR 1.55% VDD, 1.50% VSS; power 58.10 mW; SLVT 0.9%; port skew 14.9 ps; file bin 68.9%; first recovery moved no cell (rounds taken back whole on a 1 ps loss)"
 029,full RTL with both ECO patches,metal-only ECO signed off,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"VARIANT=spare ECO=flag on run 028's routed database: 12 spare gates and 1 spare flop, 0 cells added, removed, resized or moved, base_layers kept, 33 nets rerouted (goal 62); SIGNOFF PASS, 30 checks, record written; masks M1 to M7 and V1 to V6 changed; no Liberty arc beyond 0.68 ps; IR 1.54% VDD, 1.49% VSS; power 57.45 mW; first route lost 72 ps on the reset tree"
+030,full RTL with both ECO patches,release 1.4 from a clean checkout,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"make release VARIANT=spare and make release VARIANT=spare ECO=flag at d72fbe6 with an empty build folder and HOME, 21 min 3 s and 15 min 54 s; SIGNOFF PASS at the release bars, 29 and 30 checks (lock not applicable outside the work tree); all 18 recorded figures of each equal to runs 028 and 029; final DEFs and GDS equal to the work tree's; releases 1.0 to 1.3 rebuilt byte for byte in a second clone; CI 32 of 32 in 18 min 24 s"

@@ -20,8 +20,10 @@ spare gates and one spare flop and adds, removes, resizes or moves no cell. The 
 (`scripts/spare_map.py`, `flow/spare_connect.tcl`) map the new logic onto the spares, connect
 them and route the touched nets. `make release VARIANT=spare` and `make release VARIANT=spare
 ECO=flag` build, check and sign off both with `signoff/egc_spare.toml` and
-`signoff/egc_spare_flag.toml`. Both ended SIGNOFF PASS in runs 028 and 029. The hand-off views
-are in `build/spare/handoff` (with the list of spare cells) and `build/spare/eco_flag/handoff`.
+`signoff/egc_spare_flag.toml`. Both ended SIGNOFF PASS in runs 028 and 029, and the release run
+(run 030) did both from a clean checkout at the release bars, with every recorded figure, final
+DEF and GDS equal to runs 028 and 029. The hand-off views and their manifests are in
+`build/spare/handoff` (with the list of spare cells) and `build/spare/eco_flag/handoff`.
 
 Release 1.3 is commit 2d721ac. It adds NONFINITE (0x0024), the count of rows sent with an infinity or a NaN, which
 mixed-precision training reads to skip an update step whose gradients overflowed, and ID
@@ -209,8 +211,8 @@ Release 1.4 is signed off on both its layouts: `make signoff VARIANT=spare` buil
 base from a clean checkout and ends with SIGNOFF PASS (run 028), and `make signoff VARIANT=spare
 ECO=flag` then runs the metal-only ECO on its routed database and ends with SIGNOFF PASS (run
 029), its frozen check keeping the base layers. Releases 1.0 to 1.3 build unchanged: their final
-DEFs were rebuilt in the work tree this release (release 1.1 b4e33f66..., 1.2 6a15eef4...,
-1.3 bbe07944... and 9c6a064d...), and release 1.0's in the release run.
+DEFs were rebuilt byte for byte from a clean checkout of release 1.4 (release 1.0 MD5
+b51402c1..., 1.1 SHA-256 b4e33f66..., 1.2 6a15eef4..., 1.3 bbe07944... and 9c6a064d..., run 030).
 
 Release 1.3 is signed off on both bases: `make signoff ECO=nonfinite` builds release 1.1 from a
 clean checkout, runs the ECO's stages on its routed database and ends with SIGNOFF PASS (run
