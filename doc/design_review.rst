@@ -508,8 +508,8 @@ it (L1 to L4).
      - The flush run of both patched benches writes FLUSH while beats arrive at full rate and
        requires exactly one split of the batch. The release 1.4 unit bench also requires each
        access, the STATUS clear among them, to be performed once.
-     - the mutation applied to both patched copies fails the flush run ("expected one split"), and
-       the unmutated copies pass. A repeated STATUS clear alone is not seen at the pins, since a
+     - ``make request-probe`` (CI): the mutation applied to both patched copies fails the flush run
+       ("expected one split"), and the unmutated copies pass. A repeated STATUS clear alone is not seen at the pins, since a
        set that arrives during the repeats wins, so the unit bench catches that one
      - passed
    * - K4

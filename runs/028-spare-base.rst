@@ -119,6 +119,14 @@ lines and branches, and 26 of 30 mutants caught (19 of 20 in control).
 
 Setup at SS is 8.8 ps below release 1.1's. Release 1.1 was held to a floor of 41 ps, while this
 layout's target is 0 ps, and its worst endpoints are the sort merge endpoints that the recovery
-was allowed to lose up to 1.5 ps on. Not run on this layout: DRC under other window seeds, the
-Liberty models against flat timing in a small top, the flow against sign-off correlation and the
-power breakdown.
+was allowed to lose up to 1.5 ps on.
+
+After the release, ``make liberty-compare VARIANT=spare`` and ``make correlation VARIANT=spare``
+were run on this layout. Both miss as on release 1.1 (runs 019 and 021), in the same classes. The
+Liberty models differ from flat timing beyond 5 ps on the reset setup checks (+256.4 ps for
+``core_rst_n`` and +100.9 ps for ``cfg_rst_n`` at SS), on ``out_ready`` setup (-29.5 ps) and on
+``cfg_rdata[20]`` (-286.9 ps), which now shares the net of ``scan_out[7]`` where release 1.1 had
+``cfg_rdata[13]``, and on the clock insertion delays. The flow and the sign-off agree within
+10 ps on the 100 worst endpoints of each mode and corner but at output ports (79 of 100 at FF
+setup in func mode, all of them ports) and one register in shift mode at SS, against 82 and two
+on release 1.1. Not run on this layout: DRC under other window seeds and the power breakdown.

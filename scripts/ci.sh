@@ -56,6 +56,8 @@ step flag_source make eco-source VARIANT=spare ECO=flag
 step flag_source_fault make eco-source-fault VARIANT=spare ECO=flag
 step flag_grade_design python3 scripts/grade_design_check.py --root . build/eco_flag/src/design.json build/eco_flag/src/design_grade1200.json
 step flag_function signoff run signoff/egc_spare_flag.toml --only design,bench,coverage,mutants --out build/ci/signoff_flag_function
+step request_probe make request-probe ECO=nonfinite
+step request_probe_flag make request-probe VARIANT=spare ECO=flag
 step unit_sims make unit-sims
 step unit_sims_nonfinite make unit-sims ECO=nonfinite
 step unit_sims_flag make unit-sims VARIANT=spare ECO=flag

@@ -30,3 +30,27 @@ unit-sims: $(if $(ECO),eco-source)
 	  else failed=$$((failed + 1)); echo "unit: $$bench failed (exit $$status, $$verdict), see $(UNIT_DIR)/$$bench.run.log"; fi; \
 	done; \
 	echo "unit ($(if $(ECO),eco_$(ECO),frozen)): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(UNIT_BENCHES))
+
+# The survivor of an earlier mutant draw, request_seen inverted, must fail the patched bench's
+# flush run, and the unmutated copy must pass it (ECO=nonfinite, or VARIANT=spare ECO=flag)
+PROBE_DIR = build/request_probe/eco_$(ECO)
+probe_files = { echo $(1)/rtl/egc_config_pkg.sv; ls $(1)/rtl/*.sv | grep -v egc_config_pkg; ls models/*.sv; \
+                echo $(ECO_SOURCE)/tb/egc_tb.sv; }
+
+.PHONY: request-probe
+request-probe: eco-source
+	test -n "$(ECO)"
+	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)/mutant
+	cp -r $(ECO_SOURCE)/rtl $(PROBE_DIR)/mutant/
+	sed -i 's/request_seen <= request_synced;/request_seen <= !request_synced;/' $(PROBE_DIR)/mutant/rtl/egc_regs.sv
+	grep -q 'request_seen <= !request_synced;' $(PROBE_DIR)/mutant/rtl/egc_regs.sv
+	$(call probe_files,$(ECO_SOURCE)) > $(PROBE_DIR)/good.f
+	$(call probe_files,$(PROBE_DIR)/mutant) > $(PROBE_DIR)/mutant.f
+	$(call run_bench_build,egc_tb,$(PROBE_DIR)/good,$(PROBE_DIR)/good.f)
+	$(call run_bench_build,egc_tb,$(PROBE_DIR)/bad,$(PROBE_DIR)/mutant.f)
+	timeout 300 $(PROBE_DIR)/good/bench +test=flush +cases=$(ECO_SOURCE)/tests/cases +period_ns=0.941 > $(PROBE_DIR)/good.log 2>&1 || true
+	timeout 300 $(PROBE_DIR)/bad/bench +test=flush +cases=$(ECO_SOURCE)/tests/cases +period_ns=0.941 > $(PROBE_DIR)/mutant.log 2>&1 || true
+	test "$$(grep -v '^- ' $(PROBE_DIR)/good.log | tail -1)" = "BENCH PASS" || { echo "request-probe: the unmutated copy fails its flush run"; exit 1; }
+	if grep -q "BENCH PASS" $(PROBE_DIR)/mutant.log; then echo "request-probe: request_seen inverted passes the flush run"; exit 1; fi
+	grep -m 2 '^ERROR' $(PROBE_DIR)/mutant.log
+	echo "request-probe: request_seen inverted fails the flush run, the unmutated copy passes it"

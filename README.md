@@ -268,8 +268,9 @@ Still open:
   synthesized gates by kind (run 028). The spare base's Vt recovery lets sort merge endpoints
   that already stand under the flow's 42 ps floor lose up to 1.5 ps. On the spare base the
   sign-off reads one register block endpoint, `read_data[1]`, at +99.0 ps, 1 ps under the 100 ps
-  that the flow's timing held. DRC under other window seeds, the Liberty comparison in a small
-  top, the flow against sign-off correlation and the breakdown were not run on either layout.
+  that the flow's timing held. The Liberty comparison and the correlation miss on the spare base
+  in the same classes as on release 1.1 (run 028). DRC under other window seeds and the breakdown
+  were not run on either layout, nor the Liberty comparison and correlation on the ECO's.
   The connection stage refuses a net that carries a port, but would not see a port register
   whose output reaches its port through a buffer.
 
@@ -299,7 +300,9 @@ mutants, and the grade's patched bench. For release 1.4 it places the spare base
 the floorplan and spare rules, shows the spare rules failing on three damaged groups, proves the
 placed netlist equal to release 1.3's RTL, proves the register block's counters and flag and
 shows three mutants of them failing, checks the metal-only change's patched copy, runs its bench
-with coverage and mutants, and runs the unit benches on the frozen sources and both copies.
+with coverage and mutants, shows the flush run of both patched benches failing with
+`request_seen` inverted (`make request-probe`), and runs the unit benches on the frozen sources
+and both copies.
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
