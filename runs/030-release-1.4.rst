@@ -54,3 +54,6 @@ Release, final DEF                           Digest
 
 ``.ci/run`` on a third clean clone of d72fbe6 with an empty HOME passed 32 of 32 steps in
 18 min 24 s, the three clones running side by side.
+
+After the release, f705433 added the ``request_seen`` probe to CI. ``.ci/run`` on a clean clone of
+it with an empty HOME passed 34 of 34 steps in 13 min 16 s, running alone.
