@@ -13,6 +13,8 @@ Ports
 
 All outputs come straight from flops, and all inputs go into flops before any logic except
 ``out_ready``, which drives the load enables of the row port registers through a few gates.
+Every output port has a driver of its own that loads nothing else in the block, so the top's load
+on a pin never enters the block's internal timing.
 
 ==============  ===  =====  ========  ===========================================================
 Port            Dir  Width  Clock     Meaning
@@ -174,7 +176,7 @@ It reads 0 and ignores writes. Writes to read-only registers are ignored, and un
 =======  ==========  =======  ==========  ===========================================================
 Address  Name        Access   Reset       Contents
 =======  ==========  =======  ==========  ===========================================================
-0x0000   ID          RO       0x45474303  constant, see below for earlier releases
+0x0000   ID          RO       0x45474304  constant, see below for earlier releases
 0x0004   CONTROL     RW       0x00000003  bit 0 in_enable, bit 1 out_enable
 0x0008   BATCH_SIZE  RW       0x00000080  bits [7:0], batch size for the next batch to open
 0x000C   FLUSH       WO                   write with bit 0 set requests a flush, reads 0
@@ -186,7 +188,8 @@ Address  Name        Access   Reset       Contents
 0x0024   NONFINITE   RO       0           rows sent with at least one non-finite element
 =======  ==========  =======  ==========  ===========================================================
 
-NONFINITE was added in release 1.3 and STATUS bit 2 in release 1.4. ID tells the builds apart:
+NONFINITE was added in release 1.3 and STATUS bit 2 in release 1.4. Release 1.5 changes the
+value of ID and nothing else at the pins. ID tells the builds apart:
 
 =======================================  ==========  =======================================
 Build                                    ID          Registers
@@ -196,6 +199,7 @@ Releases 1.0 to 1.2                      0x45474301  0x0024 unmapped (reads 0), 
 Release 1.3, and the spare base of 1.4   0x45474302  NONFINITE at 0x0024, STATUS bit 2 reads
                                                      0 and ignores writes
 Release 1.4 with STATUS bit 2            0x45474303  NONFINITE and STATUS.nonfinite_seen
+Release 1.5                              0x45474304  as release 1.4
 =======================================  ==========  =======================================
 
 CONTROL.in_enable allows ``in_ready`` and CONTROL.out_enable allows ``out_valid``. With in_enable at

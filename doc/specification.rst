@@ -550,6 +550,9 @@ the bit as it was in cycle P. The change is made as a metal-only ECO on a layout
 so the flop is a spare scan flop whose only output is QN. Its D takes the next state above, the
 read term takes the bit as ``!QN``, and the flop keeps its place in its scan chain.
 
+Release 1.5 sets the ID constant to 0x45474304 and changes nothing else in the RTL. It is a
+second metal-only ECO, made on the layout of release 1.4.
+
 Clocks and resets
 =================
 
@@ -908,6 +911,10 @@ Register block proof              counters and flag proved by k-induction, three
 Scan shift, four-state reset      pass on both routed netlists, spare flops in the chains
 ================================  =============================================================
 
+Release 1.5 is tested by the runs and unit benches of release 1.4, with ID read as 0x45474304 in
+the testbench, the back unit bench and the four-state reset run. The cases are generated again
+for that ID, which changes their header lines only.
+
 Spare cells
 ===========
 
@@ -1134,6 +1141,10 @@ FIFO, including their clock gate enables, and must stay next to them at the east
 After an SRAM output we allow only about 200 ps of logic, leaving the rest for the wire from the
 pin wall across the channel and for the fan-out of 128 or 256 bits. The sort therefore registers
 the runs SRAM output before any compare.
+
+The interface specification (Ports) gives each output port a driver of its own, so the top's
+load on a pin stays out of the block's internal timing. A new base layout gets this from the flow
+setting ``port_own_driver``, and release 1.5 gets it by a metal-only change on release 1.4.
 
 The register-file report times the accumulator loop on the placed layout (``make checks``) and
 again on the final layout with its extracted wires (``make final-checks``). On the final layout of
