@@ -502,6 +502,7 @@ ECO_SOURCE  := build/eco_$(ECO)/src
 
 # An ECO made on a layout of an earlier ECO's function stacks its patches on that ECO's
 ECO_STACK_flag := nonfinite
+ECO_STACK_ports := nonfinite flag
 ECO_PATCHES := $(foreach eco,$(ECO_STACK_$(ECO)) $(ECO),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_FROZEN  := $(shell git ls-files rtl model tb tests models design.json design_grade1200.json)
 ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_source_check.py,$(ECO))
@@ -536,9 +537,9 @@ ifneq ($(ECO),)
 ifeq ($(VARIANT),freeze)
   $(error the functional ECO runs on the derivative or grade1200 variant)
 endif
-ifneq ($(filter spare,$(VARIANT))$(filter flag,$(ECO)),)
-ifneq ($(VARIANT) $(ECO),spare flag)
-  $(error the metal-only ECO flag runs on the spare variant, and it alone)
+ifneq ($(filter spare,$(VARIANT))$(filter flag ports,$(ECO)),)
+ifeq ($(filter spare flag,$(VARIANT) $(ECO))$(filter spare ports,$(VARIANT) $(ECO)),)
+  $(error the metal-only ECOs flag and ports run on the spare variant, and it alone)
 endif
 endif
 ECO_BUILD     := $(patsubst %/flow,%,$(BUILD))/eco_$(ECO)
@@ -550,7 +551,25 @@ ECO_SYNTH_KEY   := $(call content_key,$(RTL_FILES) $(ECO_RTL_PATCHES) $(SYNTH_SC
 # A metal-only change adds no gate where a base net already carries the value, however far
 ECO_COMPARE_ARGS := $(if $(filter flag,$(ECO)),--radius 1000)
 ECO_COMPARE_KEY := $(call content_key,scripts/eco_compare.py,$(ECO_SYNTH_KEY) $(SYNTH_KEY) $(FINAL_KEY)$(if $(ECO_COMPARE_ARGS), $(ECO_COMPARE_ARGS)))
-ifeq ($(ECO),flag)
+ifeq ($(ECO),ports)
+# A second metal revision starts from the earlier one's final database, as make rebuilds it
+ECO_EARLIER      := flag
+EARLIER_FINAL_DIR := $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s eco-final-dir VARIANT=$(VARIANT) ECO=$(ECO_EARLIER))
+EARLIER_PATCH_DIR := $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s eco-patch-dir VARIANT=$(VARIANT) ECO=$(ECO_EARLIER))
+EARLIER_CONNECT_DIR := $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s eco-connect-dir VARIANT=$(VARIANT) ECO=$(ECO_EARLIER))
+ifeq ($(EARLIER_FINAL_DIR),)
+  $(error no final database of the earlier revision $(ECO_EARLIER))
+endif
+SPARE_MAP_LIBS  := $(call corner_cell_libs,SS,L)
+# Layers that the revision must leave as they are, and the top layer of its own wires below them
+ECO_HELD_LAYERS := M5 M6 M7 V4 V5 V6
+ECO_TOP_LAYER   := M4
+
+ECO_PATCH_KEY   := $(call content_key,scripts/spare_map.py,$(ECO_SYNTH_KEY) $(notdir $(EARLIER_FINAL_DIR)) $(run_spare_map))
+ECO_CONNECT_KEY := $(call content_key,flow/spare_connect.tcl $(ECO_STAGE_COMMON),$(ECO_PATCH_KEY) port_drivers keep_wires)
+ECO_ROUTE_KEY   := $(call content_key,flow/eco_splice.tcl scripts/wire_splice.py $(ECO_STAGE_COMMON),$(ECO_CONNECT_KEY))
+ECO_FINAL_KEY   := $(call content_key,flow/final.tcl $(CORNERS),$(ECO_ROUTE_KEY) $(RC_RULES))
+else ifeq ($(ECO),flag)
 SPARE_MAP_LIBS  := $(call corner_cell_libs,SS,L)
 
 ECO_PATCH_KEY   := $(call content_key,scripts/spare_map.py,$(ECO_COMPARE_KEY) $(run_spare_map))
@@ -620,7 +639,63 @@ $(ECO_COMPARE_DIR)/cells.tsv: $(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/final.odb
 	rm -rf $(ECO_COMPARE_DIR) && mv $(ECO_COMPARE_DIR).tmp $(ECO_COMPARE_DIR)
 	ln -sfn $(ECO_COMPARE_KEY) $(ECO_BUILD)/compare/latest
 
-ifeq ($(ECO),flag)
+ifeq ($(ECO),ports)
+# Second metal revision: the new ID's terms from the earlier revision's proved ID term, mapped
+# onto the spare types and assigned to the nearest free spares; every output's other loads move
+# ahead of its port buffer; the route keeps every wire that still serves its pins. The earlier
+# revision's bit 0 term is ANDed out rather than tied back, since the wire to the pin that a
+# tie-back would free runs on M5, which this revision holds.
+export SPARE_PLAN := $(ROOT)/$(ECO_PATCH_DIR)/plan.tsv
+$(ECO_PATCH_DIR)/plan.tsv: $(ECO_NETLIST) scripts/spare_map.py $(EARLIER_FINAL_DIR)/final.odb
+	rm -rf $(ECO_PATCH_DIR).tmp && mkdir -p $(ECO_PATCH_DIR).tmp
+	python3 scripts/spare_map.py revise --rtl-before build/eco_$(ECO_EARLIER)/src/rtl/egc_regs.sv \
+	  --rtl-after $(ECO_SOURCE)/rtl/egc_regs.sv --earlier-patch $(EARLIER_PATCH_DIR)/patch.txt \
+	  --earlier-plan $(EARLIER_PATCH_DIR)/plan.tsv --used $(EARLIER_CONNECT_DIR)/spares_used.txt \
+	  --spares $(SPARE_DIR)/spare_cells.txt --lib $(LIB_FILES) --out $(ECO_PATCH_DIR).tmp | tee $(ECO_PATCH_DIR).tmp/patch.txt
+	$(call run_spare_map,$(ECO_PATCH_DIR).tmp/patch.v,$(ECO_PATCH_DIR).tmp/dont_use.txt,$(ECO_PATCH_DIR).tmp/mapped.v) \
+	  > $(ECO_PATCH_DIR).tmp/map.log 2>&1 || { tail -20 $(ECO_PATCH_DIR).tmp/map.log; exit 1; }
+	python3 scripts/spare_map.py assign --cells $(ECO_PATCH_DIR).tmp/cells.tsv --lef $(LEF_FILES) --mapped $(ECO_PATCH_DIR).tmp/mapped.v \
+	  --ports $(ECO_PATCH_DIR).tmp/ports.tsv --spares $(ECO_PATCH_DIR).tmp/free_spares.txt \
+	  --placed $(EARLIER_FINAL_DIR)/egc.def --routed $(EARLIER_FINAL_DIR)/egc.v \
+	  --out $(ECO_PATCH_DIR).tmp/plan.tsv | tee $(ECO_PATCH_DIR).tmp/assign.txt
+	grep -v '^#' $(ECO_PATCH_DIR).tmp/retie.tsv >> $(ECO_PATCH_DIR).tmp/plan.tsv || true
+	rm -rf $(ECO_PATCH_DIR) && mv $(ECO_PATCH_DIR).tmp $(ECO_PATCH_DIR)
+	ln -sfn $(ECO_PATCH_KEY) $(ECO_BUILD)/spare_map/latest
+
+.PHONY: eco-map eco-connect eco-route eco-final
+eco-map: $(ECO_PATCH_DIR)/plan.tsv
+eco-connect: $(ECO_CONNECT_DIR)/spare_connect.odb
+eco-route: $(ECO_ROUTE_DIR)/eco_splice.odb
+eco-final: $(ECO_FINAL_DIR)/final.odb
+
+$(EARLIER_FINAL_DIR)/final.odb:
+	$(MAKE) eco-final VARIANT=$(VARIANT) ECO=$(ECO_EARLIER)
+
+# The connection stage moves the outputs' other loads and writes its DEF for the splice; these
+# settings are the stage's own and reach no other stage
+$(eval $(call layout_stage,spare_connect,$(ECO_CONNECT_DIR),$(EARLIER_FINAL_DIR)/final.odb))
+$(ECO_CONNECT_DIR)/spare_connect.odb: $(ECO_PATCH_DIR)/plan.tsv
+$(ECO_CONNECT_DIR)/spare_connect.odb: private export ECO_PORT_DRIVERS := 1
+$(ECO_CONNECT_DIR)/spare_connect.odb: private export ECO_KEEP_WIRES := 1
+
+$(ECO_ROUTE_DIR)/eco_splice.odb: $(ECO_CONNECT_DIR)/spare_connect.odb scripts/wire_splice.py flow/eco_splice.tcl
+	rm -rf $(ECO_ROUTE_DIR).tmp && mkdir -p $(ECO_ROUTE_DIR).tmp
+	python3 scripts/wire_splice.py $(ECO_CONNECT_DIR)/spare_connect.def --lef $(LEF_FILES) \
+	  --touched $(ECO_CONNECT_DIR)/touched_nets.txt --moves $(ECO_CONNECT_DIR)/port_moves.tsv \
+	  --out-tcl $(ECO_ROUTE_DIR).tmp/splice.tcl --out-table $(ECO_ROUTE_DIR).tmp/splice.tsv \
+	  --out-open $(ECO_ROUTE_DIR).tmp/open_nets.txt --out-keepout $(ECO_ROUTE_DIR).tmp/keepout.tcl \
+	  --held-layers $(ECO_HELD_LAYERS) | tee $(ECO_ROUTE_DIR).tmp/splice.txt
+	SPLICE_WIRES=$(ROOT)/$(ECO_ROUTE_DIR).tmp/splice.tcl SPLICE_OPEN=$(ROOT)/$(ECO_ROUTE_DIR).tmp/open_nets.txt \
+	  SPLICE_KEEPOUT=$(ROOT)/$(ECO_ROUTE_DIR).tmp/keepout.tcl \
+	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) STAGE_IN=$(ROOT)/$(ECO_CONNECT_DIR)/spare_connect.odb STAGE_OUT=$(ROOT)/$(ECO_ROUTE_DIR).tmp \
+	  $(call run_layout,flow/eco_splice.tcl,$(ECO_ROUTE_DIR).tmp/eco_splice.log) > /dev/null || { tail -30 $(ECO_ROUTE_DIR).tmp/eco_splice.log; exit 1; }
+	$(call check_stage_log,$(ECO_ROUTE_DIR).tmp/eco_splice.log)
+	rm -rf $(ECO_ROUTE_DIR) && mv $(ECO_ROUTE_DIR).tmp $(ECO_ROUTE_DIR)
+	ln -sfn $(notdir $(ECO_ROUTE_DIR)) $(dir $(ECO_ROUTE_DIR))latest
+$(ECO_ROUTE_DIR)/eco_splice.odb: private THREADS := 8
+$(eval $(call layout_stage,final,$(ECO_FINAL_DIR),$(ECO_ROUTE_DIR)/eco_splice.odb))
+
+else ifeq ($(ECO),flag)
 # Metal-only: the comparison's new logic as a patch module, mapped onto the spare types alone by
 # synthesis, each gate on the nearest free spare of its type; then the spares' pins and the
 # changed register inputs are connected, and the touched nets routed again
@@ -664,9 +739,18 @@ $(ECO_ROUTE_DIR)/eco_route.odb $(ECO_REPAIR_DIR)/eco_repair.odb: private THREADS
 
 endif
 
+# Folders of this revision's stages, for a later revision's make
+.PHONY: eco-final-dir eco-patch-dir eco-connect-dir
+eco-final-dir:
+	@echo $(ECO_FINAL_DIR)
+eco-patch-dir:
+	@echo $(ECO_PATCH_DIR)
+eco-connect-dir:
+	@echo $(ECO_CONNECT_DIR)
+
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/egc.def
 ECO_GDS       := $(ECO_GDS_DIR)/egc.gds
-ECO_CHAINS    := $(if $(filter flag,$(ECO)),$(ORDER_DIR)/chains.txt,$(ECO_SCAN_DIR)/chains.txt)
+ECO_CHAINS    := $(if $(filter flag ports,$(ECO)),$(ORDER_DIR)/chains.txt,$(ECO_SCAN_DIR)/chains.txt)
 ECO_TAG       := $(if $(filter derivative,$(VARIANT)),,$(VARIANT)_)$(ECO)
 ECO_SIGNOFF_CONFIG := signoff/egc_$(ECO_TAG).toml
 ECO_FROZEN_TABLE   := signoff/egc_$(ECO_TAG)_frozen.toml
@@ -705,14 +789,19 @@ $(ECO_PICTURE): $(ECO_FINAL_DIR)/final.odb flow/picture.tcl
 
 # The ECO's cells marked on the whole layout, drawn by KLayout
 ECO_CELLS_PICTURE := runs/eco_$(ECO_TAG)_cells.png
-ECO_MARKED := $(if $(filter flag,$(ECO)),$(ECO_CONNECT_DIR)/spares_marked.tsv,$(ECO_COMPARE_DIR)/cells.tsv)
+ECO_MARKED := $(if $(filter flag ports,$(ECO)),$(ECO_CONNECT_DIR)/spares_marked.tsv,$(ECO_COMPARE_DIR)/cells.tsv)
 $(ECO_CELLS_PICTURE): $(ECO_FINAL_DIR)/final.odb scripts/eco_picture.py
 	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def_file=$(ECO_FINAL_DEF) -rd lefs="$(LEF_FILES)" \
-	  -rd cells=$(ECO_MARKED) -rd prefix=eco_$(ECO)_ -rd out=$@
+	  -rd cells=$(ECO_MARKED) -rd prefix=eco_$(ECO)_ -rd out=$@ \
+	  $(if $(filter ports,$(ECO)),-rd nets=$(ECO_CONNECT_DIR)/touched_nets.txt)
 
 # The [frozen] table and goals of the ECO's sign-off, written from its lists. make signoff holds
 # the committed table to the one that this build gives.
-ifeq ($(ECO),flag)
+ifeq ($(ECO),ports)
+ECO_FROZEN_SCRIPT := scripts/spare_frozen.py
+ECO_FROZEN_ARGS = --start $(patsubst %/$(notdir $(EARLIER_FINAL_DIR)),%/latest,$(EARLIER_FINAL_DIR))/egc.def \
+  --touched $(ECO_CONNECT_DIR)/touched_nets.txt --layers $(ECO_HELD_LAYERS) --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
+else ifeq ($(ECO),flag)
 ECO_FROZEN_SCRIPT := scripts/spare_frozen.py
 ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
   --touched $(ECO_CONNECT_DIR)/touched_nets.txt --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
@@ -730,23 +819,23 @@ eco-frozen: $(ECO_FINAL_DIR)/final.odb
 .PHONY: eco-verify
 eco-verify: $(ECO_FINAL_DIR)/final.odb
 	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES) \
-	  $(if $(filter flag,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv)
+	  $(if $(filter flag,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv)$(if $(filter ports,$(ECO)),--plan $(EARLIER_PATCH_DIR)/plan.tsv)
 
 # The ECO's Liberty models against its base's, table by table, beyond 5 ps
-BASE_VIEWS := views/$(VARIANT)
+BASE_VIEWS := views/$(VARIANT)$(if $(filter ports,$(ECO)),_$(ECO_EARLIER))
 .PHONY: eco-liberty-diff
 eco-liberty-diff:
 	for view in func_slow func_fast shift_slow shift_fast; do \
-	  echo "== $$view"; python3 scripts/liberty_diff.py $(BASE_VIEWS)/egc_$$view.lib views/$(VARIANT)_$(ECO)/egc_$$view.lib --tolerance 5; \
+	  echo "== $$view"; python3 scripts/liberty_diff.py $(BASE_VIEWS)/egc_$$view.lib views/$(VARIANT)_$(ECO)/egc_$$view.lib --tolerance 5 --most 100; \
 	done | tee $(ECO_BUILD)/liberty_diff.txt
 
 # Equivalence of the ECO's final netlist with the patched RTL, in scan-off functional mode
 # A spare flop that holds a new register is named as that register in the checker's copy of the
 # netlist, so that the checker pairs them as it pairs every other register
 eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
-ifeq ($(ECO),flag)
+ifneq ($(filter flag ports,$(ECO)),)
 eco-equiv: $(ECO_FINAL_DIR)/final.odb
-	awk -F'\t' '$$1 == "flop" { printf "s/ %s (/ \\\\%s  (/\n", $$2, $$4 }' $(ECO_PATCH_DIR)/plan.tsv \
+	awk -F'\t' '$$1 == "flop" { printf "s/ %s (/ \\\\%s  (/\n", $$2, $$4 }' $(ECO_PATCH_DIR)/plan.tsv $(EARLIER_PATCH_DIR:%=%/plan.tsv) \
 	  | sed 's/\$$/\\$$/g; s/\[/\\[/g; s/\]/\\]/g' > $(ECO_BUILD)/equiv_names.sed
 	test -s $(ECO_BUILD)/equiv_names.sed
 	sed -f $(ECO_BUILD)/equiv_names.sed $(ECO_FINAL_DIR)/egc.v > $(ECO_BUILD)/equiv_netlist.v
@@ -757,7 +846,8 @@ eco-equiv: $(ECO_FINAL_DIR)/final.odb
 endif
 
 eco-final-checks: $(ECO_FINAL_DIR)/final.odb
-	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(if $(filter flag,$(ECO)),CHECK_SPARES_USED=$(ROOT)/$(ECO_CONNECT_DIR)/spares_used.txt) $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
+	$(if $(filter flag ports,$(ECO)),cat $(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt > $(ECO_BUILD)/spares_used_all.txt)
+	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(if $(filter flag ports,$(ECO)),CHECK_SPARES_USED=$(ROOT)/$(ECO_BUILD)/spares_used_all.txt) $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(ECO_FINAL_DIR)/egc.spef \
 	  $(call run_layout,scripts/regfile_report.tcl,$(ECO_FINAL_DIR)/regfile_report.log)
 	sed -n '/^Accumulator file report/,$$p' $(ECO_FINAL_DIR)/regfile_report.log > $(ECO_FINAL_DIR)/regfile_report.txt
@@ -768,10 +858,11 @@ ECO_HANDOFF_VIEWS = layout=$(ECO_GDS) placement=$(ECO_FINAL_DEF) abstract=$(ECO_
   timing_func_slow=$(ECO_VIEWS_DIR)/egc_func_slow.lib timing_func_fast=$(ECO_VIEWS_DIR)/egc_func_fast.lib \
   timing_shift_slow=$(ECO_VIEWS_DIR)/egc_shift_slow.lib timing_shift_fast=$(ECO_VIEWS_DIR)/egc_shift_fast.lib \
   constraints_func=$(ECO_VIEWS_DIR)/egc_func.sdc constraints_shift=$(ECO_VIEWS_DIR)/egc_shift.sdc \
-  regfile_report=$(ECO_FINAL_DIR)/regfile_report.txt scan_chains=$(ECO_CHAINS)
+  regfile_report=$(ECO_FINAL_DIR)/regfile_report.txt scan_chains=$(ECO_CHAINS) \
+  $(if $(filter ports,$(ECO)),spare_cells_free=$(ECO_BUILD)/spare_reach/spare_cells_free.txt)
 
 .PHONY: signoff handoff handoff-views release
-handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks
+handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks $(if $(filter ports,$(ECO)),spare-reach)
 	rm -rf $(ECO_HANDOFF_DIR)
 	python3 scripts/handoff.py views $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_VIEWS)
 
@@ -780,6 +871,7 @@ handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks
 SIGNOFF_ARGS ?=
 signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) $(ECO_CELLS_PICTURE) handoff-views
 	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
+	$(if $(EARLIER_FINAL_DIR),ln -sfn $(notdir $(EARLIER_FINAL_DIR)) $(dir $(EARLIER_FINAL_DIR))latest)
 	ln -sfn $(ECO_SYNTH_KEY) $(ECO_BUILD)/synth/latest
 	ln -sfn $(ECO_FINAL_KEY) $(ECO_BUILD)/final/latest
 	ln -sfn $(ECO_GDS_KEY) $(ECO_BUILD)/gds/latest
@@ -800,4 +892,59 @@ handoff: handoff-views
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) handoff
+endif
+
+# Reach of the spare cells still free, from every register of the spare base or of a metal
+# revision on it; the spares that the revisions took are listed as a cross-check of the DEF
+ifeq ($(VARIANT),spare)
+SPARE_REACH_DEF  := $(if $(ECO),$(ECO_FINAL_DEF),$(FINAL_DEF))
+SPARE_REACH_USED := $(if $(ECO),$(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt)
+SPARE_REACH_DIR  := $(if $(ECO),$(ECO_BUILD),$(BUILD))/spare_reach
+.PHONY: spare-reach spare-power
+spare-reach: $(SPARE_REACH_DEF:%/egc.def=%/final.odb) $(SPARE_DIR)/spare_cells.txt
+	mkdir -p $(SPARE_REACH_DIR)
+	python3 scripts/spare_reach.py $(SPARE_REACH_DEF) --spares $(SPARE_DIR)/spare_cells.txt \
+	  $(if $(SPARE_REACH_USED),--used $(SPARE_REACH_USED)) --lef $(LEF_FILES) \
+	  --table $(SPARE_REACH_DIR)/spare_reach.rst --tsv $(SPARE_REACH_DIR)/spare_reach.tsv \
+	  --free $(SPARE_REACH_DIR)/spare_cells_free.txt
+
+# Power of the spare base and of its metal revisions on one workload, the spare base bench's
+# workload run, by the sign-off's own power check on each layout
+SPARE_POWER_LAYOUT := $(if $(ECO),eco_$(ECO),flow)
+spare-power:
+	signoff run signoff/egc_spare_power.toml -D layout=$(SPARE_POWER_LAYOUT) --only power --out build/spare/power/$(SPARE_POWER_LAYOUT)
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print(" ".join("%s=%.4f" % (key, figures[key]) for key in sys.argv[2:]))' build/spare/power/$(SPARE_POWER_LAYOUT)/report.json \
+	  power_mw internal_power_mw switching_power_mw leakage_power_mw macro_power_mw workload_ns
+endif
+
+# The output-driver check must fail on the earlier revision's DEF and pass on this one's
+ifeq ($(ECO),ports)
+.PHONY: port-nets-fault
+port-nets-fault: $(ECO_FINAL_DIR)/final.odb $(EARLIER_FINAL_DIR)/final.odb
+	if python3 scripts/port_nets_check.py $(EARLIER_FINAL_DIR)/egc.def > $(ECO_BUILD)/port_nets_earlier.txt; then \
+	  echo "port-nets-fault: the check passed release 1.4's shared port nets"; exit 1; fi
+	grep "13 output ports whose driver also drives other pins" $(ECO_BUILD)/port_nets_earlier.txt
+	python3 scripts/port_nets_check.py $(ECO_FINAL_DEF)
+endif
+
+# The held layers' check must fail on a copy of the revision's DEF with one M6 wire of a net that
+# the revision did not touch moved by one track
+ifeq ($(ECO),ports)
+FROZEN_FAULT_DIR := $(ECO_BUILD)/frozen_fault
+.PHONY: frozen-fault
+frozen-fault: $(ECO_FINAL_DIR)/final.odb
+	rm -rf $(FROZEN_FAULT_DIR) && mkdir -p $(FROZEN_FAULT_DIR)
+	awk -v touched=$(ECO_CONNECT_DIR)/touched_nets.txt 'BEGIN { while ((getline name < touched) > 0) skip["- " name] = 1 } \
+	  /^    - / { net = $$1 " " $$2 } \
+	  !done && net != "" && !(net in skip) && $$1 == "NEW" && $$2 == "M6" && $$3 == "(" && $$7 == "(" && $$9 == "*" { \
+	    print "moved: " net " " $$0 > "/dev/stderr"; $$5 = $$5 + 64; done = 1 } { print }' \
+	  $(ECO_FINAL_DEF) > $(FROZEN_FAULT_DIR)/moved.def 2> $(FROZEN_FAULT_DIR)/moved.txt
+	test -s $(FROZEN_FAULT_DIR)/moved.txt
+	sed -e 's|^def = .*|def = "$(FROZEN_FAULT_DIR)/moved.def"|' $(ECO_SIGNOFF_CONFIG) > $(FROZEN_FAULT_DIR)/egc_spare_ports_moved.toml
+	if signoff run $(FROZEN_FAULT_DIR)/egc_spare_ports_moved.toml --only frozen --out $(FROZEN_FAULT_DIR)/signoff \
+	  > $(FROZEN_FAULT_DIR)/signoff.log 2>&1; then echo "frozen-fault: the held layers' check passed a moved M6 wire"; exit 1; fi
+	grep -q "fail layer/M6" $(FROZEN_FAULT_DIR)/signoff.log
+	grep "fail layer/M6" $(FROZEN_FAULT_DIR)/signoff.log
+	echo "frozen-fault: the held layers' check failed on the moved M6 wire, as it must"
 endif

@@ -104,6 +104,9 @@ set table [open $::env(SPARE_PLAN)]
 set gates 0
 set flops 0
 set joins 0
+set reties 0
+set port_moves 0
+set ports 0
 while {[gets $table line] >= 0} {
   if {[string match #* $line] || $line eq ""} {
     continue
@@ -144,6 +147,19 @@ while {[gets $table line] >= 0} {
       puts $used "$spare $master $source $distance"
       incr flops
     }
+    retie {
+      # A pin of a spare that an earlier revision took goes back to its group's low tie
+      lassign $fields kind spare pin
+      set inst [find_cell $spare]
+      regexp {^(spare_[a-z]+[0-9]+)_} $spare -> group
+      set low [$block findNet ${group}_low]
+      if {$low eq "NULL"} {
+        error "no low tie net ${group}_low for $spare"
+      }
+      move_pin [$inst findITerm $pin] $low
+      puts $used "$spare [[$inst getMaster] getName] retie_$pin 0.0"
+      incr reties
+    }
     join {
       lassign $fields kind pin_ref ref
       set name [string range $pin_ref 5 end]
@@ -156,6 +172,55 @@ while {[gets $table line] >= 0} {
 }
 close $table
 close $used
+
+# Output ports on a driver of their own: every other load of a port's net moves onto the net
+# ahead of the port buffer, which needs no cell
+if {[info exists ::env(ECO_PORT_DRIVERS)] && $::env(ECO_PORT_DRIVERS)} {
+  set moves [open $out/port_moves.tsv w]
+  puts $moves "# port\tbuffer\tport net\tinput net\tloads moved (written by flow/spare_connect.tcl)"
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $driver] != 1} {
+      error "port [$bterm getName] has [llength $driver] cell drivers"
+    }
+    set buffer [[lindex $driver 0] getInst]
+    set inputs {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "the driver [$buffer getName] of port [$bterm getName] is not a buffer"
+    }
+    set input_net [[lindex $inputs 0] getNet]
+    set names {}
+    foreach iterm $loads {
+      move_pin $iterm $input_net
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    puts $moves "[$bterm getName]\t[$buffer getName]\t[$net getName]\t[$input_net getName]\t[join $names " "]"
+    incr port_moves [llength $loads]
+    incr ports
+  }
+  close $moves
+  puts "port drivers: $port_moves loads of $ports output ports moved ahead of their port buffers"
+}
 
 # The taken spares, in the picture's format
 set marked [open $out/spares_marked.tsv w]
@@ -180,6 +245,11 @@ foreach name [lsort -unique $touched] {
   }
 }
 
-puts "spare connection: $gates gates and $flops flops taken, $joins register inputs moved, [llength [lsort -unique $touched]] nets touched"
+puts "spare connection: $gates gates and $flops flops taken, $reties pins tied back, $joins register inputs moved, [llength [lsort -unique $touched]] nets touched"
 save_touched_nets $touched
+
+# A route that keeps the wires splices them from this stage's DEF
+if {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)} {
+  write_def $out/spare_connect.def
+}
 save_stage spare_connect

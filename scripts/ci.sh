@@ -62,5 +62,13 @@ step unit_sims make unit-sims
 step unit_sims_nonfinite make unit-sims ECO=nonfinite
 step unit_sims_flag make unit-sims VARIANT=spare ECO=flag
 
+# Release 1.5: the second metal revision's patched copy, its benches, coverage and mutants
+step ports_source make eco-source VARIANT=spare ECO=ports
+step ports_source_fault make eco-source-fault VARIANT=spare ECO=ports
+step ports_grade_design python3 scripts/grade_design_check.py --root . build/eco_ports/src/design.json build/eco_ports/src/design_grade1200.json
+step ports_function signoff run signoff/egc_spare_ports.toml --only design,bench,coverage,mutants --out build/ci/signoff_ports_function
+step request_probe_ports make request-probe VARIANT=spare ECO=ports
+step unit_sims_ports make unit-sims VARIANT=spare ECO=ports
+
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,7 +1,8 @@
 # Picture of a functional ECO from the final DEF: every placed cell in grey, the macros outlined
-# and the cells that the ECO added in red. Run by KLayout:
+# and the cells that the ECO added in red, with the wires of the nets it touched in blue if a
+# list of them is given. Run by KLayout:
 #   klayout -zz -r scripts/eco_picture.py -rd def_file=DEF -rd lefs="LEF ..." -rd cells=TSV
-#     -rd prefix=eco_NAME_ -rd out=PNG [-rd area="x1 y1 x2 y2"]
+#     -rd prefix=eco_NAME_ -rd out=PNG [-rd area="x1 y1 x2 y2"] [-rd nets=LIST]
 import re
 
 import pya
@@ -59,13 +60,46 @@ for line in open(def_file):
         else:
             top.shapes(logic).insert(box)
 
+# Wires of the touched nets, drawn wider than they are so that they show at this scale
+wires = layout.layer(4, 0)
+touched = set()
+if "nets" in globals() and nets:
+    touched = {line.strip() for line in open(nets) if line.strip()}
+    inside = False
+    current = None
+    for line in open(def_file):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        match = re.match(r"\s*-\s+(\S+)", line)
+        if match:
+            current = match.group(1).replace("\\", "")
+        if current not in touched:
+            continue
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", re.sub(r"RECT\s*\([^)]*\)", "", line))
+        last = None
+        resolved = []
+        for x, y in points:
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            last = (x, y)
+            resolved.append(last)
+        half = int(0.25 * units)
+        for (x1, y1), (x2, y2) in zip(resolved, resolved[1:]):
+            top.shapes(wires).insert(pya.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
-for layer, fill, frame in ((logic, "#c8c8c8", "#c8c8c8"), (macros, "#ffffff", "#404040"), (new, "#e00000", "#e00000")):
+for layer, fill, frame in ((logic, "#c8c8c8", "#c8c8c8"), (macros, "#ffffff", "#404040"), (wires, "#1f4fd0", "#1f4fd0"),
+                           (new, "#e00000", "#e00000")):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0@1"
     properties.fill_color = int(fill[1:], 16)
@@ -78,4 +112,4 @@ if "area" in globals() and area:
 else:
     view.zoom_box(pya.DBox(die.left / units, die.bottom / units, die.right / units, die.top / units))
 view.save_image(out, 800, 680)
-print(f"{out}: {top.shapes(new).size()} added cells")
+print(f"{out}: {top.shapes(new).size()} added cells, {len(touched)} touched nets drawn")

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Metal and via layers whose shapes differ between two routed DEFs of the same cells: the masks
-that a metal-only change would cut anew."""
+that a metal-only change would cut anew. A mask is the layer's shapes whatever their nets, so a
+wire that moves from one net to another without moving changes no mask; such nets are listed
+apart."""
 
 import argparse
 import re
@@ -66,6 +68,8 @@ def net_shapes(path, section="NETS"):
                 continue
             layer = words[0]
             points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", element)
+            rect = tuple(re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", element))
+            element = re.sub(r"RECT\s*\([^)]*\)", "RECT", element)
             resolved = []
             last = None
             for x, y in points:
@@ -74,8 +78,8 @@ def net_shapes(path, section="NETS"):
                 last = (x, y)
                 resolved.append(last)
             tail = re.sub(r"\([^)]*\)", " ", element).split()[1:]
-            via = [word for word in tail if not re.match(r"^[+;]|^\d+$|^(MASK|RECT|STYLE|SHAPE)$", word) and word != layer]
-            shapes[net].add((layer, tuple(resolved), tuple(via)))
+            via = [word for word in tail if not re.match(r"^[+;]|^\d+$|^(MASK|RECT|STYLE|SHAPE|TAPER)$", word) and word != layer]
+            shapes[net].add((layer, tuple(resolved), tuple(via) + rect))
     return shapes
 
 
@@ -87,31 +91,59 @@ def main():
     args = parser.parse_args()
 
     layers = via_layers(args.final, args.lef)
+
+    def layers_of(layer, points, via):
+        found = [layer] if len(points) > 1 or not via or any(isinstance(item, tuple) for item in via) else []
+        for name in via:
+            if isinstance(name, tuple) or name == "RECT":
+                continue
+            if not layers.get(name):
+                raise SystemExit(f"via {name} has no layers in the LEF or the DEF")
+            found.extend(layers[name])
+        return found
+
     changed = {}
+    masks = {}
     changed_nets = 0
+    moved_nets = set()
     for section in ("NETS", "SPECIALNETS"):
         before = net_shapes(args.start, section)
         after = net_shapes(args.final, section)
+        owners_before = {}
+        owners_after = {}
+        for net, shapes in before.items():
+            for shape in shapes:
+                owners_before.setdefault(shape, set()).add(net)
+        for net, shapes in after.items():
+            for shape in shapes:
+                owners_after.setdefault(shape, set()).add(net)
         for net in set(before) | set(after):
             old = before.get(net, set())
             new = after.get(net, set())
             if old == new:
                 continue
             changed_nets += 1
-            for layer, points, via in old ^ new:
-                if len(points) > 1 or not via:
+            for shape in old ^ new:
+                for layer in layers_of(*shape):
                     changed.setdefault(layer, set()).add(net)
-                for name in via:
-                    if not layers.get(name):
-                        raise SystemExit(f"via {name} of net {net} has no layers in the LEF or the DEF")
-                    for via_layer in layers[name]:
-                        changed.setdefault(via_layer, set()).add(net)
+                if shape in owners_before and shape in owners_after:
+                    moved_nets.add(net)
+
+        # Shapes drawn or taken away, whatever their nets
+        for shape in set(owners_before) ^ set(owners_after):
+            nets = owners_before.get(shape, set()) | owners_after.get(shape, set())
+            for layer in layers_of(*shape):
+                masks.setdefault(layer, set()).update(nets)
 
     order = lambda name: (int(re.sub(r"\D", "", name) or 0), name.startswith("V"))
     print(f"nets whose wires or vias changed: {changed_nets}")
     for layer in sorted(changed, key=order):
         print(f"  {layer}: {len(changed[layer])} nets")
-    print("layers changed: " + " ".join(sorted(changed, key=order)))
+    print(f"nets that took over shapes of another net unmoved: {len(moved_nets)}")
+    print("masks whose shapes changed, with the nets that drew or lost them:")
+    for layer in sorted(masks, key=order):
+        print(f"  {layer}: {' '.join(sorted(masks[layer]))}")
+    print("masks changed: " + (" ".join(sorted(masks, key=order)) or "none"))
     return 0
 
 

@@ -6,9 +6,11 @@ import argparse
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="final DEF of the spare base, from the project root")
+    parser.add_argument("--start", required=True, help="final DEF of the ECO's start, from the project root")
     parser.add_argument("--touched", required=True, help="nets that the connection stage touched")
     parser.add_argument("--command", required=True, help="the command that wrote the file, for its header")
+    parser.add_argument("--layers", nargs="*", default=[],
+                        help="layers whose wires and vias must stay as they are, fixed before the route")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -22,6 +24,9 @@ def main():
         out.write(f'start = "{args.start}"\n')
         out.write('keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         out.write('reason = "metal-only ECO: spare cells take the new logic, so only wires and vias change"\n')
+        if args.layers:
+            out.write("# Held before the route: the change may cut and add metal below these layers only\n")
+            out.write("layers = [" + ", ".join(f'"{layer}"' for layer in args.layers) + "]\n")
         out.write("except = []\n\n")
         out.write("# No cell is added, removed, resized or moved, and the routes change on at most twice the\n")
         out.write(f"# {len(nets)} nets that the connection touched\n")

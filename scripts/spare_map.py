@@ -6,6 +6,8 @@ the patch's mapped gates assigned to the nearest free spare cells of their types
           module of plain assignments whose ports are the base nets that it joins
   assign  takes that module as synthesis mapped it onto the spare types, and gives each gate
           and each new register the nearest free spare of its type
+  revise  writes the patch module of a new ID on a layout whose earlier metal revision already
+          changed one ID bit, from that revision's proved term
 """
 
 import argparse
@@ -137,6 +139,34 @@ def search_term(new, old, literals):
             if not product & outside:
                 return kind, [(ref, negated) for _, ref, negated, _ in term]
     return None, None
+
+
+def write_patch(out_dir, step, header, inputs, outputs, assigns, wires):
+    """The patch module with the base nets as inputs and the register inputs as outputs, its
+    port table, and the list of every library cell but the spare gate types."""
+    ports = []
+    with open(os.path.join(out_dir, "ports.tsv"), "w") as table:
+        table.write(f"# port\tdirection\treference (written by scripts/spare_map.py {step})\n")
+        for ref, name in sorted(inputs.items()):
+            table.write(f"{name}\tinput\t{ref}\n")
+            ports.append(f"  input  {name}")
+        for index, (ref, source) in enumerate(sorted(outputs.items())):
+            table.write(f"q_{index}\toutput\t{ref}\n")
+            ports.append(f"  output q_{index}")
+            assigns.append(f"  assign q_{index} = {source};")
+    with open(os.path.join(out_dir, "patch.v"), "w") as out:
+        out.write(f"// {header}\n")
+        out.write("module spare_patch (\n" + ",\n".join(ports) + "\n);\n\n")
+        for wire in wires:
+            out.write(f"  wire {wire};\n")
+        out.write("\n" + "\n".join(assigns) + "\n\nendmodule\n")
+
+
+def write_dont_use(out_dir, functions):
+    allowed = {gate + SUFFIX for gate in SPARE_GATES}
+    barred = sorted(cell for cell in functions if cell not in allowed and cell != "ASSIGN")
+    with open(os.path.join(out_dir, "dont_use.txt"), "w") as out:
+        out.write("\n".join(barred) + "\n")
 
 
 def patch(args):
@@ -289,30 +319,12 @@ def patch(args):
     inputs = {ref: name for ref, name in inputs.items() if name in used_inputs}
 
     # Outputs that only pass a base net on need no gate: the register input moves onto it
-    ports = []
-    with open(os.path.join(args.out, "ports.tsv"), "w") as table:
-        table.write("# port\tdirection\treference (written by scripts/spare_map.py patch)\n")
-        for ref, name in sorted(inputs.items()):
-            table.write(f"{name}\tinput\t{ref}\n")
-            ports.append(f"  input  {name}")
-        for index, (ref, source) in enumerate(sorted(outputs.items())):
-            name = f"q_{index}"
-            table.write(f"{name}\toutput\t{ref}\n")
-            ports.append(f"  output {name}")
-            assigns.append(f"  assign {name} = {source};")
-    with open(os.path.join(args.out, "patch.v"), "w") as out:
-        out.write("// Written by scripts/spare_map.py from the netlist comparison: the new logic of the ECO\n")
-        out.write("module spare_patch (\n" + ",\n".join(ports) + "\n);\n\n")
-        for wire in sorted(wires - register_outputs):
-            if wire not in inputs.values():
-                out.write(f"  wire {wire};\n")
-        out.write("\n" + "\n".join(assigns) + "\n\nendmodule\n")
+    wires = [wire for wire in sorted(wires - register_outputs) if wire not in inputs.values()]
+    write_patch(args.out, "patch", "Written by scripts/spare_map.py from the netlist comparison: the new logic of the ECO",
+                inputs, outputs, assigns, wires)
 
     # Every cell of the libraries but the spare gate types is barred from the mapping
-    allowed = {gate + SUFFIX for gate in SPARE_GATES}
-    barred = sorted(cell for cell in functions if cell not in allowed and cell != "ASSIGN")
-    with open(os.path.join(args.out, "dont_use.txt"), "w") as out:
-        out.write("\n".join(barred) + "\n")
+    write_dont_use(args.out, functions)
     print(f"patch: {len(cells)} gates and {len(registers)} registers of the comparison, {len(inputs)} inputs, "
           f"{len(outputs)} outputs")
     return 0
@@ -498,10 +510,113 @@ def assign(args):
     return 0
 
 
+def read_id(path):
+    match = re.search(r"ADDRESS_ID:\s*read_value\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", open(path).read())
+    if not match:
+        raise SystemExit(f"{path}: no ID constant in the read mux")
+    return int(match.group(1).replace("_", ""), 16)
+
+
+def revise(args):
+    """The earlier revision changed one ID bit and nothing else on that read data register, so its
+    proved term (old | product) is the read of the ID word. Every other ID bit that changes now
+    takes the same product, ORed in for a bit that rises and ANDed out for one that falls. The
+    earlier revision's own bit, where it falls back, is either taken back by tying one input of
+    the spare gate that makes its product to the group's low tie (--take-back), or ANDed out
+    like any other bit."""
+    before, after = read_id(args.rtl_before), read_id(args.rtl_after)
+    changed = [bit for bit in range(32) if (before ^ after) >> bit & 1]
+    if not changed:
+        raise SystemExit("the ID does not change")
+    register = args.register
+
+    # The earlier revision's terms, as its patch step printed them
+    terms = {}
+    for line in open(args.earlier_patch):
+        match = re.match(r"patch: (\S+)/D = old ([|&]) ~?\((.*)\)$", line.strip())
+        if match:
+            name, kind, product = match.groups()
+            literals = [literal.strip() for literal in product.split("&")]
+            terms[name] = (kind, literals)
+    id_terms = [(bit, terms[register.format(bit=bit)]) for bit in range(32)
+                if register.format(bit=bit) in terms and terms[register.format(bit=bit)][0] == "|"]
+    own = [(bit, term) for bit, term in id_terms if all(literal.startswith("base:") for literal in term[1])]
+    if len(own) != 1:
+        raise SystemExit(f"{args.earlier_patch}: expected one ID term on the read data register, found {len(own)}")
+    own_bit, (_, literals) = own[0]
+    if not (before >> own_bit & 1):
+        raise SystemExit(f"ID bit {own_bit} of the earlier revision is not set in {args.rtl_before}")
+    print(f"revise: ID {before:#010x} -> {after:#010x}, bits {', '.join(map(str, changed))} change")
+    print(f"revise: ID read term from the earlier revision's bit {own_bit}: {' & '.join(literals)}")
+
+    # The earlier revision's gate whose product feeds that bit: the one that reads the register's
+    # old input beside the term's literals
+    plan = read_table(args.earlier_plan)
+    old_pin = f"pin:{register.format(bit=own_bit)}/D"
+    gates = [row for row in plan if row[0] == "gate" and old_pin in refs_of(row[5]).values()]
+    if len(gates) != 1:
+        raise SystemExit(f"{args.earlier_plan}: expected one gate that reads {old_pin}, found {len(gates)}")
+    gate = gates[0]
+    gate_refs = refs_of(gate[5])
+    term_pins = sorted(pin for pin, ref in gate_refs.items() if ref in literals)
+    if len(term_pins) != len(literals):
+        raise SystemExit(f"{gate[1]} does not read every literal of the ID term")
+
+    # Ports of the patch: the term's literals and the old inputs of the bits that take it
+    inputs = {literal: port_name(literal) for literal in literals}
+    assigns = []
+    outputs = {}
+    retie = []
+    for bit in changed:
+        name = register.format(bit=bit)
+        rises = bool(after >> bit & 1)
+        if bit == own_bit and not rises and args.take_back:
+            # product pin on the group's low tie: the gate then passes the old input through
+            pin = term_pins[-1]
+            retie.append((gate[1], pin))
+            print(f"revise: bit {bit} falls back, {gate[1]}/{pin} goes to its group's low tie")
+            continue
+        old = f"pin:{name}/D"
+        inputs[old] = port_name(old)
+        product = " & ".join(inputs[literal] for literal in literals)
+        target = "t_" + re.sub(r"[^A-Za-z0-9]", "_", name)
+        assigns.append(f"  assign {target} = {inputs[old]} {'|' if rises else '& ~'}({product});")
+        outputs[f"register:{name}/D"] = target
+        print(f"revise: {name}/D = old {'|' if rises else '& ~'} ({' & '.join(literals)})")
+
+    write_patch(args.out, "revise", "Written by scripts/spare_map.py revise: the new ID's terms on the read data register",
+                inputs, outputs, assigns, sorted(outputs.values()))
+    with open(os.path.join(args.out, "retie.tsv"), "w") as out:
+        out.write("# Written by scripts/spare_map.py revise: spare pins that go back to their group's low tie\n")
+        for spare, pin in retie:
+            out.write(f"retie\t{spare}\t{pin}\n")
+
+    # Spares that the earlier revision took are not free
+    used = {line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")}
+    listed = set()
+    with open(os.path.join(args.out, "free_spares.txt"), "w") as out:
+        for line in open(args.spares):
+            if line.startswith("#") or not line.strip():
+                out.write(line)
+                continue
+            listed.add(line.split()[0])
+            if line.split()[0] not in used:
+                out.write(line)
+    if used - listed:
+        raise SystemExit(f"spares in use but not in {args.spares}: {' '.join(sorted(used - listed))}")
+    with open(os.path.join(args.out, "cells.tsv"), "w") as out:
+        out.write("# Written by scripts/spare_map.py revise: no new register\n")
+
+    write_dont_use(args.out, read_liberty_functions(args.lib))
+    print(f"revise: {len(outputs)} register inputs patched, {len(retie)} spare pins tied back, "
+          f"{len(used)} spares of the earlier revision taken out of the free list")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["patch", "assign"])
-    parser.add_argument("--cells", required=True, help="cells.tsv of the netlist comparison")
+    parser.add_argument("step", choices=["patch", "assign", "revise"])
+    parser.add_argument("--cells", help="cells.tsv of the netlist comparison (patch, assign)")
     parser.add_argument("--lib", nargs="+", help="Liberty files of the cells' functions (patch)")
     parser.add_argument("--base-synth", help="synthesized netlist of the base (patch)")
     parser.add_argument("--patched-synth", help="synthesized netlist of the patched sources (patch)")
@@ -512,9 +627,19 @@ def main():
     parser.add_argument("--spares", help="spare list of the base (assign)")
     parser.add_argument("--placed", help="final DEF of the base (assign)")
     parser.add_argument("--routed", help="routed netlist of the base (assign)")
+    parser.add_argument("--rtl-before", help="register block of the earlier revision (revise)")
+    parser.add_argument("--rtl-after", help="register block of this revision (revise)")
+    parser.add_argument("--register", default="u_regs.read_data[{bit}]$_DFF_P_", help="read data register bits (revise)")
+    parser.add_argument("--take-back", action="store_true",
+                        help="tie the earlier revision's term back where its bit falls back (revise)")
+    parser.add_argument("--earlier-patch", help="patch.txt of the earlier revision (revise)")
+    parser.add_argument("--earlier-plan", help="plan.tsv of the earlier revision (revise)")
+    parser.add_argument("--used", help="spares that the earlier revision took (revise)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    return patch(args) if args.step == "patch" else assign(args)
+    if args.step != "revise" and not args.cells:
+        parser.error("--cells is needed")
+    return {"patch": patch, "assign": assign, "revise": revise}[args.step](args)
 
 
 if __name__ == "__main__":
