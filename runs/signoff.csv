@@ -111,3 +111,19 @@ egc_spare_flag,setup_slack_ns,0.036187
 egc_spare_flag,synth_cells,39156
 egc_spare_flag,timed_endpoints,48052
 egc_spare_flag,wire_length_um,391988
+egc_spare_ports,batch_cycles_vs_plan,1
+egc_spare_ports,bench_batch_cycles,512
+egc_spare_ports,bench_lanes,4
+egc_spare_ports,cell_area_um2,7583.71
+egc_spare_ports,core_area_um2,31580.3
+egc_spare_ports,die_area_um2,33140.7
+egc_spare_ports,excepted_endpoints,320
+egc_spare_ports,exceptions,14
+egc_spare_ports,hold_slack_ns,0.010801
+egc_spare_ports,max_delays_ns,0.941
+egc_spare_ports,period_ns,0.941
+egc_spare_ports,power_mw,57.4484
+egc_spare_ports,setup_slack_ns,0.036187
+egc_spare_ports,synth_cells,39080
+egc_spare_ports,timed_endpoints,48052
+egc_spare_ports,wire_length_um,392045

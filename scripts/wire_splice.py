@@ -109,9 +109,15 @@ def read_def(path):
     nets = {}
     section = None
     index = 0
+    tracks = collections.defaultdict(list)
     while index < len(lines):
         line = lines[index].strip()
         head = line.split()[0] if line else ""
+        if head == "TRACKS" and section is None:
+            match = re.match(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", line)
+            if match:
+                axis, start, count, step, layer = match.groups()
+                tracks[(layer, axis)].append((int(start), int(count), int(step)))
         if head in ("COMPONENTS", "PINS", "NETS", "VIAS"):
             section = head
             index += 1
@@ -167,7 +173,7 @@ def read_def(path):
                 name = text.split()[1].replace("\\", "")
                 nets[name] = (start, index)
         index += 1
-    return lines, components, pins, block_vias, nets
+    return lines, components, pins, block_vias, nets, tracks
 
 
 def parse_net(lines, span):
@@ -380,6 +386,33 @@ def segments_of(path):
     return [(layer, points[i], points[i + 1]) for i in range(len(points) - 1)]
 
 
+def on_tracks(paths, tracks):
+    """Whether every new wire runs on a track of its layer and every new via sits where a track
+    of each of its layers crosses."""
+    def on(layer, axis, value):
+        return any(start <= value < start + count * step and (value - start) % step == 0
+                   for start, count, step in tracks.get((layer, axis), []))
+
+    for layer, items in paths:
+        points = [item[1:] for item in items if item[0] == "point"]
+        vias = [item[1] for item in items if item[0] == "via"]
+        if vias:
+            x, y = points[0]
+            for (low, high), name in JOG_VIAS.items():
+                if name == vias[0]:
+                    for via_layer in (low, high):
+                        axis = "Y" if JOG_LAYERS[via_layer][0] == "H" else "X"
+                        if not on(via_layer, axis, y if axis == "Y" else x):
+                            return False
+            continue
+        if len(points) == 2 and layer in JOG_LAYERS:
+            if JOG_LAYERS[layer][0] == "H" and not on(layer, "Y", points[0][1]):
+                return False
+            if JOG_LAYERS[layer][0] == "V" and not on(layer, "X", points[0][0]):
+                return False
+    return True
+
+
 def find_jog(frontier_paths, branch_paths, target_paths, obstacles, geometry, accept=None):
     """The shortest straight or L-shaped wire on M2 to M4 from a branch path to a target path, clear
     of every other net's shapes."""
@@ -499,6 +532,8 @@ def find_jog(frontier_paths, branch_paths, target_paths, obstacles, geometry, ac
         shapes = [shape for path in paths for shape in geometry.shapes(path)]
         segments = {shape for path in paths if all(item[0] == "point" for item in path[1])
                     for shape in geometry.shapes(path)}
+        if not on_tracks(paths, geometry.tracks):
+            continue
         if clear(shapes, segments) and (accept is None or accept(paths)):
             return paths
     return None
@@ -547,8 +582,9 @@ def main():
     args = parser.parse_args()
 
     layers, lef_vias, macros = read_lef(args.lef)
-    lines, components, bterms, block_vias, nets = read_def(args.def_file)
+    lines, components, bterms, block_vias, nets, tracks = read_def(args.def_file)
     geometry = Geometry(layers, {**lef_vias, **block_vias})
+    geometry.tracks = tracks
     touched = [line.strip() for line in open(args.touched) if line.strip()]
     if not touched:
         fail(f"{args.touched} names no net")
@@ -760,7 +796,7 @@ def main():
             branch = branch_of[port_net]
 
             def stub(jog, branch=branch, loads=loads):
-                """Branch paths that the jog leaves hanging: those on no way from it to a load."""
+                """Branch paths that the jog leaves hanging: those pruned as leaves that reach no load."""
                 shapes = [geometry.shapes(path) for path in branch]
                 jog_shapes = [shape for path in jog for shape in geometry.shapes(path)]
                 links = collections.defaultdict(set)
@@ -772,23 +808,19 @@ def main():
                         if touch(shapes[first], shapes[second]):
                             links[first].add(second)
                             links[second].add(first)
-                parent = {"jog": None}
-                queue = collections.deque(["jog"])
-                while queue:
-                    node = queue.popleft()
-                    for other in sorted(links[node], key=str):
-                        if other not in parent:
-                            parent[other] = node
-                            queue.append(other)
-                needed = set()
-                for key, key_shapes in loads.items():
-                    ends = [node for node in range(len(branch)) if node in parent and touch(shapes[node], key_shapes)]
-                    if ends:
-                        node = ends[0]
-                        while node not in (None, "jog"):
-                            needed.add(node)
-                            node = parent[node]
-                return [node for node in range(len(branch)) if node not in needed]
+                serving = {node for node in range(len(branch))
+                           if any(touch(shapes[node], key_shapes) for key_shapes in loads.values())}
+                hanging = set()
+                pruned = True
+                while pruned:
+                    pruned = False
+                    for node in range(len(branch)):
+                        if node in hanging or node in serving:
+                            continue
+                        if len(links[node] - hanging) <= 1:
+                            hanging.add(node)
+                            pruned = True
+                return sorted(hanging)
 
             def keeps_held(jog, branch=branch):
                 return not any(layer in args.held_layers for node in stub(jog)
@@ -805,6 +837,45 @@ def main():
             print(f"wire_splice: {port} joins {input_net} away from its buffer, {len(hanging)} paths of its "
                   f"branch left out")
             jogs[port_net] = jog
+
+    # A branch wire that the jog meets short of its end is cut back to the jog, since the
+    # router takes a wire end that leads nowhere for a fault and lays the net anew
+    trimmed = 0
+    for port_net, jog in jogs.items():
+        input_net = reroot[port_net][0]
+        jog_points = {(x, y) for path in jog for _, x, y in points_of(path)}
+        others = [path for path in added[input_net] + rebuilt[input_net] if path not in jog]
+        keys = {key: pin_shapes[key] for key in pin_shapes if pin_net.get(key) == input_net}
+        for index, path in enumerate(added[input_net]):
+            segments = segments_of(path)
+            if path in jog or len(segments) != 1 or len(path[1]) != 2:
+                continue
+            layer, start, end = segments[0]
+            inside = [point for point in jog_points if point != start and point != end
+                      and min(start[0], end[0]) <= point[0] <= max(start[0], end[0])
+                      and min(start[1], end[1]) <= point[1] <= max(start[1], end[1])
+                      and (start[0] == end[0] == point[0] or start[1] == end[1] == point[1])]
+            if len(inside) != 1:
+                continue
+            point = inside[0]
+            for keep, drop in ((start, end), (end, start)):
+                # the part past the jog must touch no other wire, via or pin of the net
+                half = geometry.layers[layer]["width"] // 2
+                x1, x2 = sorted((point[0], drop[0]))
+                y1, y2 = sorted((point[1], drop[1]))
+                if x1 == x2:
+                    y1, y2 = (y1 + half + 1, y2 + half) if drop[1] > point[1] else (y1 - half, y2 - half - 1)
+                else:
+                    x1, x2 = (x1 + half + 1, x2 + half) if drop[0] > point[0] else (x1 - half, x2 - half - 1)
+                past = [(layer, (x1 - half, y1 - half, x2 + half, y2 + half) if x1 == x2 else (x1, y1 - half, x2, y2 + half))]
+                touched_past = any(touch(past, geometry.shapes(other)) for other in others if other is not path)
+                touched_past = touched_past or any(touch(past, key_shapes) for key_shapes in keys.values())
+                if not touched_past:
+                    added[input_net][index] = (layer, [("point",) + keep, ("point",) + point])
+                    trimmed += 1
+                    break
+    if trimmed:
+        print(f"wire_splice: {trimmed} branch wires cut back to their jogs")
 
     # Nets that the router must still join: every pin not reached by its kept paths
     open_nets = []
