@@ -567,12 +567,90 @@ it (L1 to L4).
        holds each spare flop to its clock
      - passed
 
+Release 1.5
+===========
+
+Release 1.4 was reviewed after its release against the requirements, its run records and its
+Liberty models (M1 to M5), and the plan of release 1.5, a second metal-only change, before any
+work on it (N1 and N2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The spare base took release 1.1's settings without ``port_own_driver``, and 13 outputs
+       share their driver's net with internal loads. The top's load on ``scan_out[7]`` sets the
+       delay of ``cfg_rdata[20]``, 287 ps off flat timing in the Liberty model.
+     - serious
+     - Release 1.5 moves the 19 other loads of those outputs ahead of their port buffers by metal
+       alone. Any later base layout sets ``port_own_driver``.
+     - run 031: ``scripts/port_nets_check.py`` fails on release 1.4's DEF (13 outputs) and passes
+       on release 1.5's, and ``make liberty-compare`` puts every output port within 5 ps of flat
+       timing
+     - passed
+   * - M2
+     - The metal-only change cut 13 masks for 33 nets, since the incremental route lays a touched
+       net anew.
+     - moderate
+     - The route keeps every wire that still serves its pins (``scripts/wire_splice.py``), and the
+       sign-off holds M5 to M7 and V4 to V6 through ``[frozen].layers``.
+     - run 031: 7 masks (M1 to M4, V1 to V3); the sign-off's frozen check holds M5 to M7 and V4
+       to V6
+     - passed
+   * - M3
+     - No spare group lies over the accumulator file or the reduction region, and how far their
+       registers are from a spare is not reported.
+     - minor
+     - ``make spare-reach`` reports, per unit, the worst and median distance from a register to
+       the nearest free spare flop and group with free gates (integration notes).
+     - run 031: up to 47.4 um in the file's bins and the pipes
+     - passed
+   * - M4
+     - The ECO's power was compared with the base's on different workloads.
+     - minor
+     - ``make spare-power`` runs the sign-off's power check on every layout with the spare base's
+       bench.
+     - run 031: 58.0958, 58.0959 and 58.0958 mW for the spare base, release 1.4 and release 1.5
+     - passed
+   * - M5
+     - The README gave the flag layout's shift setup at SS as the base's +256.4 ps. Its sign-off
+       read +242.5 ps.
+     - minor
+     - Figures in the README are taken from the run that they name.
+     - README, release 1.4 column
+     - passed
+   * - N1
+     - Tapping a scan output's loads at the nearest point of the net ahead of the buffer, beside
+       the chain's last flop, costs the loads the wire's round trip and the buffer, about 40 ps
+       at FF, and the cut return branch re-cuts the upper layers or stays as floating metal.
+     - serious
+     - The old branch is kept whole and joined to the input net by a short jog beside the port
+       buffer.
+     - run 031: 12 jogs, 10 beside the buffer; hold at FF on the moved loads loses 22 ps at most
+       (+42.6 ps the least), no floating metal
+     - passed
+   * - N2
+     - ``[frozen].layers`` written from the result cannot fail.
+     - moderate
+     - The held layers are written before the route from the Makefile's list, and a miss stands in
+       ``tb/pending`` with its nets.
+     - ``make frozen-fault``: one M6 wire moved by a track fails the check
+     - passed
+
 Still open
 ==========
 
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
 021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, K1 to K5 and L1 to
-L4 in runs 028 and 029, the others in run 013. These points remain open:
+L4 in runs 028 and 029, M1 to M5, N1 and N2 in run 031, the others in run 013. These points
+remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered (runs 016 and 017).
@@ -592,8 +670,10 @@ L4 in runs 028 and 029, the others in run 013. These points remain open:
 * The ECO's comparison classifies registers by random values and by what they read. A register
   changed only under a rare input that no draw reaches would be missed there, and would be
   found only by the sign-off's equivalence checks, as in runs 025 and 026, where none was.
-* The metal-only change of release 1.4 cut the masks M1 to M7 and V1 to V6. Holding the route to
-  fewer layers was not tried (run 029).
+* The metal-only change of release 1.4 cut the masks M1 to M7 and V1 to V6 (run 029); release
+  1.5 cut M1 to M4 and V1 to V3 (run 031). Its router still mends small faults of the spliced
+  wires below M5 (minimum area of cut ends, two line ends beside jogs), which the splice does not
+  avoid by itself.
 * The spare mix covers 38% of the register block's synthesized gates by kind. The rest would take
   two or three spare gates each (run 028).
 * The grade (release 1.2) has no spare base, so a metal fix to it is not possible.

@@ -592,6 +592,91 @@ the port budgets, the reset and register-port behaviour, every register but ID a
 512 cycles a batch. A later metal fix on the spare base changes the masks that its routes use
 (M1 to M7 and V1 to V6 for STATUS bit 2, run 029) and leaves the base layers as they are.
 
+Output drivers and ID 0x45474304 (release 1.5)
+==============================================
+
+Release 1.5 is a second metal-only change, made on release 1.4's layout (``VARIANT=spare
+ECO=ports``). Every output port now has a driver of its own: on release 1.4, 13 outputs
+(``scan_out[0]`` to ``[7]``, ``cfg_ack``, ``out_valid``, ``out_batch_end``, ``out_beat[0]`` and
+``[1]``) shared their port buffer's net with 19 loads inside the block, so the top's wire and
+load on those pins entered the block's internal timing. Those loads now hang on the net ahead of
+each port buffer, and no cell was added or moved. ID reads 0x45474304. ``make handoff
+VARIANT=spare ECO=ports`` fills ``build/spare/eco_ports/handoff``, and the LEF and Liberty views
+are committed under ``views/spare_ports``.
+
+=========================================  =========================  ============================
+Item                                       Release 1.4 (run 029)      Release 1.5 (run 031)
+=========================================  =========================  ============================
+ID                                         0x45474303                 0x45474304
+Output ports whose driver loads other      13                         0
+pins
+Power per copy at TT, the spare base       58.0959 mW                 58.0958 mW (spare base
+bench's workload                                                      58.0958 mW)
+Static IR drop, VDD and VSS                1.54%, 1.49%               1.54%, 1.49%
+Pins, outline, cells, clock tree, scan     the spare base's           the same
+chains
+Masks changed from the layout before       M1 to M7, V1 to V6         M1 to M4, V1 to V3
+=========================================  =========================  ============================
+
+The top sees the ID and the outputs' arcs change. Against release 1.4's models
+(``make eco-liberty-diff``), 14 tables at SS and 21 at FF differ by more than 5 ps in each mode,
+and 90 to 99 tables a model are in one of the two only:
+
+* clock to output of ``out_beat[1]`` and ``out_batch_end`` (falling, 190 ps at SS, 9 ps at FF),
+  of ``out_beat[0]`` (6 to 7 ps at FF), of ``cfg_ack`` (10 to 14 ps at SS, 5 to 6 ps at FF), of
+  ``scan_out[7]`` (6 to 7 ps at SS, 17 ps at FF), and of ``scan_out[3]`` and ``scan_out[6]``
+  (rising, 22 to 23 ps at FF), whose port buffers' input nets now carry the moved loads;
+* clock to output of ``cfg_rdata[20]`` (rising, 135 ps at FF), whose path ran through the net of
+  ``scan_out[7]`` on release 1.4;
+* the setup check of ``out_ready`` (30 ps at SS, 14 ps at FF);
+* the minimum periods, which are smaller: ``cfg_clk`` by 283 ps at SS (632 to 349 ps in
+  functional mode) and 122 ps at FF, ``core_clk`` by 38 ps at SS in functional mode (941 to
+  903 ps), 226 ps in shift mode and 52 ps at FF. On release 1.4 they held internal paths through
+  the port nets;
+* in one model only: tables of the 13 outputs and of ``cfg_rdata[20]`` whose load index the
+  model now writes with other values, so they are not compared point for point.
+
+``make liberty-compare`` on the new views puts every output port within 5 ps of flat timing at
+SS and FF in both modes, ``cfg_rdata[20]`` among them (287 ps off on release 1.4). The reset
+checks and the clock insertion delays stay in the classes listed under What was not checked.
+Everything else stays as on release 1.4: the ports, pin shapes and order, the outline, the
+supply pins and grid, the port budgets, every register but ID, and 512 cycles a batch.
+
+Spare cells left
+----------------
+
+Release 1.5 took seven more spare gates (five NAND2 and two INV in groups ``spare_cfg44``,
+``spare_regs39``, ``spare_regs40`` and ``spare_grid03``), so 20 of the 690 are in use and 670 are
+free, listed in the hand-off's ``spare_cells_free.txt`` (name, type, group, clock, place). Every
+one of the 46 groups still has a free NAND2, NOR2, INV, AOI21 or OAI21, and 43 spare flops on
+``core_clk`` and 2 on ``cfg_clk`` are free. ``make spare-reach VARIANT=spare ECO=ports`` measures
+how far each register is from them, centre to centre, in um:
+
+==============================  =========  =================  ============  ===========  ============  ===========
+Unit                            Registers  Clock              Flop, median  Flop, worst  Gate, median  Gate, worst
+==============================  =========  =================  ============  ===========  ============  ===========
+u_ingress                       502        core_clk           5.7           10.5         4.8           10.3
+u_park                          403        core_clk           8.8           38.1         8.4           37.4
+u_sort                          2,514      core_clk           6.0           16.0         5.2           16.3
+u_gather                        382        core_clk           8.0           34.6         6.7           33.8
+u_pipe0                         648        core_clk           27.0          38.9         25.7          38.0
+u_pipe1                         648        core_clk           13.6          38.4         11.6          36.7
+u_acc                           2,082      core_clk           23.4          47.4         21.5          45.4
+u_egress                        3,723      core_clk           9.5           44.1         7.3           42.3
+u_regs                          175        core_clk           6.0           10.9         3.8           10.8
+u_cfg                           86         cfg_clk            3.5           15.5         3.5           7.3
+top level                       1          core_clk           29.0          29.0         29.9          29.9
+u_cfg_reset_sync                2          cfg_clk            4.5           4.8          1.8           2.3
+u_core_reset_sync               2          core_clk           7.7           9.5          6.9           7.2
+in the accumulator file's bins  4,058      core_clk           22.2          47.4         20.4          45.4
+all registers                   11,168     cfg_clk, core_clk  9.4           47.4         7.8           45.4
+==============================  =========  =================  ============  ===========  ============  ===========
+
+No group lies inside the accumulator file's bins, so the 4,058 registers there and the reduction
+pipes (``u_pipe0``, ``u_pipe1``) are the farthest from a spare: a median of 22 to 27 um and up to
+47 um from a free flop, and up to 45 um from a free gate. A metal fix there would run its wires
+that far, as release 1.4's farthest spare pin did at 36 um.
+
 What was not checked
 ====================
 

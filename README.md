@@ -4,10 +4,25 @@ Poplar-EGC is the embedding-gradient coalescer of a recommendation training acce
 flat block (`egc`) on ASAP7 at 1.0625 GHz (941 ps). It takes the gradient rows of one
 embedding-table shard in batches of up to 128 lookups, sorts each batch by row index, adds the
 gradients of lookups that share a row in FP32, and streams one BF16 row per distinct index to the
-sparse-update engine. The die carries 32 copies. The block holds 45,763 placed cells (release 1.4) and eight
+sparse-update engine. The die carries 32 copies. The block holds 45,763 placed cells (releases 1.4 and 1.5) and eight
 SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
 
-<img src="runs/egc_layout_spare_flag.png" alt="Routed layout of egc, release 1.4 with STATUS bit 2" width="400">
+<img src="runs/egc_layout_spare_ports.png" alt="Routed layout of egc, release 1.5" width="400">
+
+Release 1.5 is a second metal-only ECO, on release 1.4's layout (`VARIANT=spare ECO=ports`). It
+gives every output port a driver of its own: on release 1.4, 13 outputs shared their port
+buffer's net with 19 loads inside the block, so the top's load on those pins entered the block's
+internal timing and the Liberty model missed `cfg_rdata[20]` by 287 ps. Those loads now hang on
+the net ahead of each port buffer, and ID reads 0x45474304 (seven more spare gates). No cell is
+added, removed, resized or moved. The route keeps every wire that still serves its pins: each
+moved branch keeps its wires and is joined to its new net by a short jog on M2 to M4
+(`scripts/wire_splice.py`, `flow/eco_splice.tcl`), so only M1 to M4 and V1 to V3 change. The
+patches in `eco/ports/` are applied after those of `eco/nonfinite/` and `eco/flag/` to a copy.
+`make release VARIANT=spare ECO=ports` builds, checks and signs it off with
+`signoff/egc_spare_ports.toml`. Its sign-off ended SIGNOFF PASS (run 031), with the held layers
+M5 to M7 and V4 to V6 unchanged, and the release run (run 032) did it from a clean checkout at
+the release bars. The hand-off views, with the list of spare cells still free, are in
+`build/spare/eco_ports/handoff`.
 
 Release 1.4 is commit d72fbe6, two layouts on release 1.1's outline and pins. The spare base
 (`VARIANT=spare`) lays out release 1.3's function anew with 46 groups of spare cells (690 x1
@@ -60,6 +75,44 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
 
+## Release 1.5 against its targets and release 1.4
+
+Release 1.5 is held to the specification's limits (`signoff/egc.limits.toml`) and to its own
+goals. Figures are from run 031, the whole sign-off of `signoff/egc_spare_ports.toml`, beside
+release 1.4 (run 029) and its spare base (run 028).
+
+| Target | Bound | Release 1.5 (run 031) | Release 1.4 (run 029) | Spare base (run 028) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
+| Setup at SS, func and shift | at least 0 | +36.2 ps, +241.9 ps | +36.2 ps, +242.5 ps | +36.2 ps, +256.4 ps |
+| Hold at FF | at least 0 | +10.8 ps | +10.8 ps | +10.8 ps |
+| Output ports whose driver loads other pins | none (`scripts/port_nets_check.py`) | 0 | 13 | 13 |
+| Output ports against flat timing (`make liberty-compare`) | within 5 ps | all 206 | `cfg_rdata[20]` 287 ps off (on the base) | the same |
+| Frozen: base layers, ports, pins, pin order, outline, placement, clock tree | no change | 0 changes | 0 changes | |
+| Frozen: held layers M5 to M7, V4 to V6 | no change | 0 changes | | |
+| Masks changed | | M1 to M4, V1 to V3 | M1 to M7, V1 to V6 | |
+| Cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 88 (62 on 1.4) | 0, 0, 0, 0; 44 | 0, 0, 0, 0; 33 | |
+| `read_data[1]` setup at SS | at least 0 | +44.6 ps | +98.5 ps | +99.0 ps |
+| Static IR drop per rail | at most 2% | 1.54% VDD, 1.49% VSS | 1.54%, 1.49% | 1.55%, 1.50% |
+| Register file peak bin | at most 70% | the base's | the base's | 68.9% |
+| SLVT share | at most 35% | 0.9% | 0.9% | 0.9% |
+| Port-register skew, core_clk | at most 47 ps | 14.9 ps | 14.9 ps | 14.9 ps |
+| Global route, router, DRC, LVS | no overflow or violation | 0, 0, pass, pass | 0, 0, pass, pass | 0, 0, pass, pass |
+| Equivalence | equiv, rtl and the equivalence checker pass | pass against the stacked synthesis and RTL | pass | pass |
+| Patched testbench, RTL and routed netlist | all twelve runs | pass, ID 0x45474304 | pass | pass |
+| Scan shift, four-state reset (routed netlist) | pass | the base's chain record; pass | pass | pass |
+| Abstract signal pins | equal to `views/derivative/egc.lef` | 439 equal | 439 equal | 439 equal |
+| Liberty arcs against release 1.4's | each beyond 5 ps named | 16 to 21 a model, named in the integration notes | none beyond 0.68 ps of the base's | |
+| Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95% | 100%; 86.7% and 95% | 100%; 86.7% and 95% |
+| Batch of 128 lookups | 512 cycles | 512 | 512 | 512 |
+| Power at TT, the spare base bench's workload | | 58.0958 mW | 58.0959 mW | 58.0958 mW |
+| Power at TT, the layout's own bench | | 57.45 mW | 57.45 mW | 58.10 mW |
+
+The route keeps the wires that still serve their pins, and the router joins only the nets that
+are still open (the ID's nets and `scan_out[2]`'s branch), with the held layers' free space
+blocked around them. A first build without on-track jogs ended SIGNOFF OPEN, with M5 and V4
+changed on two nets where the router mended the splice's faults (run 031).
+
 ## Release 1.4 against its targets and release 1.3
 
 Both layouts are held to the specification's limits (`signoff/egc.limits.toml`), the ECO also to
@@ -70,7 +123,7 @@ and `signoff/egc_spare_flag.toml`, beside release 1.3 on release 1.1 (run 025) a
 | Target | Bound | Spare base (run 028) | With STATUS bit 2 (run 029) | Release 1.3 (run 025) | Release 1.1 (run 020) |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
-| Setup at SS, func and shift | at least 0 | +36.2 ps, +256.4 ps | +36.2 ps, +256.4 ps | +11.4 ps, +334.2 ps | +45.0 ps, +354.6 ps |
+| Setup at SS, func and shift | at least 0 | +36.2 ps, +256.4 ps | +36.2 ps, +242.5 ps | +11.4 ps, +334.2 ps | +45.0 ps, +354.6 ps |
 | Hold at FF | at least 0 | +10.8 ps | +10.8 ps | +10.7 ps | +10.7 ps |
 | Register block setup at SS, where fixes land | at least 100 ps or as found (plan L2) | worst read data +99.0 ps, counters from +61.0 ps | STATUS and ID read data +420 ps | read data +11.4 ps | |
 | Frozen: base layers, ports, pins, pin order, outline, placement, clock tree | no change | | 0 changes, except empty | | |
@@ -207,6 +260,11 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 ## Status
 
+Release 1.5 is signed off: `make signoff VARIANT=spare ECO=ports` runs the second metal-only ECO
+on release 1.4's rebuilt database and ends with SIGNOFF PASS (run 031), its frozen check holding
+the base layers and the layers M5 to M7 and V4 to V6. Releases 1.0 to 1.4 build unchanged (run
+032).
+
 Release 1.4 is signed off on both its layouts: `make signoff VARIANT=spare` builds the spare
 base from a clean checkout and ends with SIGNOFF PASS (run 028), and `make signoff VARIANT=spare
 ECO=flag` then runs the metal-only ECO on its routed database and ends with SIGNOFF PASS (run
@@ -273,6 +331,13 @@ Still open:
   were not run on either layout, nor the Liberty comparison and correlation on the ECO's.
   The connection stage refuses a net that carries a port, but would not see a port register
   whose output reaches its port through a buffer.
+
+- Release 1.5: `scan_out[2]`'s branch found no clear jog and was joined by the router, below M5.
+  The router's own check on the spliced wires reports small faults that the router then mends
+  below M5 (minimum area of cut ends, two line ends beside jogs). The ID terms for bits 0 to 2
+  rest on release 1.4's proved term and on the sign-off's equivalence checks, not on a proof of
+  their own. `read_data[1]` keeps +44.6 ps at SS, down from +98.5 ps. DRC under other router
+  seeds was not run.
 
 The list of open sign-off items, `tb/pending`, is empty.
 
