@@ -30,3 +30,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 029,full RTL with both ECO patches,metal-only ECO signed off,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"VARIANT=spare ECO=flag on run 028's routed database: 12 spare gates and 1 spare flop, 0 cells added, removed, resized or moved, base_layers kept, 33 nets rerouted (goal 62); SIGNOFF PASS, 30 checks, record written; masks M1 to M7 and V1 to V6 changed; no Liberty arc beyond 0.68 ps; IR 1.54% VDD, 1.49% VSS; power 57.45 mW; first route lost 72 ps on the reset tree"
 030,full RTL with both ECO patches,release 1.4 from a clean checkout,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"make release VARIANT=spare and make release VARIANT=spare ECO=flag at d72fbe6 with an empty build folder and HOME, 21 min 3 s and 15 min 54 s; SIGNOFF PASS at the release bars, 29 and 30 checks (lock not applicable outside the work tree); all 18 recorded figures of each equal to runs 028 and 029; final DEFs and GDS equal to the work tree's; releases 1.0 to 1.3 rebuilt byte for byte in a second clone; CI 32 of 32 in 18 min 24 s"
 031,full RTL with three ECO patches,second metal-only ECO signed off,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"VARIANT=spare ECO=ports on release 1.4's rebuilt database: 19 loads of 13 outputs moved ahead of their port buffers, ID 0x45474304 on 7 spare gates; 0 cells added, removed, resized or moved, 44 nets rerouted (goal 88); wires kept and spliced (12 on-track jogs), router on 13 open nets with the held layers blocked; SIGNOFF PASS, 30 checks, record written; held layers M5 to M7 and V4 to V6 unchanged, masks M1 to M4 and V1 to V3; port_nets_check passes; every output within 5 ps of flat timing; read_data[1] +98.5 to +44.6 ps at SS; power 58.0958 mW on the base bench; a first build (d2e6372) ended SIGNOFF OPEN with M5 and V4 changed on two nets"
+032,full RTL with three ECO patches,release 1.5 from a clean checkout,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"make release VARIANT=spare, ECO=flag and ECO=ports at 31e2ee5 with an empty build folder and HOME, 13 min 57 s, 14 min 0 s and 12 min 36 s; SIGNOFF PASS at the release bars, 29, 30 and 30 checks (lock not applicable outside the work tree); all 18 recorded figures of each equal to runs 028, 029 and 031; final DEFs and GDS equal to the work tree's; releases 1.0 to 1.3 rebuilt byte for byte in a second clone; CI 40 of 40 in 15 min 45 s"

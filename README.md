@@ -102,7 +102,7 @@ release 1.4 (run 029) and its spare base (run 028).
 | Patched testbench, RTL and routed netlist | all twelve runs | pass, ID 0x45474304 | pass | pass |
 | Scan shift, four-state reset (routed netlist) | pass | the base's chain record; pass | pass | pass |
 | Abstract signal pins | equal to `views/derivative/egc.lef` | 439 equal | 439 equal | 439 equal |
-| Liberty arcs against release 1.4's | each beyond 5 ps named | 16 to 21 a model, named in the integration notes | none beyond 0.68 ps of the base's | |
+| Liberty arcs against release 1.4's | each beyond 5 ps named | 14 at SS and 21 at FF a model, named in the integration notes | none beyond 0.68 ps of the base's | |
 | Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95% | 100%; 86.7% and 95% | 100%; 86.7% and 95% |
 | Batch of 128 lookups | 512 cycles | 512 | 512 | 512 |
 | Power at TT, the spare base bench's workload | | 58.0958 mW | 58.0959 mW | 58.0958 mW |
