@@ -337,14 +337,50 @@ and V1 to V6 for 33 nets), this revision changed 7:
 =======  ==================================================================================
 Mask     Nets that drew or lost shapes on it
 =======  ==================================================================================
-M1, V1   the ID's spare pins and nets, the tie nets, ``port_net3465`` (22 nets)
-M2       the same, the jogs on M2 and the cut ends of the port nets (33 nets)
-V2       29 of those nets
-M3       the 13 port nets' cuts and jogs, their input nets, the ID nets (43 nets)
-V3, M4   27 of those nets
+M1, V1   the ID's spare pins and nets, the tie nets, ``port_net3465`` (19 nets)
+M2       the same, the jogs on M2 and the cut ends of the port nets (30 nets)
+V2       26 of those nets
+M3       the 13 port nets' cuts and jogs, their input nets, the ID nets (40 nets)
+V3, M4   24 of those nets
 V4 to V6 none
 M5 to M7 none
 =======  ==================================================================================
+
+The comparison's own list (``scripts/mask_diff.py`` on run 029's and this run's final DEFs):
+
+.. code-block:: text
+
+   masks whose shapes changed, with the nets that drew or lost them:
+   M1: _08933_ _25416_ _25423_ eco_flag_q_1 eco_flag_q_2 eco_ports_01 eco_ports_02 eco_ports_03
+       eco_ports_04 eco_ports_q_0 eco_ports_q_1 eco_ports_q_2 port_net3465 spare_cfg44_high
+       spare_cfg44_low spare_grid03_high spare_regs39_low spare_regs40_high spare_regs40_low
+   V1: _08933_ _25416_ _25423_ eco_flag_q_1 eco_flag_q_2 eco_ports_01 eco_ports_02 eco_ports_03
+       eco_ports_04 eco_ports_q_0 eco_ports_q_1 eco_ports_q_2 port_net3465 spare_cfg44_high
+       spare_cfg44_low spare_grid03_high spare_regs39_low spare_regs40_high spare_regs40_low
+   M2: _06285_ _06632_ _08933_ _25416_ _25423_ cfg_ack eco_flag_q_1 eco_flag_q_2 eco_ports_01
+       eco_ports_02 eco_ports_03 eco_ports_04 eco_ports_q_0 eco_ports_q_1 eco_ports_q_2
+       out_batch_end out_beat[0] out_beat[1] out_valid port_net3033 port_net3452 port_net3465
+       port_net3467 port_net3469 spare_cfg44_high spare_cfg44_low spare_grid03_high
+       spare_regs39_low spare_regs40_high spare_regs40_low
+   V2: _06285_ _06632_ _08933_ _25416_ _25423_ cfg_ack eco_flag_q_1 eco_flag_q_2 eco_ports_01
+       eco_ports_02 eco_ports_03 eco_ports_04 eco_ports_q_0 eco_ports_q_1 eco_ports_q_2
+       out_batch_end out_beat[0] out_beat[1] port_net3033 port_net3452 port_net3465
+       port_net3467 port_net3469 spare_cfg44_high spare_grid03_high spare_regs40_high
+   M3: _01898_ _02390_ _03612_ _04898_ _06285_ _06632_ _07640_ _08933_ _25416_ _25423_ cfg_ack
+       eco_flag_q_1 eco_flag_q_2 eco_ports_01 eco_ports_02 eco_ports_03 eco_ports_04
+       eco_ports_q_0 eco_ports_q_1 eco_ports_q_2 net3548 net3549 net3550 net3556 out_batch_end
+       out_beat[0] out_beat[1] port_net3033 port_net3288 port_net3289 port_net3290 port_net3452
+       port_net3465 port_net3467 port_net3468 port_net3469 spare_cfg44_high spare_grid03_high
+       spare_regs40_high u_acc._1406_
+   V3: _02390_ _03612_ _04898_ _06632_ _07640_ _25416_ eco_flag_q_1 eco_ports_01 eco_ports_02
+       eco_ports_04 eco_ports_q_0 eco_ports_q_1 eco_ports_q_2 net3548 net3549 net3550 net3556
+       port_net3288 port_net3289 port_net3290 port_net3468 spare_cfg44_high spare_regs40_high
+       u_acc._1406_
+   M4: _02390_ _03612_ _04898_ _06632_ _07640_ _25416_ eco_flag_q_1 eco_ports_01 eco_ports_02
+       eco_ports_04 eco_ports_q_0 eco_ports_q_1 eco_ports_q_2 net3548 net3549 net3550 net3556
+       port_net3288 port_net3289 port_net3290 port_net3468 spare_cfg44_high spare_regs40_high
+       u_acc._1406_
+   masks changed: M1 V1 M2 V2 M3 V3 M4
 
 ``[frozen].layers`` held M5 to M7 and V4 to V6 from before the route (``scripts/spare_frozen.py
 --layers`` from the Makefile's list), and all six held. No floating metal is left: every cut
@@ -362,6 +398,9 @@ a copy of the final DEF, and the frozen check fails on it:
 
 On the revision's own DEF the check passes (see the sign-off above); on the moved copy only the
 moved wire fails it.
+
+The touched nets over the layout, with the spares that the revision took in red, are drawn in
+``runs/eco_spare_ports_cells.png``.
 
 Failed on the way
 -----------------
