@@ -645,7 +645,7 @@ supply pins and grid, the port budgets, every register but ID, and 512 cycles a 
 Spare cells left
 ----------------
 
-Release 1.5 took seven more spare gates (five NAND2 and two INV in groups ``spare_cfg44``,
+Release 1.5 took seven more spare gates (four NAND2 and three INV in groups ``spare_cfg44``,
 ``spare_regs39``, ``spare_regs40`` and ``spare_grid03``), so 20 of the 690 are in use and 670 are
 free, listed in the hand-off's ``spare_cells_free.txt`` (name, type, group, clock, place). Every
 one of the 46 groups still has a free NAND2, NOR2, INV, AOI21 or OAI21, and 43 spare flops on
