@@ -10,9 +10,8 @@ SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sor
 <img src="runs/egc_layout_spare_ports.png" alt="Routed layout of egc, release 1.5" width="400">
 
 Release 1.5 is commit 31e2ee5, a second metal-only ECO on release 1.4's layout (`VARIANT=spare
-ECO=ports`). It
-gives every output port a driver of its own: on release 1.4, 13 outputs shared their port
-buffer's net with 19 loads inside the block, so the top's load on those pins entered the block's
+ECO=ports`). It gives every output port a driver of its own: on release 1.4, 13 outputs shared
+their port buffer's net with 19 loads inside the block, so the top's load on those pins entered the block's
 internal timing and the Liberty model missed `cfg_rdata[20]` by 287 ps. Those loads now hang on
 the net ahead of each port buffer, and ID reads 0x45474304 (seven more spare gates). No cell is
 added, removed, resized or moved. The route keeps every wire that still serves its pins: each
