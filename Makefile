@@ -50,9 +50,26 @@ else ifeq ($(VARIANT),spare)
   LAYOUT_VTS     := L SL R
   PIN_REFERENCE  := views/derivative/egc.lef
   BASE_ECO       := nonfinite
+else ifeq ($(VARIANT),lanes2)
+  BUILD          := build/lanes2/flow
+  PICTURE        := runs/egc_layout_lanes2.png
+  SETTING_FILES  := flow/settings.tcl flow/settings_derivative.tcl flow/settings_spare.tcl flow/settings_lanes2.tcl
+  SIGNOFF_CONFIG := signoff/egc_lanes2.toml
+  SIGNOFF_DIR    := build/lanes2/signoff
+  HANDOFF_DIR    := build/lanes2/handoff
+  LAYOUT_VTS     := L SL R
+  BASE_ECO       := lanes2
+  OWN_PORT_DRIVERS := yes
+  PIN_SCALE_FROM := views/spare_ports/egc.lef
 else
-  $(error VARIANT is freeze, derivative, grade1200 or spare, not $(VARIANT))
+  $(error VARIANT is freeze, derivative, grade1200, spare or lanes2, not $(VARIANT))
 endif
+
+# An ECO made on a layout of an earlier ECO's function stacks its patches on that ECO's, and so
+# does the two-lane derivative
+ECO_STACK_flag := nonfinite
+ECO_STACK_ports := nonfinite flag
+ECO_STACK_lanes2 := nonfinite flag ports
 
 include tools/flow.mk
 
@@ -96,12 +113,12 @@ FUNC_SDC    ?= constraints/egc_func.sdc
 SHIFT_SDC   ?= constraints/egc_shift.sdc
 DESIGN_FILE ?= design.json
 
-# The spare base lays out the function of an earlier ECO anew: synthesis reads that ECO's patched
-# copy, and its key covers the frozen sources and the patches that make the copy
+# The spare base and the two-lane derivative lay out the function of an ECO anew: synthesis reads
+# that ECO's patched copy, and its key covers the frozen sources and every patch that makes the copy
 ifneq ($(BASE_ECO),)
   BASE_SOURCE       := build/eco_$(BASE_ECO)/src
   SYNTH_RTL_FILES   := $(addprefix $(BASE_SOURCE)/,$(RTL_FILES))
-  SYNTH_SOURCE_KEYS := $(RTL_FILES) $(shell grep -l '^+++ b/rtl/' eco/$(BASE_ECO)/*.patch)
+  SYNTH_SOURCE_KEYS := $(RTL_FILES) $(shell grep -l '^+++ b/rtl/' $(foreach eco,$(ECO_STACK_$(BASE_ECO)) $(BASE_ECO),eco/$(eco)/*.patch))
 else
   SYNTH_RTL_FILES   := $(RTL_FILES)
   SYNTH_SOURCE_KEYS := $(RTL_FILES)
@@ -116,7 +133,16 @@ CORNERS   := $(COMMON) flow/corners.tcl
 content_key = $(shell cat $(1) | { cat; echo '$(2)'; } | sha1sum | cut -c1-12)
 
 SYNTH_KEY     := $(call content_key,$(SYNTH_SOURCE_KEYS) $(SYNTH_SCRIPT) $(FUNC_SDC),$(run_synth) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS))
-FLOORPLAN_KEY := $(call content_key,flow/floorplan.tcl $(COMMON) $(FUNC_SDC),$(SYNTH_KEY) $(call run_layout,,) $(LEF_FILES))
+# A new outline takes an earlier abstract's pins spread over its edges, written for the floorplan
+ifneq ($(PIN_SCALE_FROM),)
+  tcl_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { value = $$3 } END { print value }' $(SETTING_FILES))
+  PIN_SCALE_ARGS := --core $(call tcl_setting,core_width) $(call tcl_setting,core_height) --margin $(call tcl_setting,core_margin)
+  PIN_KEY       := $(call content_key,scripts/pin_scale.py $(PIN_SCALE_FROM),$(PIN_SCALE_ARGS))
+  PIN_FILE      := $(BUILD)/pins/$(PIN_KEY)/egc_pins.lef
+  PIN_REFERENCE := $(PIN_FILE)
+  export PIN_ABSTRACT := $(CURDIR)/$(PIN_FILE)
+endif
+FLOORPLAN_KEY := $(call content_key,flow/floorplan.tcl $(COMMON) $(FUNC_SDC),$(SYNTH_KEY) $(call run_layout,,) $(LEF_FILES)$(if $(PIN_KEY), $(PIN_KEY)))
 SWAP_KEY      := $(call content_key,flow/scan_swap.tcl $(COMMON),$(FLOORPLAN_KEY))
 PDN_KEY       := $(call content_key,flow/pdn.tcl $(COMMON),$(SWAP_KEY))
 GLOBAL_KEY    := $(call content_key,flow/place_global.tcl $(COMMON),$(PDN_KEY))
@@ -216,6 +242,7 @@ $(NETLIST):
 	$(if $(BASE_ECO),$(MAKE) eco-source VARIANT=derivative ECO=$(BASE_ECO))
 	rm -rf $(SYNTH_DIR).tmp && mkdir -p $(SYNTH_DIR).tmp
 	$(tool_versions) > $(SYNTH_DIR).tmp/versions.txt
+	echo $(SYNTH_RTL_FILES) | tr ' ' '\n' > $(SYNTH_DIR).tmp/rtl_files.txt
 	SYNTH_OUT=$(SYNTH_DIR).tmp RTL_FILES="$(SYNTH_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(run_synth) > $(SYNTH_DIR).tmp/synth.log 2>&1 || { tail -30 $(SYNTH_DIR).tmp/synth.log; exit 1; }
 	rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).tmp $(SYNTH_DIR)
@@ -233,6 +260,13 @@ $(2)/$(1).odb: $(3)
 endef
 
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_DIR),$(NETLIST)))
+ifneq ($(PIN_FILE),)
+$(FLOORPLAN_DIR)/floorplan.odb: $(PIN_FILE)
+$(PIN_FILE): scripts/pin_scale.py $(PIN_SCALE_FROM)
+	mkdir -p $(dir $@)
+	python3 scripts/pin_scale.py $(PIN_SCALE_FROM) $(PIN_SCALE_ARGS) --out $@.tmp
+	mv $@.tmp $@
+endif
 $(eval $(call layout_stage,scan_swap,$(SWAP_DIR),$(FLOORPLAN_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(PDN_DIR),$(SWAP_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,place_global,$(GLOBAL_DIR),$(PDN_DIR)/pdn.odb))
@@ -384,6 +418,24 @@ checks: $(EARLY_DIR)/write_early_def.odb
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(EARLY_DEF)
 
+# The derivative's synthesis must read the package of its own copy, at LANES = 2, and build two
+# lanes a pipe; the check must fail on the spare base's synthesis, which has four
+.PHONY: lanes-check lanes-check-fault
+lanes-check: $(NETLIST)
+	test "$(VARIANT)" = lanes2
+	python3 scripts/lanes_check.py --rtl-files $(SYNTH_DIR)/rtl_files.txt --netlist $(NETLIST) --lanes 2 --source $(BASE_SOURCE)
+
+lanes-check-fault:
+	test "$(VARIANT)" = lanes2
+	$(MAKE) synth VARIANT=spare
+	spare_synth=$$($(MAKE) -s keys VARIANT=spare | awk '$$1 == "synth" { print $$2 }'); \
+	echo $(subst $(BASE_SOURCE),build/eco_nonfinite/src,$(SYNTH_RTL_FILES)) | tr ' ' '\n' > $(BUILD)/lanes_fault_files.txt; \
+	if python3 scripts/lanes_check.py --rtl-files $(BUILD)/lanes_fault_files.txt --netlist $$spare_synth/egc.v --lanes 2 \
+	  --source $(BASE_SOURCE) > $(BUILD)/lanes_fault.log; then echo "the lanes check passed the spare base's synthesis"; exit 1; fi
+	grep -q "sets LANES = 4" $(BUILD)/lanes_fault.log
+	grep -q "u_pipe0 has lanes \[0, 1, 2, 3\]" $(BUILD)/lanes_fault.log
+	echo "lanes-check-fault: the lanes check failed on the spare base's package and netlist, as it must"
+
 # Cell kinds of the register block's synthesized logic against those of a spare group
 .PHONY: spare-mix
 spare-mix: $(NETLIST)
@@ -443,7 +495,7 @@ release:
 endif
 
 # Testbench at LANES = 2, every run of design.json (finding R7 shows only at two lanes)
-LANES2_DIR := build/lanes2
+LANES2_DIR := build/lanes2_sim
 bench_runs  = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 lanes2-sim:
@@ -500,9 +552,6 @@ include scripts/leakage.mk
 ECO ?=
 ECO_SOURCE  := build/eco_$(ECO)/src
 
-# An ECO made on a layout of an earlier ECO's function stacks its patches on that ECO's
-ECO_STACK_flag := nonfinite
-ECO_STACK_ports := nonfinite flag
 ECO_PATCHES := $(foreach eco,$(ECO_STACK_$(ECO)) $(ECO),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_FROZEN  := $(shell git ls-files rtl model tb tests models design.json design_grade1200.json)
 ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_source_check.py,$(ECO))
