@@ -633,8 +633,8 @@ work on it (N1 and N2).
      - serious
      - The old branch is kept whole and joined to the input net by a short jog beside the port
        buffer.
-     - run 031: 12 jogs, 10 beside the buffer; hold at FF on the moved loads loses 22 ps at most
-       (+42.6 ps the least), no floating metal
+     - run 031: 12 jogs, 10 beside the buffer; hold at FF on the moved loads loses 24.0 ps at
+       most (``_62153_/D``, +133.5 to +109.5 ps) and keeps +42.6 ps at least, no floating metal
      - passed
    * - N2
      - ``[frozen].layers`` written from the result cannot fail.

@@ -585,7 +585,7 @@ timed release 1.1 must take them. The metal-only change moved no arc beyond 0.68
 spare base's, because its new logic reads internal nets only and no port net gained a load. The
 block's share of the static drop is 1.55 points on the spare base and 1.54 with STATUS bit 2, so
 the top keeps 0.45 points of the 2% limit. The workload's power differs between the two by the
-bench's activity, which reads STATUS 93 times in the run with STATUS bit 2.
+bench's activity, which reads STATUS 89 times during traffic in the run with STATUS bit 2.
 
 What stays the same: every port, pin shape and pin order, the outline, the supply pins and grid,
 the port budgets, the reset and register-port behaviour, every register but ID and STATUS, and
@@ -622,10 +622,11 @@ The top sees the ID and the outputs' arcs change. Against release 1.4's models
 (``make eco-liberty-diff``), 14 tables at SS and 21 at FF differ by more than 5 ps in each mode,
 and 90 to 99 tables a model are in one of the two only:
 
-* clock to output of ``out_beat[1]`` and ``out_batch_end`` (falling, 190 ps at SS, 9 ps at FF),
-  of ``out_beat[0]`` (6 to 7 ps at FF), of ``cfg_ack`` (10 to 14 ps at SS, 5 to 6 ps at FF), of
-  ``scan_out[7]`` (6 to 7 ps at SS, 17 ps at FF), and of ``scan_out[3]`` and ``scan_out[6]``
-  (rising, 22 to 23 ps at FF), whose port buffers' input nets now carry the moved loads;
+* clock to output of ``out_beat[1]`` and ``out_batch_end`` (falling, 10 to 13 ps at SS and 5 to
+  7 ps at FF for the same load on the port), of ``out_beat[0]`` (6 to 7 ps at FF), of
+  ``cfg_ack`` (10 to 14 ps at SS, 5 to 6 ps at FF), of ``scan_out[7]`` (6 to 7 ps at SS, 17 ps
+  at FF), and of ``scan_out[3]`` and ``scan_out[6]`` (rising, 22 to 23 ps at FF), whose port
+  buffers' input nets now carry the moved loads;
 * clock to output of ``cfg_rdata[20]`` (rising, 135 ps at FF), whose path ran through the net of
   ``scan_out[7]`` on release 1.4;
 * the setup check of ``out_ready`` (30 ps at SS, 14 ps at FF);
@@ -635,6 +636,16 @@ and 90 to 99 tables a model are in one of the two only:
   the port nets;
 * in one model only: tables of the 13 outputs and of ``cfg_rdata[20]`` whose load index the
   model now writes with other values, so they are not compared point for point.
+
+``make eco-liberty-diff`` reads 190 ps for the falling clock to output of ``out_beat[1]`` and
+``out_batch_end`` at SS, which is not a change of the block. The comparison pairs the values of
+two tables in their order, and release 1.4's tables hold 6 clock slews by 5 loads where release
+1.5's hold 5 by 6. So it sets release 1.4's 385.1 ps at 20 ps and 2.89 fF against release 1.5's
+574.9 ps at 0 ps and 92.16 fF (``out_batch_end``). A load index counts the pin's own
+capacitance, 2.89 fF on release 1.4 and 0.16 fF on release 1.5, so the first point is the port
+without a load. Timed flat at both points (run 034), each model is within 0.8 ps of its own
+layout, and within 5.3 ps in the small top of ``make liberty-compare``, which leaves out the port
+net's resistance.
 
 ``make liberty-compare`` on the new views puts every output port within 5 ps of flat timing at
 SS and FF in both modes, ``cfg_rdata[20]`` among them (287 ps off on release 1.4). The reset

@@ -906,7 +906,9 @@ Testbench, patched RTL            pass, all twelve runs
 Testbench, routed netlist         pass on the spare base and on the ECO's netlist
 Unit benches                      4 of 4 on the frozen sources and on both patched copies
 Line and branch coverage          100% and 100%
-Mutants caught                    26 of 30 and 19 of 20 in control, the same five survivors
+Mutants caught                    26 of 30 and 19 of 20 in control, the same five survivors,
+                                  numbered 1, 4, 22, 25 and 95 in the patched copies' draw
+                                  (the ingress one is 3 in the frozen sources' draw)
 Register block proof              counters and flag proved by k-induction, three mutants fail
 Scan shift, four-state reset      pass on both routed netlists, spare flops in the chains
 ================================  =============================================================

@@ -2,9 +2,10 @@
 """Liberty models of egc against its routed netlist, each timed in the wrapper egc_top.
 
   liberty_compare.py top NETLIST OUT.v
-  liberty_compare.py compare NETLIST DIR RUN... [--tolerance PS]
+  liberty_compare.py compare NETLIST DIR RUN... [--tolerance PS] [--ports PORT...]
   liberty_compare.py damage LIB OUT --scale PIN TYPE FACTOR --drop PIN TYPE
   liberty_compare.py control DIR CLEAN_DIR RUN PATH...
+  liberty_compare.py point LIB PORT EDGE SLEW LOAD
 
 A run is MODE_CORNER (func_slow), timed into DIR/RUN_model.tsv and DIR/RUN_flat.tsv. The
 comparison fails on a path outside the tolerance, a port without a result in either top, a path
@@ -154,7 +155,7 @@ def number(value):
     return "untimed" if value is None else f"{value:.2f}"
 
 
-def compare_run(bits, directory, run, tolerance):
+def compare_run(bits, directory, run, tolerance, ports=None):
     """Rows (path, model, flat, diff, verdict) and the problems of one run."""
     model_slacks, model_latency = read_results(os.path.join(directory, f"{run}_model.tsv"))
     flat_slacks, flat_latency = read_results(os.path.join(directory, f"{run}_flat.tsv"))
@@ -166,7 +167,7 @@ def compare_run(bits, directory, run, tolerance):
 
     # Data ports, setup and hold
     for bit in bits:
-        if bit in clocks:
+        if bit in clocks or (ports and bit not in ports):
             continue
         for check in CHECKS:
             name = f"{bit} {check}"
@@ -194,8 +195,8 @@ def compare_run(bits, directory, run, tolerance):
     if extra:
         problems.append(f"ports that the block lacks: {' '.join(extra)}")
 
-    # Clock ports, insertion delay
-    for clock in clocks:
+    # Clock ports, insertion delay, left out when only some data ports are compared
+    for clock in [] if ports else clocks:
         if clock not in bits:
             problems.append(f"clock {clock} is on no port of the block")
         for edge in ("rise", "fall"):
@@ -223,8 +224,11 @@ def write_table(rows, path, run, tolerance):
             stream.write(f"{name:<{width}}  {number(model):>9}  {number(flat):>9}  {shown:>8}  {verdict}\n".rstrip() + "\n")
 
 
-def compare(netlist, directory, runs, tolerance):
+def compare(netlist, directory, runs, tolerance, ports=None):
     bits = port_bits(block_ports(netlist))
+    unknown = sorted(set(ports or []) - set(bits))
+    if unknown:
+        raise Unreadable(f"ports that the block lacks: {' '.join(unknown)}")
     failed = False
     summary = []
     notes = []
@@ -233,7 +237,7 @@ def compare(netlist, directory, runs, tolerance):
             if os.path.exists(os.path.join(directory, run + suffix)):
                 os.remove(os.path.join(directory, run + suffix))
         try:
-            rows, problems = compare_run(bits, directory, run, tolerance)
+            rows, problems = compare_run(bits, directory, run, tolerance, ports)
         except Unreadable as error:
             notes.append(f"{run} unreadable: {error}")
             summary.append((run, "-", "-", "-", "-", "-"))
@@ -344,6 +348,89 @@ def control(directory, clean, run, paths):
     return 0
 
 
+# One point of a model's clock-to-output tables
+
+def indices(text, template, body):
+    """index_1 and index_2 of a table, its own or else its template's."""
+    found = {}
+    match = re.search(r"lu_table_template\(" + re.escape(template) + r"\)\s*\{([^}]*)\}", text)
+    if not match:
+        raise Unreadable(f"no table template {template}")
+    for source in (match.group(1), body):
+        for number in ("1", "2"):
+            index = re.search(rf'index_{number}\s*\(\s*"([^"]*)"', source)
+            if index:
+                found[number] = [float(value) for value in index.group(1).split(",")]
+    if "1" not in found or "2" not in found:
+        raise Unreadable(f"template {template} is not a table of slew and load")
+    variables = re.findall(r"variable_(\d)\s*:\s*(\w+)", match.group(1))
+    if dict(variables) != {"1": "input_net_transition", "2": "total_output_net_capacitance"}:
+        raise Unreadable(f"template {template} has the variables {variables}")
+    return found["1"], found["2"]
+
+
+def between(points, values, point):
+    """Linear in one index, and straight on beyond its ends as the timer does."""
+    if len(points) == 1:
+        return values[0]
+    upper = next((number for number, value in enumerate(points) if value >= point), len(points) - 1)
+    upper = min(max(upper, 1), len(points) - 1)
+    low, high = points[upper - 1], points[upper]
+    return values[upper - 1] + (values[upper] - values[upper - 1]) * (point - low) / (high - low)
+
+
+def lookup(slews, loads, values, slew, load):
+    if len(values) != len(slews) * len(loads):
+        raise Unreadable(f"{len(values)} values for {len(slews)} slews and {len(loads)} loads")
+    rows = [between(loads, values[row * len(loads):(row + 1) * len(loads)], load) for row in range(len(slews))]
+    return between(slews, rows, slew)
+
+
+def point(lib, port, edge, slew, load):
+    """The model's clock-to-output of PORT at a clock slew and a top load, early and late."""
+    with open(lib) as stream:
+        text = stream.read()
+    match = re.search(r'pin\("' + re.escape(port) + r'"\)\s*\{', text)
+    if not match:
+        raise Unreadable(f"{lib}: no pin {port}")
+    pin_start, pin_end = find_group(text, match.start(), match.end() - 1)
+    # The load index counts the pin's own capacitance. The timer takes the low end of the edge's
+    # range for early times and the high end for late ones.
+    pin_text = text[pin_start:pin_end]
+    span = re.search(rf"^\s*{edge}_capacitance_range\s*\(\s*([\d.]+)\s*,\s*([\d.]+)\s*\)", pin_text, re.M)
+    capacitance = re.search(r"^\s*capacitance\s*:\s*([\d.]+)\s*;", pin_text, re.M)
+    if span:
+        own = {"early": float(span.group(1)), "late": float(span.group(2))}
+    elif capacitance:
+        own = {"early": float(capacitance.group(1)), "late": float(capacitance.group(1))}
+    else:
+        raise Unreadable(f"{lib}: pin {port} has no capacitance")
+    found = 0
+    for group in re.finditer(r"timing\(\)\s*\{", pin_text):
+        start, end = find_group(text, pin_start + group.start(), pin_start + group.end() - 1)
+        arc = text[start:end]
+        kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", arc)
+        if not kind or kind.group(1) not in ("rising_edge", "falling_edge"):
+            continue
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', arc)
+        table = re.search(rf"cell_{edge}\s*\((\w+)\)\s*\{{([^}}]*)\}}", arc)
+        if not related or not table:
+            raise Unreadable(f"{lib}: a {kind.group(1)} arc of {port} without a related pin or cell_{edge}")
+        if "values" not in table.group(2):
+            raise Unreadable(f"{lib}: cell_{edge} of {port} has no values")
+        slews, loads = indices(text, table.group(1), table.group(2))
+        values = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", table.group(2).split("values", 1)[1])]
+        # The models hold their early times in the groups with an sdf_cond
+        side = "early" if "sdf_cond" in arc else "late"
+        total = load + own[side]
+        value = lookup(slews, loads, values, slew, total)
+        print(f"{port} {edge} from {related.group(1)} {kind.group(1)}, {side}: {value:.2f} ps at {slew:g} ps "
+              f"and {total:.4g} fF ({load:g} fF on the port)")
+        found += 1
+    if not found:
+        raise Unreadable(f"{lib}: {port} has no clock-to-output arc")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -355,6 +442,7 @@ def main():
     runs.add_argument("directory")
     runs.add_argument("runs", nargs="+")
     runs.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
+    runs.add_argument("--ports", nargs="+", help="compare these data ports alone")
     damaged = commands.add_parser("damage")
     damaged.add_argument("lib")
     damaged.add_argument("out")
@@ -365,14 +453,23 @@ def main():
     check.add_argument("clean")
     check.add_argument("run")
     check.add_argument("paths", nargs="+")
+    table = commands.add_parser("point")
+    table.add_argument("lib")
+    table.add_argument("port")
+    table.add_argument("edge", choices=("rise", "fall"))
+    table.add_argument("slew", type=float, help="ps at the clock pin")
+    table.add_argument("load", type=float, help="fF on the port")
     arguments = parser.parse_args()
     try:
         if arguments.command == "top":
             write_top(arguments.netlist, arguments.out)
         elif arguments.command == "compare":
-            return compare(arguments.netlist, arguments.directory, arguments.runs, arguments.tolerance)
+            return compare(arguments.netlist, arguments.directory, arguments.runs, arguments.tolerance,
+                           arguments.ports)
         elif arguments.command == "damage":
             damage(arguments.lib, arguments.out, arguments.scale, arguments.drop)
+        elif arguments.command == "point":
+            point(arguments.lib, arguments.port, arguments.edge, arguments.slew, arguments.load)
         else:
             return control(arguments.directory, arguments.clean, arguments.run, arguments.paths)
     except Unreadable as error:

@@ -32,7 +32,8 @@ unit-sims: $(if $(ECO),eco-source)
 	echo "unit ($(if $(ECO),eco_$(ECO),frozen)): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(UNIT_BENCHES))
 
 # The survivor of an earlier mutant draw, request_seen inverted, must fail the patched bench's
-# flush run, and the unmutated copy must pass it (ECO=nonfinite, or VARIANT=spare ECO=flag)
+# flush run, and the unmutated copy must pass it. It runs on any ECO's patched copy (ECO=NAME,
+# with the VARIANT that the ECO is built on).
 PROBE_DIR = build/request_probe/eco_$(ECO)
 probe_files = { echo $(1)/rtl/egc_config_pkg.sv; ls $(1)/rtl/*.sv | grep -v egc_config_pkg; ls models/*.sv; \
                 echo $(ECO_SOURCE)/tb/egc_tb.sv; }
