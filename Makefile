@@ -319,8 +319,8 @@ $(VIEWS_DIR)/views.done: $(FINAL_DIR)/final.odb flow/views.tcl
 	ln -sfn $(VIEWS_KEY) $(BUILD)/views/latest
 
 # The spare groups marked on the whole layout, drawn by KLayout
-SPARE_PICTURE := $(if $(BASE_ECO),runs/spare_groups.png)
-runs/spare_groups.png: $(FINAL_DIR)/final.odb scripts/eco_picture.py
+SPARE_PICTURE := $(if $(BASE_ECO),runs/spare_groups$(if $(filter-out spare,$(VARIANT)),_$(VARIANT)).png)
+$(SPARE_PICTURE): $(FINAL_DIR)/final.odb scripts/eco_picture.py
 	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def_file=$(FINAL_DEF) -rd lefs="$(LEF_FILES)" \
 	  -rd cells=/dev/null -rd prefix=spare_ -rd out=$@
 
@@ -870,13 +870,36 @@ eco-verify: $(ECO_FINAL_DIR)/final.odb
 	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES) \
 	  $(if $(filter flag,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv)$(if $(filter ports,$(ECO)),--plan $(EARLIER_PATCH_DIR)/plan.tsv)
 
-# The ECO's Liberty models against its base's, table by table, beyond 5 ps
+# The ECO's Liberty models against its base's, table by table, beyond 5 ps. An output's pin
+# capacitance drops when its port net loses loads, and the top adds it to the load it puts on the
+# pin, so the tables are compared at the same load on the port (--port-load).
 BASE_VIEWS := views/$(VARIANT)$(if $(filter ports,$(ECO)),_$(ECO_EARLIER))
-.PHONY: eco-liberty-diff
+LIBERTY_DIFF := scripts/liberty_diff.py
+.PHONY: eco-liberty-diff liberty-diff-fault
 eco-liberty-diff:
 	for view in func_slow func_fast shift_slow shift_fast; do \
-	  echo "== $$view"; python3 scripts/liberty_diff.py $(BASE_VIEWS)/egc_$$view.lib views/$(VARIANT)_$(ECO)/egc_$$view.lib --tolerance 5 --most 100; \
+	  echo "== $$view"; python3 $(LIBERTY_DIFF) $(BASE_VIEWS)/egc_$$view.lib views/$(VARIANT)_$(ECO)/egc_$$view.lib --tolerance 5 --most 100 --port-load; \
 	done | tee $(ECO_BUILD)/liberty_diff.txt
+
+# The comparison on small models: a 6 ps step at one load point must be found, and the same
+# planes on another grid and pin capacitance must differ by nothing at equal port loads
+LIBERTY_DIFF_CASES := tests/cases/liberty_diff
+LIBERTY_DIFF_FAULT := build/libdiff/fault
+liberty-diff-fault:
+	mkdir -p $(LIBERTY_DIFF_FAULT)
+	python3 $(LIBERTY_DIFF) $(LIBERTY_DIFF_CASES)_base.lib $(LIBERTY_DIFF_CASES)_point.lib --tolerance 5 --port-load | tee $(LIBERTY_DIFF_FAULT)/point.txt
+	python3 $(LIBERTY_DIFF) $(LIBERTY_DIFF_CASES)_base.lib $(LIBERTY_DIFF_CASES)_grid.lib --tolerance 5 --port-load | tee $(LIBERTY_DIFF_FAULT)/grid.txt
+	python3 $(LIBERTY_DIFF) $(LIBERTY_DIFF_CASES)_base.lib $(LIBERTY_DIFF_CASES)_grid.lib --tolerance 5 | tee $(LIBERTY_DIFF_FAULT)/grid_index.txt
+	grep -q '^4 tables compared, 1 differ by more than 5.0, 0 in one model only, 0 not comparable,' $(LIBERTY_DIFF_FAULT)/point.txt \
+	  && grep -qF '+6.00  out from clk (rising_edge, late, cell_rise) at slew 40 ps, port load 8 fF,' $(LIBERTY_DIFF_FAULT)/point.txt \
+	  || { echo "LIBERTY DIFF FAULT FAILED: the 6 ps step at 40 ps and 8 fF is not the one table beyond 5 ps"; exit 1; }
+	grep -q '^4 tables compared, 0 differ by more than 5.0, 0 in one model only, 0 not comparable,' $(LIBERTY_DIFF_FAULT)/grid.txt \
+	  && grep -qF 'not compared: changed points at port load 24 fF, outside the base' $(LIBERTY_DIFF_FAULT)/grid.txt \
+	  || { echo "LIBERTY DIFF FAULT FAILED: a new grid alone reads as a difference, or its point beyond the base is not named"; exit 1; }
+	grep -q '^4 tables compared, 1 differ by more than 5.0,' $(LIBERTY_DIFF_FAULT)/grid_index.txt \
+	  && grep -qF '+6.00  out from clk (rising_edge, late, cell_rise) at ' $(LIBERTY_DIFF_FAULT)/grid_index.txt \
+	  || { echo "LIBERTY DIFF FAULT FAILED: at equal load indices the 1.5 fF of pin capacitance must read as 6 ps"; exit 1; }
+	@echo "LIBERTY DIFF FAULT PASS"
 
 # Equivalence of the ECO's final netlist with the patched RTL, in scan-off functional mode
 # A spare flop that holds a new register is named as that register in the checker's copy of the

@@ -618,34 +618,65 @@ chains
 Masks changed from the layout before       M1 to M7, V1 to V6         M1 to M4, V1 to V3
 =========================================  =========================  ============================
 
-The top sees the ID and the outputs' arcs change. Against release 1.4's models
-(``make eco-liberty-diff``), 14 tables at SS and 21 at FF differ by more than 5 ps in each mode,
-and 90 to 99 tables a model are in one of the two only:
+The top sees the ID and the outputs' arcs change. ``make eco-liberty-diff`` compares release
+1.5's models with release 1.4's table by table, at the same clock slew and the same load on the
+port. The load index of a table counts the pin's own capacitance, which was 1.0 to 13.0 fF on
+the 13 outputs of release 1.4 and is 0.16 to 0.45 fF on release 1.5, so each index is taken less
+its model's pin capacitance, as the timer adds it. Where the two grids differ, both tables are read at the points
+of either grid and interpolated between their own points. Release 1.4's tables of the 13 outputs
+end at 92.16 fF with the pin, so on those ports the comparison stops at 79 to 92 fF on the port.
 
-* clock to output of ``out_beat[1]`` and ``out_batch_end`` (falling, 10 to 13 ps at SS and 5 to
-  7 ps at FF for the same load on the port), of ``out_beat[0]`` (6 to 7 ps at FF), of
-  ``cfg_ack`` (10 to 14 ps at SS, 5 to 6 ps at FF), of ``scan_out[7]`` (6 to 7 ps at SS, 17 ps
-  at FF), and of ``scan_out[3]`` and ``scan_out[6]`` (rising, 22 to 23 ps at FF), whose port
-  buffers' input nets now carry the moved loads;
-* clock to output of ``cfg_rdata[20]`` (rising, 135 ps at FF), whose path ran through the net of
-  ``scan_out[7]`` on release 1.4;
-* the setup check of ``out_ready`` (30 ps at SS, 14 ps at FF);
-* the minimum periods, which are smaller: ``cfg_clk`` by 283 ps at SS (632 to 349 ps in
-  functional mode) and 122 ps at FF, ``core_clk`` by 38 ps at SS in functional mode (941 to
-  903 ps), 226 ps in shift mode and 52 ps at FF. On release 1.4 they held internal paths through
-  the port nets;
-* in one model only: tables of the 13 outputs and of ``cfg_rdata[20]`` whose load index the
-  model now writes with other values, so they are not compared point for point.
+Of 2,580 tables a model, 95 at SS and 85 at FF differ by more than 5 ps, and every table is in
+both models. The two modes give the same figures but for the minimum period of ``core_clk``. The
+table gives each arc beyond 5 ps, release 1.5 less release 1.4 in ps, with the output's edge,
+the clock slew and the port load where the difference is largest. Each figure is the largest of the arc's early and
+late tables of both edges, and an arc inside 5 ps at one corner shows its largest figure there.
 
-``make eco-liberty-diff`` reads 190 ps for the falling clock to output of ``out_beat[1]`` and
-``out_batch_end`` at SS, which is not a change of the block. The comparison pairs the values of
-two tables in their order, and release 1.4's tables hold 6 clock slews by 5 loads where release
-1.5's hold 5 by 6. So it sets release 1.4's 385.1 ps at 20 ps and 2.89 fF against release 1.5's
-574.9 ps at 0 ps and 92.16 fF (``out_batch_end``). A load index counts the pin's own
-capacitance, 2.89 fF on release 1.4 and 0.16 fF on release 1.5, so the first point is the port
-without a load. Timed flat at both points (run 034), each model is within 0.8 ps of its own
-layout, and within 5.3 ps in the small top of ``make liberty-compare``, which leaves out the port
-net's resistance.
+==================  ========================  ================================  ================================
+Port                Arc                       SS                                FF
+==================  ========================  ================================  ================================
+``scan_out[3]``     clock to output           +29.1 (rise, 0 ps, 11.2 fF)       +16.6 (fall, 40 ps, 5.5 fF)
+``scan_out[6]``     clock to output           +28.6 (rise, 80 ps, 11.1 fF)      +16.7 (fall, 160 ps, 5.3 fF)
+``out_valid``       clock to output           +19.5 (rise, 40 ps, 11.4 fF)      +8.7 (fall, 80 ps, 22.9 fF)
+``scan_out[4]``     clock to output           +15.4 (fall, 0 ps, 5.5 fF)        +16.7 (fall, 80 ps, 2.6 fF)
+``scan_out[1]``     clock to output           +15.2 (fall, 0 ps, 5.6 fF)        +17.2 (fall, 0 ps, 5.6 fF)
+``out_beat[1]``     clock to output           +15.3 (rise, 40 ps, 11.3 fF)      +6.6 (fall, 80 ps, 11.3 fF)
+``out_batch_end``   clock to output           +14.9 (rise, 80 ps, 11.4 fF)      +6.4 (fall, 160 ps, 11.4 fF)
+``scan_out[0]``     clock to output           +5.1 (fall, 40 ps, 11.1 fF)       +11.2 (fall, 0 ps, 2.5 fF)
+``cfg_ack``         clock to output           +9.5 (rise, 0 ps, 11.2 fF)        +4.5, inside
+``out_beat[0]``     clock to output           +7.8 (rise, 319 ps, 2.7 fF)       +3.8, inside
+``scan_out[7]``     clock to output           +5.5 (fall, 40 ps, 11.1 fF)       +2.9, inside
+``cfg_rdata[20]``   clock to output           -322.1 (fall, 80 ps, 91.9 fF)     -129.8 (fall, 20 ps, 91.9 fF)
+``scan_out[4]``     output transition         -76.8 (rise, 22.8 fF)             -36.3 (rise, 22.8 fF)
+``scan_out[0]``     output transition         -69.6 (rise, 22.7 fF)             -32.5 (rise, 22.7 fF)
+``scan_out[1]``     output transition         -63.7 (rise, 45.9 fF)             -30.7 (rise, 22.8 fF)
+``scan_out[6]``     output transition         -46.6 (rise, 83.9 fF)             -22.1 (rise, 22.6 fF)
+``scan_out[3]``     output transition         -42.2 (rise, 84.7 fF)             -19.8 (rise, 22.7 fF)
+``out_valid``       output transition         -29.5 (rise, 87.1 fF)             -14.4 (rise, 86.7 fF)
+``scan_out[5]``     output transition         -20.4 (rise, 22.7 fF)             -9.9 (rise, 22.7 fF)
+``out_beat[0]``     output transition         -18.3 (rise, 22.9 fF)             -8.8 (rise, 88.8 fF)
+``scan_out[2]``     output transition         -18.0 (rise, 22.8 fF)             -8.4 (rise, 45.8 fF)
+``out_beat[1]``     output transition         -17.6 (rise, 89.0 fF)             -8.4 (rise, 88.9 fF)
+``out_batch_end``   output transition         -16.3 (rise, 89.3 fF)             -7.7 (rise, 89.2 fF)
+``cfg_ack``         output transition         -9.3 (rise, 90.3 fF)              -4.8, inside
+``out_ready``       setup, rising data        -29.7 (clock 0 ps, data 80 ps)    -13.9 (clock 0 ps, data 5 ps)
+``cfg_clk``         minimum period            -283.1 (631.8 to 348.7 ps)        -122.3 (315.9 to 193.6 ps)
+``core_clk``        minimum period,           -38.3 (941.0 to 902.7 ps)         -51.7 (575.4 to 523.7 ps)
+                    functional
+``core_clk``        minimum period, shift     -226.2 (1128.9 to 902.7 ps)       -51.7 (575.4 to 523.7 ps)
+==================  ========================  ================================  ================================
+
+The outputs' clock to output is later because their port buffers' input nets now carry the
+moved loads, and their transitions at the port are faster because each buffer now drives its
+port alone. ``cfg_rdata[20]``'s path ran through the net of ``scan_out[7]`` on release 1.4, and
+the minimum periods held internal paths through the port nets.
+
+Before the comparison was fixed (run 034), it paired the values of two tables in the order they
+are written. For the falling clock to output of ``out_beat[1]`` and ``out_batch_end`` at SS,
+release 1.4 writes 6 clock slews by 5 loads and release 1.5 writes 5 by 6, so it set release
+1.4's 385.1 ps at 20 ps and 2.89 fF against release 1.5's 574.9 ps at 0 ps and 92.16 fF
+(``out_batch_end``) and read 190 ps. Timed flat at both points (run 034), each model is within
+0.8 ps of its own layout.
 
 ``make liberty-compare`` on the new views puts every output port within 5 ps of flat timing at
 SS and FF in both modes, ``cfg_rdata[20]`` among them (287 ps off on release 1.4). The reset

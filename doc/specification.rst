@@ -889,8 +889,9 @@ Scan shift, four-state reset      pass on both routed netlists
 Release 1.4 keeps the twelve runs again, patched with STATUS bit 2 on top of release 1.3. The
 model gives the bit's next state and each case's STATUS value after its rows, and the testbench
 clears the bit at the start of each case and compares STATUS with the model at its end. Every
-STATUS read is judged by the window rule for bit 2. The workload run reads STATUS 93 times and
-requires bit 2 at 0 throughout, at 512 cycles a batch. The registers run sees the bit clear, set
+STATUS read is judged by the window rule for bit 2. The workload run reads STATUS 89 times
+during traffic and 91 times in all, and requires bit 2 at 0 throughout, at 512 cycles a batch.
+The registers run sees the bit clear, set
 by a non-finite row in mid-traffic, held over four reads, cleared, and set again, and writes
 without bit 2 and with bits 0, 1 and 31 to 3 change nothing. The fp run sweeps 62 clears
 against a held beat 3 handshake, from before the window to after ``cfg_ack``. The reset_core run
