@@ -46,6 +46,27 @@ foreach inst $held_gates {
   $inst setPlacementStatus PLACED
 }
 
+# The tree builder puts a root buffer of the main tree's size under every clock gate. Where the
+# settings name a smaller one for those roots, it takes their place: at LANES = 2 the accumulator
+# file has 32 gates side by side, and their BUFx16f roots filled its busiest bin past 70%.
+if {[info exists gated_root_buffer]} {
+  set smaller [[ord::get_db] findMaster $gated_root_buffer]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] eq $clock_root_buffer} {
+        $load swapMaster $smaller
+        incr swapped
+      }
+    }
+  }
+  puts "gated tree roots made $gated_root_buffer: $swapped"
+}
+
 # True where a net reaches the core_clk port through tree buffers alone, with no clock gate
 proc ungated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

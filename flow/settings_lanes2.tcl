@@ -21,3 +21,10 @@ set spare_units {
   queue         core_clk 1 {u_egress.batch_queue* u_egress.index_count* u_egress.scan_position*}
   cfg           cfg_clk  2 {u_cfg.*}
 }
+
+# Timing repair: every output port gets a buffer that drives its pin alone
+set port_own_driver 1
+
+
+# Clock tree: the roots under the clock gates, which drive a few leaf buffers each
+set gated_root_buffer BUFx8_ASAP7_75t_L
