@@ -966,23 +966,26 @@ release:
 	$(MAKE) handoff
 endif
 
-# Reach of the spare cells still free, from every register of the spare base or of a metal
-# revision on it; the spares that the revisions took are listed as a cross-check of the DEF
-ifeq ($(VARIANT),spare)
+# Reach of the spare cells still free, from every register of the spare base, of a metal
+# revision on it or of the two-lane derivative; the spares that the revisions took are listed as a cross-check of the DEF
+ifneq ($(filter spare lanes2,$(VARIANT)),)
 SPARE_REACH_DEF  := $(if $(ECO),$(ECO_FINAL_DEF),$(FINAL_DEF))
 SPARE_REACH_USED := $(if $(ECO),$(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt)
 SPARE_REACH_DIR  := $(if $(ECO),$(ECO_BUILD),$(BUILD))/spare_reach
-.PHONY: spare-reach spare-power
+.PHONY: spare-reach
 spare-reach: $(SPARE_REACH_DEF:%/egc.def=%/final.odb) $(SPARE_DIR)/spare_cells.txt
 	mkdir -p $(SPARE_REACH_DIR)
 	python3 scripts/spare_reach.py $(SPARE_REACH_DEF) --spares $(SPARE_DIR)/spare_cells.txt \
 	  $(if $(SPARE_REACH_USED),--used $(SPARE_REACH_USED)) --lef $(LEF_FILES) \
 	  --table $(SPARE_REACH_DIR)/spare_reach.rst --tsv $(SPARE_REACH_DIR)/spare_reach.tsv \
 	  --free $(SPARE_REACH_DIR)/spare_cells_free.txt
+endif
 
+ifeq ($(VARIANT),spare)
 # Power of the spare base and of its metal revisions on one workload, the spare base bench's
 # workload run, by the sign-off's own power check on each layout
 SPARE_POWER_LAYOUT := $(if $(ECO),eco_$(ECO),flow)
+.PHONY: spare-power
 spare-power:
 	signoff run signoff/egc_spare_power.toml -D layout=$(SPARE_POWER_LAYOUT) --only power --out build/spare/power/$(SPARE_POWER_LAYOUT)
 	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
