@@ -1,74 +1,133 @@
 #!/bin/bash
-# Runs every check of the continuous integration in order and counts them
+# Runs every check of the continuous integration and counts them. The patched copies are made
+# first, one after another, since several later steps read them; then each release's steps run
+# in a group of their own, the groups side by side.
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
+rm -rf build/ci
 mkdir -p build/ci
+start=$SECONDS
 
 step() {
   local name=$1
   shift
-  echo "== $name"
+  local begin=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -3 "build/ci/$name.log"
+    echo "pass $((SECONDS - begin))" > "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    tail -40 "build/ci/$name.log"
-    echo "ci: $name failed, see build/ci/$name.log"
+    echo "fail $((SECONDS - begin))" > "build/ci/$name.status"
   fi
+  echo "$name" >> "build/ci/order.$group"
 }
 
-step model_tests python3 -m pytest -q model
-step cases_current python3 model/gen_cases.py --check
-step cases_model python3 model/egc_model.py
-step grade_design python3 scripts/grade_design_check.py design.json design_grade1200.json
-step function signoff run signoff/egc_derivative.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
-step lanes2 make lanes2-sim
-step place make place
-step checks make checks
-step equiv make equiv
-step scan_shift make scan-sim
-step reset_xstate make xstate-sim
-step early make early
-step proof_controls make proof-controls
-
-# Functional ECO of release 1.3: the patched copy, its own models and cases, and the patched
-# bench with coverage and mutants on the patched RTL
+# Patched copies of every ECO and of the derivative
+group=sources
 step eco_source make eco-source ECO=nonfinite
-step eco_source_fault make eco-source-fault ECO=nonfinite
-step eco_grade_design python3 scripts/grade_design_check.py --root . build/eco_nonfinite/src/design.json build/eco_nonfinite/src/design_grade1200.json
-step eco_function signoff run signoff/egc_nonfinite.toml --only design,bench,coverage,mutants --out build/ci/signoff_eco_function
-step eco_grade_bench signoff run signoff/egc_grade1200_nonfinite.toml --only design,bench --out build/ci/signoff_eco_grade_bench
+step flag_source make eco-source VARIANT=spare ECO=flag
+step ports_source make eco-source VARIANT=spare ECO=ports
+step lanes2_source make eco-source VARIANT=lanes2 ECO=lanes2
+
+# Frozen design: model, bench with coverage and mutants, placement and its checks
+frozen() {
+  group=frozen
+  step model_tests python3 -m pytest -q model
+  step cases_current python3 model/gen_cases.py --check
+  step cases_model python3 model/egc_model.py
+  step grade_design python3 scripts/grade_design_check.py design.json design_grade1200.json
+  step function signoff run signoff/egc_derivative.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
+  step place make place
+  step checks make checks
+  step equiv make equiv
+  step scan_shift make scan-sim
+  step reset_xstate make xstate-sim
+  step early make early
+  step proof_controls make proof-controls
+  step unit_sims make unit-sims
+}
+
+# Release 1.3: the functional ECO's copy, its own models and cases, and the patched bench with
+# coverage and mutants on the patched RTL
+nonfinite() {
+  group=nonfinite
+  step eco_source_fault make eco-source-fault ECO=nonfinite
+  step eco_grade_design python3 scripts/grade_design_check.py --root . build/eco_nonfinite/src/design.json build/eco_nonfinite/src/design_grade1200.json
+  step eco_function signoff run signoff/egc_nonfinite.toml --only design,bench,coverage,mutants --out build/ci/signoff_eco_function
+  step eco_grade_bench signoff run signoff/egc_grade1200_nonfinite.toml --only design,bench --out build/ci/signoff_eco_grade_bench
+  step request_probe make request-probe ECO=nonfinite
+  step unit_sims_nonfinite make unit-sims ECO=nonfinite
+}
 
 # Release 1.4: the spare base placed and held to the spare rules, the rules seen failing, the
-# register block proofs with their controls, the metal-only change's patched copy with its
-# benches, coverage and mutants, and the unit benches on every source
-step spare_place make place VARIANT=spare
-step spare_checks make checks VARIANT=spare
-step spare_check_fault make spare-check-fault VARIANT=spare
-step spare_equiv make equiv VARIANT=spare
-step regs_proofs make regs-proof ECO=nonfinite
-step regs_proofs_flag make regs-proof VARIANT=spare ECO=flag
-step regs_controls make regs-controls
-step flag_source make eco-source VARIANT=spare ECO=flag
-step flag_source_fault make eco-source-fault VARIANT=spare ECO=flag
-step flag_grade_design python3 scripts/grade_design_check.py --root . build/eco_flag/src/design.json build/eco_flag/src/design_grade1200.json
-step flag_function signoff run signoff/egc_spare_flag.toml --only design,bench,coverage,mutants --out build/ci/signoff_flag_function
-step request_probe make request-probe ECO=nonfinite
-step request_probe_flag make request-probe VARIANT=spare ECO=flag
-step unit_sims make unit-sims
-step unit_sims_nonfinite make unit-sims ECO=nonfinite
-step unit_sims_flag make unit-sims VARIANT=spare ECO=flag
+# register block proofs with their controls, and the metal-only change's copy with its benches
+spare() {
+  group=spare
+  step spare_place make place VARIANT=spare
+  step spare_checks make checks VARIANT=spare
+  step spare_check_fault make spare-check-fault VARIANT=spare
+  step spare_equiv make equiv VARIANT=spare
+  step regs_proofs make regs-proof ECO=nonfinite
+  step regs_proofs_flag make regs-proof VARIANT=spare ECO=flag
+  step regs_controls make regs-controls
+  step flag_source_fault make eco-source-fault VARIANT=spare ECO=flag
+  step flag_grade_design python3 scripts/grade_design_check.py --root . build/eco_flag/src/design.json build/eco_flag/src/design_grade1200.json
+  step flag_function signoff run signoff/egc_spare_flag.toml --only design,bench,coverage,mutants --out build/ci/signoff_flag_function
+  step request_probe_flag make request-probe VARIANT=spare ECO=flag
+  step unit_sims_flag make unit-sims VARIANT=spare ECO=flag
+}
 
-# Release 1.5: the second metal revision's patched copy, its benches, coverage and mutants
-step ports_source make eco-source VARIANT=spare ECO=ports
-step ports_source_fault make eco-source-fault VARIANT=spare ECO=ports
-step ports_grade_design python3 scripts/grade_design_check.py --root . build/eco_ports/src/design.json build/eco_ports/src/design_grade1200.json
-step ports_function signoff run signoff/egc_spare_ports.toml --only design,bench,coverage,mutants --out build/ci/signoff_ports_function
-step request_probe_ports make request-probe VARIANT=spare ECO=ports
-step unit_sims_ports make unit-sims VARIANT=spare ECO=ports
+# Release 1.5: the second metal revision's copy, its benches, coverage and mutants
+ports() {
+  group=ports
+  step ports_source_fault make eco-source-fault VARIANT=spare ECO=ports
+  step ports_grade_design python3 scripts/grade_design_check.py --root . build/eco_ports/src/design.json build/eco_ports/src/design_grade1200.json
+  step ports_function signoff run signoff/egc_spare_ports.toml --only design,bench,coverage,mutants --out build/ci/signoff_ports_function
+  step request_probe_ports make request-probe VARIANT=spare ECO=ports
+  step unit_sims_ports make unit-sims VARIANT=spare ECO=ports
+}
 
-echo "ci: $passed passed, $failed failed"
+# Release 1.6: the two-lane derivative's copy and its package, its bench with coverage and
+# mutants, and its own outline placed and held to the floorplan, scan and spare rules
+lanes2() {
+  group=lanes2
+  step lanes2_source_fault make eco-source-fault VARIANT=lanes2 ECO=lanes2
+  step lanes2_grade_design python3 scripts/grade_design_check.py --root . build/eco_lanes2/src/design.json build/eco_lanes2/src/design_grade1200.json
+  step lanes2_function signoff run signoff/egc_lanes2.toml --only design,bench,coverage,mutants --out build/ci/signoff_lanes2_function
+  step lanes2_place make place VARIANT=lanes2
+  step lanes2_package make lanes-check VARIANT=lanes2
+  step lanes2_checks make checks VARIANT=lanes2
+  step lanes2_spare_check_fault make spare-check-fault VARIANT=lanes2
+  step lanes2_equiv make equiv VARIANT=lanes2
+  step lanes2_early make early VARIANT=lanes2
+  step unit_sims_lanes2 make unit-sims VARIANT=lanes2 ECO=lanes2
+}
+
+frozen &
+nonfinite &
+spare &
+ports &
+lanes2 &
+wait
+
+# The package check's fault run synthesizes the spare base, so it waits for the spare group
+group=last
+step lanes2_package_fault make lanes-check-fault VARIANT=lanes2
+
+passed=0
+failed=0
+for group in sources frozen nonfinite spare ports lanes2 last; do
+  while read -r name; do
+    read -r verdict seconds < "build/ci/$name.status"
+    echo "== $name ($group, ${seconds} s)"
+    if [ "$verdict" = pass ]; then
+      passed=$((passed + 1))
+      tail -3 "build/ci/$name.log"
+    else
+      failed=$((failed + 1))
+      tail -40 "build/ci/$name.log"
+      echo "ci: $name failed, see build/ci/$name.log"
+    fi
+  done < "build/ci/order.$group"
+done
+
+echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s"
 test "$failed" -eq 0
