@@ -81,7 +81,7 @@
 +      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco_lanes2/src/tests/cases",
 +      "+test=reset_cfg +cases=build/eco_lanes2/src/tests/cases",
 +      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11 +cases=build/eco_lanes2/src/tests/cases",
-+      "+test=idle +cases=build/eco_lanes2/src/tests/cases"
++      "+test=fixed_rate +cases=build/eco_lanes2/src/tests/cases"
      ]
    },
    "spec": "doc/specification.rst",
@@ -173,7 +173,7 @@
 +      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco_lanes2/src/tests/cases",
 +      "+test=reset_cfg +cases=build/eco_lanes2/src/tests/cases",
 +      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11 +cases=build/eco_lanes2/src/tests/cases",
-+      "+test=idle +cases=build/eco_lanes2/src/tests/cases"
++      "+test=fixed_rate +cases=build/eco_lanes2/src/tests/cases"
      ]
    },
    "spec": "doc/specification.rst",
