@@ -981,6 +981,19 @@ spare-reach: $(SPARE_REACH_DEF:%/egc.def=%/final.odb) $(SPARE_DIR)/spare_cells.t
 	  --free $(SPARE_REACH_DIR)/spare_cells_free.txt
 endif
 
+# Power and energy a batch of the derivative and of release 1.5 at the half-plan rate: the
+# sign-off's power check on the derivative bench's fixed-rate run, on each final layout
+ifeq ($(VARIANT),lanes2)
+RATE_DIR := build/lanes2/rate
+.PHONY: rate-power
+rate-power: $(FINAL_DIR)/final.odb
+	$(MAKE) eco-final VARIANT=spare ECO=ports
+	ln -sfn $(FINAL_KEY) $(BUILD)/final/latest
+	signoff run signoff/egc_lanes2_rate.toml -D variant=lanes2 -D layout=flow --only power --out $(RATE_DIR)/lanes2
+	signoff run signoff/egc_lanes2_rate.toml -D variant=spare -D layout=eco_ports --only power --out $(RATE_DIR)/ports
+	python3 scripts/rate_power.py release1.5=$(RATE_DIR)/ports derivative=$(RATE_DIR)/lanes2 | tee $(RATE_DIR)/rate_power.txt
+endif
+
 ifeq ($(VARIANT),spare)
 # Power of the spare base and of its metal revisions on one workload, the spare base bench's
 # workload run, by the sign-off's own power check on each layout
