@@ -82,8 +82,9 @@ the release 1.1 findings that of runs 018 to 021.
        half the lanes lose the second gradient.
      - serious
      - At LANES = 2 each 64-bit half of an entry has its own write enable and clock gate.
-     - all twelve runs with the testbench built at LANES = 2 (the idle run carries the
-       repeated rows), reduction unit test at LANES = 2
+     - all twelve runs of the derivative's bench at LANES = 2 (the distinct run ends with the
+       idle sequence, which carries the repeated rows), reduction unit test at LANES = 2
+       (``make unit-sims VARIANT=lanes2 ECO=lanes2``)
      - passed
    * - R8
      - The logic does not fit under the macro row at 52%. In a core of 182 x 152 um the band under
@@ -644,12 +645,125 @@ work on it (N1 and N2).
      - ``make frozen-fault``: one M6 wire moved by a track fails the check
      - passed
 
+Release 1.6
+===========
+
+Release 1.5 was reviewed after its release against the requirements and its run records (P1 to
+P4), and the plan of release 1.6, the two-lane derivative, before any work on it (Q1 to Q6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The splice draws its own jogs, cut ends and wires, and the sign-off's DRC checks a sample
+       of the windows. Run 031 does not say whether the 12 jogs and the cut ends lie in a checked
+       window, so a drawn fault outside the sample would reach the masks unseen.
+     - serious
+     - Each jog and cut end is listed with the window that holds it, and further draws with other
+       seeds run until every one lies in a checked window.
+     - run 033: the 12 jogs and 35 cut ends each lie in a checked window of six draws (run 031's
+       and seeds 1, 2, 3, 4 and 13). DRC passes in each, and every marker is in a rule that stock
+       blocks also break
+     - passed
+   * - P2
+     - The N1 row gave 22 ps as the most hold that the moved loads lose, where run 031's table
+       gives 24.0 ps.
+     - minor
+     - The row takes the run's figure.
+     - N1 row above, run 031's table
+     - passed
+   * - P3
+     - The integration notes gave a 190 ps change in the falling clock to output of
+       ``out_beat[1]`` and ``out_batch_end`` between release 1.4's and 1.5's models, with no table
+       point, while flat timing moved those ports by 16 ps.
+     - minor
+     - The figure paired two different table points, since the comparison read two tables in
+       the order written. ``scripts/liberty_diff.py`` now compares at the same slew and port
+       load, and release 1.5's list was written again from it.
+     - run 034: both models within 0.75 ps of flat timing at 92 fF and at no load, so neither
+       missed; ``make liberty-diff-fault``
+     - passed
+   * - P4
+     - The survivor numbered 3 in the specification is 4 in the stacked draw, release 1.4's notes
+       gave 93 STATUS reads where the log has 89, and a comment in ``scripts/unit_sims.mk`` named
+       only the earlier ECOs.
+     - minor
+     - All three corrected.
+     - specification (Verification), integration notes (release 1.4), ``scripts/unit_sims.mk``
+     - passed
+   * - Q1
+     - Setting LANES = 2 in release 1.5's copy turns release 1.5 into the derivative, and a second
+       copy whose design file names the first lets synthesis read LANES = 4. A LANES = 4 netlist
+       on the small outline passes every check, since the throughput goal reads 1.0 at either
+       width.
+     - serious
+     - ``eco/lanes2`` is a patch set of its own, stacked after ``ports``, with design files
+       naming its own copy and synthesis keyed on every patch of the stack. ``make lanes-check``
+       holds the package that synthesis read and the netlist's lanes to two, and the locked limits
+       hold every bench run at ``lanes`` 2.
+     - run 035; ``make eco-source-fault`` and ``make lanes-check-fault``; goals
+       ``lanes_lowest`` and ``lanes_highest`` of the sign-off
+     - passed
+   * - Q2
+     - Held to 2% per rail, a derivative at 1.9% passes, while the top's mesh was sized for the
+       0.33 points that release 1.1 leaves.
+     - serious
+     - The derivative is held to release 1.1's 1.67 points per rail, with the same M8 rows.
+     - run 035: 1.40% on VDD and 1.36% on VSS with release 1.1's straps
+     - passed
+   * - Q3
+     - CI would run only the derivative's copy check and bench, so a floorplan or scan fault
+       would show only at release.
+     - serious
+     - CI runs for ``lanes2`` the copy and its fault run, design, bench, coverage and mutants,
+       the package check, placement with the floorplan, scan and spare checks, the spare rules'
+       fault run, equivalence and the early sign-off. ``make lanes2-sim`` leaves CI, and the
+       groups of steps run side by side.
+     - ``scripts/ci.sh``: 51 steps in 11 min 8 s on a clean clone (run 037 gives the release's)
+     - passed
+   * - Q4
+     - Release 1.5's bench has only random input gaps, so there is no stimulus for a comparison at
+       the half-plan rate, and the sign-off's power includes the counted macro power.
+     - minor
+     - The derivative's bench has a fixed-rate run, one lookup every 8 cycles, run on both builds,
+       with the SRAM views' power, the counted macro power and the logic given apart.
+     - run 035, ``make rate-power VARIANT=lanes2``: 53.57 and 53.03 mW, of which the logic 15.01
+       and 14.49 mW
+     - passed
+   * - Q5
+     - The back-to-back row check of E5 is required only at LANES = 4, while ``out_ready``
+       back-pressure or a long segment's drain makes rows leave back to back at LANES = 2 too.
+     - minor
+     - The check is required at both widths. At LANES = 2 the pairs run holds ``out_ready`` low
+       while case nonfinite fills the ring, and case drain_flags puts each single behind a long
+       segment.
+     - the derivative's bench: 135 and 42 rows back to back checked; fails on an RTL copy that
+       loads beat 0 late
+     - passed
+   * - Q6
+     - LANES = 2 has 32 half-entry clock gates in the accumulator file, and 16 of them drifting
+       into one bin took it to 74.3% in run 020.
+     - minor
+     - The file's peak bin counts them. The derivative holds the gates in place during the tree
+       build and swaps the BUFx16f roots under clock gates for BUFx8, which the first build's
+       70.5% called for.
+     - run 035: 67.3% at (160, 50) um on the final layout
+     - passed
+
 Still open
 ==========
 
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
 021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, K1 to K5 and L1 to
-L4 in runs 028 and 029, M1 to M5, N1 and N2 in run 031, the others in run 013. These points
+L4 in runs 028 and 029, M1 to M5, N1 and N2 in run 031, P1 to P4 in runs 033 and 034, Q1 to Q6
+in runs 035 to 037, the others in run 013. These points
 remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
@@ -664,7 +778,8 @@ remain open:
 * The IR feed points rest on an assumed pitch of the top's M8 straps until the top's grid is
   drawn (integration notes, Power and IR drop). Release 1.1 takes 1.67 points of the 2% limit.
 * SRAM timing and power rest on typical-only views and are estimates.
-* The build at LANES = 2 passes the testbench but has not been taken through layout.
+* The derivative's mutant proofs of the gather (its mutant 24) compare the beat data only while
+  ``beat_valid`` is high, which rests on reading the consumers rather than on a proof (run 036).
 * NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0 to 5. The
   counters' wrap is proved on the register block alone (K2), not through the whole block.
 * The ECO's comparison classifies registers by random values and by what they read. A register

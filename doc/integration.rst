@@ -719,6 +719,128 @@ pipes (``u_pipe0``, ``u_pipe1``) are the farthest from a spare: a median of 22 t
 47 um from a free flop, and up to 45 um from a free gate. A metal fix there would run its wires
 that far, as release 1.4's farthest spare pin did at 36 um.
 
+Two-lane derivative (release 1.6)
+=================================
+
+Release 1.6 is release 1.5's function with two lanes a pipe (LANES = 2), for a shard whose lookups
+arrive at no more than one every 8 cycles. It is laid out anew on a smaller outline of its own
+(``VARIANT=lanes2``), so it has its own abstract, timing views and pin positions. The LEF and
+Liberty views are committed under ``views/lanes2``, and ``make handoff VARIANT=lanes2`` fills
+``build/lanes2/handoff`` with every view, the spare list and a manifest. Figures are from run 035.
+
+Registers and throughput
+------------------------
+
+Every register and port behaves as on release 1.5, and ID reads 0x45474304 on both. LANES (0x0020)
+reads 2, and that is how the host tells the two apart. The reduction takes one beat every two
+cycles, so a batch of 128 lookups takes 1,024 cycles, against 512 on release 1.5, and the ingress
+holds ``in_ready`` low to match. Offered one lookup every 8 cycles, its four beats back to back,
+the derivative takes every lookup without a wait, as release 1.5 does (the fixed-rate run of the
+testbench). A top that offers lookups faster sees ``in_ready`` fall, and the derivative's
+workload run measures 1,023 cycles a batch.
+
+Outline and pins
+----------------
+
+==================  ==============================================================================
+Item                Value
+==================  ==============================================================================
+Die                 195.912 x 163.89 um (32,108 um2), 1.2 to 1 wider than tall
+Core                191.592 x 159.57 um, 2.16 um inside the die on each side
+Cells               40,600 standard cells (6,926.2 um2) with taps and fill aside, and the eight
+                    macros
+Utilization         51.8% of the 13,379 um2 left after macros, halos and keep-out
+Keep-out            20 x 20 um at the north-east corner of the core, as on release 1.1
+Supply pins         the M7 straps of release 1.1 at the same places from the west edge, nine
+                    pairs (Power)
+==================  ==============================================================================
+
+The pins keep release 1.5's order, sides and layers, each at the same fraction of its edge, on
+the nearest track at least 0.096 um from its neighbour. The table gives their spans as the
+release 1.5 table above does (Pins):
+
+=====  =====  =====================  ============================================================
+Edge   Layer  Span (um)              Pins
+=====  =====  =====================  ============================================================
+West   M4     y 60.684 to 65.532     ``in_index`` and ``in_slot`` mixed, with ``in_valid``
+                                     (62.940) and ``in_ready`` (63.324) among them
+West   M4     y 65.628 to 77.820     ``in_data``
+East   M4     y 12.732 to 20.748     ``out_index``
+East   M4     y 58.908 to 60.588     ``out_valid``, ``out_ready``, ``out_beat[0]``,
+                                     ``out_beat[1]``, ``out_batch_end``
+East   M4     y 86.364 to 116.124    ``out_data``
+South  M5     x 0.816 to 1.488       ``scan_in[0]`` to ``scan_in[7]``
+South  M5     x 57.264               ``core_rst_n``
+South  M5     x 70.656               ``core_clk``
+South  M5     x 127.680 to 135.696   ``cfg_addr`` and ``cfg_wdata`` mixed, with ``scan_en``
+                                     (130.608), ``cfg_we`` (131.088), ``cfg_clk`` (135.072),
+                                     ``cfg_req`` (135.168) and ``cfg_ack`` (135.792) among them
+South  M5     x 136.656              ``cfg_rst_n``
+South  M5     x 138.000 to 146.976   ``cfg_rdata``, with ``scan_out[0]`` to ``scan_out[7]`` at
+                                     145.920 to 146.784 among them
+=====  =====  =====================  ============================================================
+
+The ingress pins sit about 1 um lower than on release 1.5, and the egress pins spread over
+103.4 um of the east edge in place of 105.1 um, so a top that carries both builds needs a pin
+plan for each. Every output has a driver
+of its own, and every output port is within 3.5 ps of flat timing in ``make liberty-compare``.
+
+Timing and power
+----------------
+
+======================================  ===========================  ===========================
+Item                                    Release 1.5 (run 031)        Derivative (run 035)
+======================================  ===========================  ===========================
+Setup slack, func and shift at SS       +36.2 ps, +241.9 ps          +43.5 ps, +228.4 ps
+Hold slack at FF                        +10.8 ps                     +10.2 ps
+Port-register skew, core_clk, SS        14.9 ps                      12.6 ps
+Static IR drop, VDD and VSS             1.54%, 1.49%                 1.40%, 1.36%
+Power at TT, own workload               57.45 mW (512 cycles a       52.34 mW (1,023 cycles a
+                                        batch)                       batch)
+======================================  ===========================  ===========================
+
+The drop is fed at the same M8 rows as release 1.1's (Power), and stays inside the 1.67 points
+per rail that release 1.1 takes, so the top's mesh needs no change for it.
+
+At the half-plan rate, one lookup every 8 cycles, both builds were run with the same stimulus
+(``make rate-power VARIANT=lanes2``, TT). The SRAM figures rest on typical-only views, so these
+are estimates:
+
+=====================================  ====================  ====================
+Power at TT, mW (energy a batch, nJ)   Release 1.5           Derivative
+=====================================  ====================  ====================
+SRAM views                             24.16 (23.28)         24.15 (23.24)
+Counted macro power                    14.40 (13.88)         14.40 (13.86)
+Logic                                  15.01 (14.46)         14.49 (13.94)
+Whole block                            53.57 (51.61)         53.03 (51.04)
+=====================================  ====================  ====================
+
+Spare cells
+-----------
+
+The derivative has the spare base's 46 groups of 15 cells (690 cells, 71.8 um2), none in use,
+listed in the hand-off's ``spare_cells.txt``. Beside the register block, the ingress batch
+control, the sort sequencer and the cfg_clk logic, the egress's row reader and its batch queue
+each have a group of their own, since they lie apart on this outline. ``make spare-reach
+VARIANT=lanes2`` gives, in um:
+
+==============================  =========  =================  ============  ===========  ============  ===========
+Unit                            Registers  Clock              Flop, median  Flop, worst  Gate, median  Gate, worst
+==============================  =========  =================  ============  ===========  ============  ===========
+u_ingress                       502        core_clk           5.0           11.3         4.6           9.6
+u_park                          403        core_clk           7.0           14.6         5.6           12.9
+u_sort                          2,514      core_clk           5.7           10.6         4.7           9.7
+u_gather                        395        core_clk           6.5           17.3         5.4           15.3
+u_pipe0                         370        core_clk           18.3          48.3         15.9          46.6
+u_pipe1                         370        core_clk           19.1          36.4         17.0          34.8
+u_acc                           2,084      core_clk           29.9          53.3         28.3          51.7
+u_egress                        3,723      core_clk           11.2          50.4         9.2           49.1
+u_regs                          176        core_clk           5.1           10.4         3.6           8.6
+u_cfg                           86         cfg_clk            3.9           19.2         2.7           14.3
+in the accumulator file's bins  3,711      cfg_clk, core_clk  26.2          53.3         24.1          51.7
+all registers                   10,628     cfg_clk, core_clk  9.2           53.3         7.6           51.7
+==============================  =========  =================  ============  ===========  ============  ===========
+
 What was not checked
 ====================
 

@@ -996,6 +996,102 @@ Timing is repaired only by another spare or another route. The first layout of S
 the reset from the synchronizer's own output, 45 um away, and every reset path of the parking map
 lost up to 72 ps. Reading it from the nearest buffer of the reset tree mended that (run 029).
 
+Two-lane derivative
+===================
+
+Release 1.6 is release 1.5's function at LANES = 2, laid out anew on an outline of its own, for a
+shard whose lookups arrive at no more than half the plan's rate (one lookup every 8 cycles, a
+batch of 128 in 1,024 cycles). ID reads 0x45474304 as on release 1.5 and LANES reads 2, and the
+host tells the two builds apart by LANES. Every register and port behaves as on release 1.5,
+except that the reduction takes one beat every two cycles and the ingress holds back to match
+(Batch schedule). Releases 1.0 to 1.5 are not changed by it.
+
+Sources
+-------
+
+The patch set ``eco/lanes2`` sets LANES = 2 in the configuration package and points the copy's
+design files at the copy. make stacks it after ``nonfinite``, ``flag`` and ``ports`` in a copy of
+its own (``build/eco_lanes2/src``), which the copy check holds to the frozen sources and the
+patches, and the layout variant ``lanes2`` synthesizes that copy. The synthesis key covers the
+frozen sources and every patch of the stack, so a change to the package builds it again. ``make
+lanes-check`` reads the list of files that synthesis read, and fails unless the package among them
+is the copy's and sets LANES = 2 and the netlist has lanes 0 and 1 in each pipe. It fails on the
+spare base's synthesis (``make lanes-check-fault``).
+
+Layout
+------
+
+The plan is release 1.1's, with the same eight macros, halos, pin channels, keep-out, layers and
+macro orientations, on a smaller core. Every edge-relative place (the north row, the runs pair at
+the south-west, the ingress strip, the keep-out) follows the core, so the macros move closer
+together around the smaller pipes. The core is sized from a first placement on a core of 190.5 x
+158.8 um, with the spare base's growth from placement to the routed block (49.6% to 52.5%, 5.8%)
+as the allowance for the trees, hold and port buffers and repair:
+
+===============================================================  ==========
+Item                                                             um2
+===============================================================  ==========
+Placed cells with spares and scan, first placement               6,577
+Growth to the routed block, 5.8%                                 384
+Routed cell area                                                 6,961
+Free area at 52% (6,961 / 0.52)                                  13,386
+Macros, pin channels, halos and keep-out                         17,193
+Core                                                             30,579
+===============================================================  ==========
+
+At 1.2 to 1 this is a core of 191.6 x 159.7 um, snapped to 191.592 x 159.57 um (591 rows), and a
+die of 195.912 x 163.89 um, 32,108 um2, 3.1% under release 1.1's 33,141 um2. The routed cells
+came to 6,930 um2 (51.8% of 13,379 um2, run 035).
+
+The signal pins keep release 1.5's order, sides and layers (ingress west and egress east on M4,
+the register port south on M5). ``scripts/pin_scale.py`` moves each pin to the same fraction of
+its new edge, on the nearest free track at least two tracks from the pin before it, and writes
+the abstract that the floorplan copies. The routed abstract is held to it shape for shape.
+
+Every output has a driver of its own from the layout's first repair on (``port_own_driver``), and
+the spare groups follow the spare base (Spare cells). The egress unit's two sequencers lie about
+90 um apart on this outline, the row reader under the output SRAMs and the batch queue and scan
+beside the sort, so each gets a group of its own. The derivative has 46 groups.
+
+At LANES = 2 the accumulator file has 32 half-entry clock gates in place of 16, and in the first
+build 18 of them stood in one 10 um bin with the BUFx16f tree root that the tree builder hangs
+under each gate. The bin read 70.5%. The derivative's tree stage swaps those roots under clock
+gates for BUFx8 (``gated_root_buffer``), which drive a few leaf buffers each, and the bin ends at
+67.3%.
+
+The static drop is fed at the same M8 rows as release 1.1, on the nine M7 strap pairs of the
+smaller core (36 points a rail), and must stay within release 1.1's 1.67 points per rail, since
+the top's mesh was sized for the rest. The derivative draws less and reads 1.40% on VDD and
+1.36% on VSS with the grid of release 1.1, so the straps were not changed.
+
+Tests
+-----
+
+The derivative's testbench is release 1.5's, built on the copy at LANES = 2, with three changes
+in its own patch:
+
+=============  ===================================================================
+Run            Change
+=============  ===================================================================
+fixed_rate     new: the workload's twelve batches, one lookup every 8 cycles with
+               its four beats back to back and ``out_ready`` high, every row
+               checked; it fails if a lookup starts late, a beat waits or the
+               batches leave more than one lookup period off 1,024 cycles, and it
+               prints the window of its ten measured batches for power
+distinct       ends with the idle run's sequence, so that the bench keeps twelve
+               runs
+pairs          holds ``out_ready`` low for 2,500 cycles at LANES = 2 while case
+               nonfinite fills the ring
+=============  ===================================================================
+
+The check of back-to-back rows (finding E5) is required at both widths. At LANES = 2 a single
+takes eight cycles to issue and the port sends a row in four, so rows leave back to back only
+from a backlog: the held ``out_ready`` of the pairs run builds one, and the new case
+``drain_flags`` puts each single behind a two-lookup segment whose drain holds it back. The
+fixed-rate run passes on both builds, and release 1.5 takes every lookup at that rate too, 1,024
+cycles a batch. The power comparison reads it on both layouts (integration notes, Two-lane
+derivative).
+
 Sizes and margins
 =================
 
@@ -1033,7 +1129,7 @@ Taps and end caps                        4,887           4,887
 
 The synthesized counts include the eight macros. At placement, with ideal clocks at the slow
 corner, LANES = 4 had a worst setup slack of +30.5 ps and LANES = 2 of -11.8 ps (an egress index
-counter). LANES = 2 has not been taken further.
+counter). LANES = 2 is laid out as release 1.6 (Two-lane derivative).
 
 The clock trees, hold and port buffers and timing repair bring the signed-off block to 44,865
 placed cells, taps and fill aside (run 013). Run 007 had 50,670, and the difference is mostly the

@@ -31,3 +31,6 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 030,full RTL with both ECO patches,release 1.4 from a clean checkout,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"make release VARIANT=spare and make release VARIANT=spare ECO=flag at d72fbe6 with an empty build folder and HOME, 21 min 3 s and 15 min 54 s; SIGNOFF PASS at the release bars, 29 and 30 checks (lock not applicable outside the work tree); all 18 recorded figures of each equal to runs 028 and 029; final DEFs and GDS equal to the work tree's; releases 1.0 to 1.3 rebuilt byte for byte in a second clone; CI 32 of 32 in 18 min 24 s"
 031,full RTL with three ECO patches,second metal-only ECO signed off,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"VARIANT=spare ECO=ports on release 1.4's rebuilt database: 19 loads of 13 outputs moved ahead of their port buffers, ID 0x45474304 on 7 spare gates; 0 cells added, removed, resized or moved, 44 nets rerouted (goal 88); wires kept and spliced (12 on-track jogs), router on 13 open nets with the held layers blocked; SIGNOFF PASS, 30 checks, record written; held layers M5 to M7 and V4 to V6 unchanged, masks M1 to M4 and V1 to V3; port_nets_check passes; every output within 5 ps of flat timing; read_data[1] +98.5 to +44.6 ps at SS; power 58.0958 mW on the base bench; a first build (d2e6372) ended SIGNOFF OPEN with M5 and V4 changed on two nets"
 032,full RTL with three ECO patches,release 1.5 from a clean checkout,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"make release VARIANT=spare, ECO=flag and ECO=ports at 31e2ee5 with an empty build folder and HOME, 13 min 57 s, 14 min 0 s and 12 min 36 s; SIGNOFF PASS at the release bars, 29, 30 and 30 checks (lock not applicable outside the work tree); all 18 recorded figures of each equal to runs 028, 029 and 031; final DEFs and GDS equal to the work tree's; releases 1.0 to 1.3 rebuilt byte for byte in a second clone; CI 40 of 40 in 15 min 45 s"
+033,release 1.5,DRC draws of the splice's windows,45763,7584,52.5,36.2,0.0,10.8,0 gcell edges over the adjusted capacity,0,"signoff run --only drc with seeds 1, 2, 3, 4 and 13 on run 031's GDS beside its own draw: all 12 jogs and 35 cut ends in a checked window (17 in run 031's draw), DRC passes in all six draws, every marker in a stock class, none on a splice shape; seeds 5 to 12 stopped once their windows showed none of the squares still needed"
+034,releases 1.4 and 1.5,Liberty table point timed flat,45763,7584,52.5,36.2,0.0,10.8,not routed anew,not run,"the 190 ps between release 1.4's and 1.5's models paired two table points; at 92 fF and at no load both models within 0.75 ps of flat timing; scripts/liberty_diff.py now compares at the same slew and port load: 95 tables at SS and 85 at FF beyond 5 ps, was 14 and 21"
+035,full RTL with three ECO patches at LANES = 2,two-lane derivative signed off,40600,6926,51.8,43.5,0.0,10.2,0 gcell edges over the adjusted capacity,0,"VARIANT=lanes2 on its own 195.912 x 163.89 um die (32,108 um2); SIGNOFF PASS, 29 checks, record written; IR 1.40% VDD, 1.36% VSS; file peak bin 67.3% after the gated tree roots were made BUFx8 (70.5% before); every output on its own driver; 46 spare groups; power 52.34 mW at 1,023 cycles a batch, 53.03 mW against release 1.5's 53.57 mW at one lookup every 8 cycles; run 004's -11.8 ps path reads +36.0 ps at placement"

@@ -63,6 +63,27 @@ egc_grade1200_nonfinite,setup_slack_ns,0.017064
 egc_grade1200_nonfinite,synth_cells,39311
 egc_grade1200_nonfinite,timed_endpoints,47958
 egc_grade1200_nonfinite,wire_length_um,397024
+egc_lanes2,batch_cycles_vs_plan,0.999023
+egc_lanes2,bench_batch_cycles,1023
+egc_lanes2,bench_fixed_rate_batches,10
+egc_lanes2,bench_fixed_rate_from_ns,3401.2
+egc_lanes2,bench_fixed_rate_to_ns,13025.8
+egc_lanes2,bench_lanes,2
+egc_lanes2,cell_area_um2,6926.21
+egc_lanes2,core_area_um2,30572.3
+egc_lanes2,die_area_um2,32108
+egc_lanes2,excepted_endpoints,320
+egc_lanes2,exceptions,14
+egc_lanes2,hold_slack_ns,0.010204
+egc_lanes2,lanes_highest,2
+egc_lanes2,lanes_lowest,2
+egc_lanes2,max_delays_ns,0.941
+egc_lanes2,period_ns,0.941
+egc_lanes2,power_mw,52.3383
+egc_lanes2,setup_slack_ns,0.043487
+egc_lanes2,synth_cells,34847
+egc_lanes2,timed_endpoints,45902
+egc_lanes2,wire_length_um,372351
 egc_nonfinite,batch_cycles_vs_plan,1
 egc_nonfinite,bench_batch_cycles,512
 egc_nonfinite,bench_lanes,4

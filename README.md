@@ -4,10 +4,24 @@ Poplar-EGC is the embedding-gradient coalescer of a recommendation training acce
 flat block (`egc`) on ASAP7 at 1.0625 GHz (941 ps). It takes the gradient rows of one
 embedding-table shard in batches of up to 128 lookups, sorts each batch by row index, adds the
 gradients of lookups that share a row in FP32, and streams one BF16 row per distinct index to the
-sparse-update engine. The die carries 32 copies. The block holds 45,763 placed cells (releases 1.4 and 1.5) and eight
-SRAM macros (six 256x128 for parking and the output ring, two 64x256 for the sort).
+sparse-update engine. The die carries 32 copies. Releases 1.4 and 1.5 hold 45,763 placed cells and the two-lane
+derivative of release 1.6 holds 40,600, each with eight SRAM macros (six 256x128 for parking and
+the output ring, two 64x256 for the sort).
 
-<img src="runs/egc_layout_spare_ports.png" alt="Routed layout of egc, release 1.5" width="400">
+<img src="runs/egc_layout_lanes2.png" alt="Routed layout of egc, release 1.6, the two-lane derivative" width="400">
+
+Release 1.6 is the two-lane derivative (`VARIANT=lanes2`): release 1.5's function
+at LANES = 2, laid out anew on an outline of its own for a shard whose lookups arrive at no more
+than one every 8 cycles. ID reads 0x45474304 and LANES reads 2, and a batch of 128 lookups takes
+1,024 cycles. The patch set `eco/lanes2/` sets LANES in a copy of its own, stacked after those of
+releases 1.3 to 1.5, and the variant synthesizes that copy (`make lanes-check` holds the package
+and the netlist to two lanes). The die is 195.912 x 163.89 um (32,108 um2, 3.1% under release
+1.1), with release 1.5's pins spread over the new edges, every output on its own driver, 46 spare
+groups and the register block's setup kept for metal fixes. `make release VARIANT=lanes2` builds,
+checks and signs it off with `signoff/egc_lanes2.toml` and the locked
+`signoff/egc_lanes2.limits.toml`. Its sign-off ended SIGNOFF PASS (run 035), and the release run
+(run 037) did it from a clean checkout at the release bars. The hand-off views, with the list of
+spare cells, are in `build/lanes2/handoff`.
 
 Release 1.5 is commit 31e2ee5, a second metal-only ECO on release 1.4's layout (`VARIANT=spare
 ECO=ports`). It gives every output port a driver of its own: on release 1.4, 13 outputs shared
@@ -75,6 +89,48 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
 
+## Release 1.6 against its targets and release 1.5
+
+The derivative is held to its locked limits (`signoff/egc_lanes2.limits.toml`: the
+specification's limits, a cell ceiling of 84,000, a die of at most 33,000 um2 and every bench
+run at LANES = 2). Figures are from run 035, the whole sign-off of `signoff/egc_lanes2.toml`,
+beside release 1.5 (run 031). Power at the half-plan rate is from `make rate-power
+VARIANT=lanes2`, one lookup every 8 cycles on both layouts, and rests on the SRAMs'
+typical-only views, so it is an estimate.
+
+| Target | Bound | Release 1.6, derivative (run 035) | Release 1.5 (run 031) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| LANES register, bench runs | 2 in every run | 2 | 4 |
+| Batch of 128 lookups | 1,024 cycles at LANES = 2, 512 at 4 | 1,023 | 512 |
+| Die | at most 33,000 um2; plan 31,800 to 32,400 | 32,108 um2 (195.912 x 163.89 um) | 33,141 um2 |
+| Utilization, taps aside | 52%, within 1 point | 51.8% of 13,379 um2 | 52.5% of 14,444 um2 |
+| Placed cells, taps and fill aside; after synthesis | at most 84,000 (synthesis) | 40,600; 34,847 | 45,763; 39,128 (the spare base's synthesis) |
+| Setup at SS, func and shift | at least 0 | +43.5 ps, +228.4 ps | +36.2 ps, +241.9 ps |
+| Hold at FF | at least 0 | +10.2 ps | +10.8 ps |
+| Register block endpoints at SS | 100 ps, or as found | +63.8 ps (`rows[31]` carry, 53.3 ps before recovery), the rest at least +91.8 ps | +44.6 ps (`read_data[1]`) |
+| Static IR drop per rail | 1.67 points (release 1.1's share of 2%) | 1.40% VDD, 1.36% VSS | 1.54%, 1.49% |
+| Register file peak bin | at most 70% | 67.3% | 68.9% |
+| SLVT share | at most 35% | 0.9% | 0.9% |
+| Port-register skew, core_clk | at most 47 ps | 12.6 ps | 14.9 ps |
+| Output ports whose driver loads other pins | none | 0 | 0 |
+| Output ports against flat timing | within 5 ps | all 206, 3.5 ps at most | all 206 |
+| Abstract signal pins | release 1.5's order and sides, spread over the new edges | 439 equal to the spread abstract | 439 |
+| Spare groups | as on the spare base | 46 (690 cells, 1.0% of the cell area) | 46, 20 cells in use |
+| Global route, router, DRC, LVS | no overflow or violation | 0, 0, pass, pass | 0, 0, pass, pass |
+| Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95%, survivors proved (run 036) | 100%; 86.7% and 95% |
+| Power at TT, own workload | | 52.34 mW | 57.45 mW |
+| Power at TT, one lookup every 8 cycles | | 53.03 mW | 53.57 mW |
+| SRAM views, counted macro power, logic | | 24.15, 14.40, 14.49 mW | 24.16, 14.40, 15.01 mW |
+| Energy a batch at that rate | | 51.04 nJ | 51.61 nJ |
+
+What the derivative saves is area and a little logic power: 1,033 um2 a copy (3.1%), 5,163 cells,
+0.52 mW of logic at the half-plan rate (the clock tree draws 0.78 mW less and the rest 0.26 mW
+more) and 1.1% of the energy a batch, with 0.14 points less static drop. The SRAMs, which are the same in both, draw 38.6 mW
+of the 53 mW, so the block's power falls by 1% only. It costs half the peak rate (1,024 cycles a
+batch, so a shard that ever sends faster than one lookup every 8 cycles is held back by
+`in_ready`), a pin plan and a set of views of its own at the top, and a second layout to keep.
+
 ## Release 1.5 against its targets and release 1.4
 
 Release 1.5 is held to the specification's limits (`signoff/egc.limits.toml`) and to its own
@@ -102,7 +158,7 @@ release 1.4 (run 029) and its spare base (run 028).
 | Patched testbench, RTL and routed netlist | all twelve runs | pass, ID 0x45474304 | pass | pass |
 | Scan shift, four-state reset (routed netlist) | pass | the base's chain record; pass | pass | pass |
 | Abstract signal pins | equal to `views/derivative/egc.lef` | 439 equal | 439 equal | 439 equal |
-| Liberty arcs against release 1.4's | each beyond 5 ps named | 14 at SS and 21 at FF a model, named in the integration notes | none beyond 0.68 ps of the base's | |
+| Liberty arcs against release 1.4's | each beyond 5 ps named | 95 at SS and 85 at FF a model at the same slew and port load, named in the integration notes (run 034) | none beyond 0.68 ps of the base's | |
 | Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95% | 100%; 86.7% and 95% | 100%; 86.7% and 95% |
 | Batch of 128 lookups | 512 cycles | 512 | 512 | 512 |
 | Power at TT, the spare base bench's workload | | 58.0958 mW | 58.0959 mW | 58.0958 mW |
@@ -260,6 +316,10 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 ## Status
 
+Release 1.6 is signed off: `make signoff VARIANT=lanes2` builds the two-lane derivative from a
+clean checkout and ends with SIGNOFF PASS (run 035). Releases 1.0 to 1.5 build unchanged (run
+037).
+
 Release 1.5 is signed off: `make signoff VARIANT=spare ECO=ports` runs the second metal-only ECO
 on release 1.4's rebuilt database and ends with SIGNOFF PASS (run 031), its frozen check holding
 the base layers and the layers M5 to M7 and V4 to V6. Releases 1.0 to 1.4 build unchanged (run
@@ -314,7 +374,6 @@ Still open:
   shift mode, so `make correlation` reports a miss there (run 009).
 - The IR feed points assume the top's M8 straps at a 43.2 um pitch (integration notes, Power).
 - SRAM timing and power rest on typical-only views and are estimates.
-- LANES = 2 is simulated but not taken through layout.
 - Release 1.3: NONFINITE's wrap at 2^32 is not simulated, and the bench reaches only its bits 0
   to 5. The wrap of every counter is proved on the register block alone (`make regs-proof`). The
   ECO's netlist comparison finds changed registers by random values and by what they read, and
@@ -336,8 +395,12 @@ Still open:
   The router's own check on the spliced wires reports small faults that the router then mends
   below M5 (minimum area of cut ends, two line ends beside jogs). The ID terms for bits 0 to 2
   rest on release 1.4's proved term and on the sign-off's equivalence checks, not on a proof of
-  their own. `read_data[1]` keeps +44.6 ps at SS, down from +98.5 ps. DRC under other router
-  seeds was not run.
+  their own. `read_data[1]` keeps +44.6 ps at SS, down from +98.5 ps. Every jog and cut end of
+  the splice lies in a checked DRC window of six draws, with no violation (run 033).
+- Release 1.6: the derivative's M5 and M6 straps were not strengthened, since its drop stayed
+  under release 1.1's 1.67 points. Its mutant proof of the gather compares the beat data only
+  while `beat_valid` is high, which rests on reading the consumers (run 036). The power at the
+  half-plan rate rests on the SRAMs' typical-only views and is an estimate.
 
 The list of open sign-off items, `tb/pending`, is empty.
 
@@ -355,7 +418,7 @@ Verilator and Python 3.
 
 This runs the model's tests, checks the committed cases against the model, holds the 1.2 GHz
 grade's design file equal to `design.json` but for its clock and constraints, runs the sign-off's
-lock, design, bench, coverage and mutant checks, the LANES = 2 testbench build, the flow through
+lock, design, bench, coverage and mutant checks, the flow through
 detailed placement, the floorplan, register-file and Vt checks, equivalence of the placed netlist
 with the RTL, the scan shift and four-state reset runs, the early sign-off on the placed DEF, and
 the controls of the mutant proofs. For release 1.3 it then applies the ECO's patches to a copy
@@ -367,7 +430,12 @@ placed netlist equal to release 1.3's RTL, proves the register block's counters 
 shows three mutants of them failing, checks the metal-only change's patched copy, runs its bench
 with coverage and mutants, shows the flush run of both patched benches failing with
 `request_seen` inverted (`make request-probe`), and runs the unit benches on the frozen sources
-and both copies.
+and both copies. For releases 1.5 and 1.6 it checks their copies in the same way and runs their
+benches with coverage and mutants, and for release 1.6 it also holds the package and the netlist
+to two lanes (`make lanes-check`, and its fault run on the spare base), places the derivative and
+holds it to the floorplan, scan and spare rules, proves its placed netlist equal to its RTL and
+runs its early sign-off. The copies are made first, then five groups of steps run side by side;
+a clean clone took 11 min 8 s.
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
@@ -388,5 +456,9 @@ Other targets:
 | `make correlation` | the flow's timer against the last sign-off run, endpoint by endpoint |
 | `make signoff-quick` | slack and electrical checks only |
 | `make place`, `make checks`, `make equiv`, `make early` | the placed layout and its checks |
-| `make lanes2-sim`, `make scan-sim`, `make xstate-sim` | the LANES = 2 testbench and the netlist runs |
+| `VARIANT=lanes2` | any target for the two-lane derivative of release 1.6, in `build/lanes2` |
+| `make lanes-check`, `make lanes-check-fault` | the derivative's package and netlist held to two lanes, and the check seen failing on the spare base |
+| `make scan-sim`, `make xstate-sim` | the netlist runs |
+| `make lanes2-sim` | the frozen testbench built at LANES = 2 on the frozen RTL, outside CI since the derivative's bench covers it |
+| `make liberty-compare-point`, `make liberty-diff-fault` | one table point of the models timed flat (run 034), and the comparison of two models seen failing |
 | `make proofs`, `make proof-controls`, `make proof25-bounded` | equivalence proofs of the surviving mutants, the controls that show each harness can fail, and the bounded check of the mutant 25 job (runs 015 to 017) |
