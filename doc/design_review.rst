@@ -726,7 +726,7 @@ P4), and the plan of release 1.6, the two-lane derivative, before any work on it
        the package check, placement with the floorplan, scan and spare checks, the spare rules'
        fault run, equivalence and the early sign-off. ``make lanes2-sim`` leaves CI, and the
        groups of steps run side by side.
-     - ``scripts/ci.sh``: 51 steps in 11 min 8 s on a clean clone (run 037 gives the release's)
+     - ``scripts/ci.sh``: 51 steps in 8 min 45 s on a clean clone of release 1.6 (run 037)
      - passed
    * - Q4
      - Release 1.5's bench has only random input gaps, so there is no stimulus for a comparison at

@@ -10,7 +10,7 @@ the output ring, two 64x256 for the sort).
 
 <img src="runs/egc_layout_lanes2.png" alt="Routed layout of egc, release 1.6, the two-lane derivative" width="400">
 
-Release 1.6 is the two-lane derivative (`VARIANT=lanes2`): release 1.5's function
+Release 1.6 is commit cdeb162, the two-lane derivative (`VARIANT=lanes2`): release 1.5's function
 at LANES = 2, laid out anew on an outline of its own for a shard whose lookups arrive at no more
 than one every 8 cycles. ID reads 0x45474304 and LANES reads 2, and a batch of 128 lookups takes
 1,024 cycles. The patch set `eco/lanes2/` sets LANES in a copy of its own, stacked after those of
@@ -435,7 +435,7 @@ benches with coverage and mutants, and for release 1.6 it also holds the package
 to two lanes (`make lanes-check`, and its fault run on the spare base), places the derivative and
 holds it to the floorplan, scan and spare rules, proves its placed netlist equal to its RTL and
 runs its early sign-off. The copies are made first, then five groups of steps run side by side;
-a clean clone took 11 min 8 s.
+a clean clone of release 1.6 took 8 min 45 s (run 037).
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
