@@ -524,20 +524,25 @@ Scan chains                               chain 0 1,580 flops, chain   chain 2 1
 Power per copy at TT, workload            56.98 mW (57.04 before)      65.37 mW (65.46 before)
 Static IR drop, VDD and VSS               1.66%, 1.49% (1.67%,         1.45%, 1.41% (1.46%,
                                           1.49% before)                1.41% before)
-Liberty arcs beyond 5 ps of the base's    out_beat[0] clock to output  core_clk minimum period
-                                          up to 12.8 ps slower at SS,  18.5 ps and out_ready setup
-                                          out_ready setup up to 7.7    11.4 ps at SS, cfg_clk
-                                          ps, out_valid and two        minimum period 6.4 ps; none
-                                          out_data bits up to 7.5 ps   at FF
-                                          at FF, cfg_rdata[16] 12.8
-                                          ps at FF
+Liberty arcs beyond 5 ps of the base's    clock to output of           core_clk minimum period
+                                          out_valid 15.0 ps,           18.5 ps and out_ready setup
+                                          out_beat[0] 12.8 ps,         11.4 ps at SS, cfg_clk
+                                          out_beat[1] 8.3 ps and       minimum period 6.4 ps; none
+                                          out_batch_end 5.6 ps later   at FF
+                                          at SS, out_ready setup 7.7
+                                          and hold 6.9 ps; out_valid
+                                          6.9 ps, out_beat[0] 6.3 ps
+                                          and out_ready setup 5.1 ps
+                                          at FF
 ========================================  ===========================  ===========================
 
 The arcs move because the new logic reads the port registers of ``out_beat`` and ``out_valid``
 and the buffered ``out_ready``, as ``row_sent`` does, and because the router took new paths
 beside some port nets. No port net itself gained a load. A top that timed the block with the
 base's models should take the new ones. The figures come from ``make eco-liberty-diff``, which
-compares every timing table of the committed models.
+compares every timing table of the committed models at the same slew and port load. Until run 034
+it paired table values in the order written, and gave ``cfg_rdata[16]`` 12.8 ps and two
+``out_data`` bits 7.5 ps at FF, which the same comparison at the same points does not find.
 
 What stays the same: every port, pin shape and pin order, the outline, the supply pins and grid,
 the clock arrival at the registers (core_clk 260, 195 and 158 ps at SS, TT and FF on release

@@ -378,8 +378,8 @@ Still open:
   to 5. The wrap of every counter is proved on the register block alone (`make regs-proof`). The
   ECO's netlist comparison finds changed registers by random values and by what they read, and
   rests on the sign-off's equivalence checks for the rest. The ECO moves Liberty arcs of
-  `out_beat`, `out_valid`, `out_ready` and one `cfg_rdata` bit by up to 12.8 ps (integration
-  notes, Non-finite row counter).
+  `out_beat`, `out_valid`, `out_batch_end` and `out_ready` by up to 15.0 ps (integration notes,
+  Non-finite row counter).
 - Release 1.4: the metal-only change cut the masks M1 to M7 and V1 to V6, and holding its route
   to fewer layers was not tried (run 029). The spare mix covers 38% of the register block's
   synthesized gates by kind (run 028). The spare base's Vt recovery lets sort merge endpoints
