@@ -117,13 +117,16 @@ against its 70% limit. At placement that bin held 58.7 um2 of cells, and the tre
 38 clock buffers, 16 of them the BUFx16f roots that the tree builder puts under each clock gate,
 beside 18 of the file's 32 half-entry gates.
 
-==========================================  ===========  ===========  ===========
-Trial                                       Peak bin     Setup, flow  Kept
-==========================================  ===========  ===========  ===========
-Placement density 0.58 (was 0.62)           not read     +26.1 ps     no
-Four sites of padding on each clock gate    placed gates still 17 in one bin  no
-Gated roots BUFx8 (``gated_root_buffer``)   67.3%        +41.9 ps     yes
-==========================================  ===========  ===========  ===========
+==========================================  ==================  ===========  =====
+Trial                                       Result              Setup, flow  Kept
+==========================================  ==================  ===========  =====
+Placement density 0.58 (was 0.62)           spare group 23 in   +26.1 ps     no
+                                            the file's bins
+Four sites of padding on each clock gate    17 gates still in   placed only  no
+                                            one bin at
+                                            placement
+Gated roots BUFx8 (``gated_root_buffer``)   peak bin 67.3%      +41.9 ps     yes
+==========================================  ==================  ===========  =====
 
 The lower density cost 16 ps and moved the file's cells into spare group 23, which the spare rules
 then failed. Padding the gates changed nothing that matters, since 17 gates fill a few percent of
