@@ -53,12 +53,11 @@
  
 --- a/tb/egc_tb.sv
 +++ b/tb/egc_tb.sv
-@@ -68,6 +68,13 @@
+@@ -68,6 +68,12 @@
    bit mid_lookup_flush = 1'b0;
    int lanes = 4;
  
-+  // The fixed-rate run offers one lookup every LOOKUP_PERIOD cycles, its four beats back to back. The pairs run
-+  // holds out_ready low for BACKLOG_HOLD cycles at LANES = 2, so that the rows of case nonfinite pile up.
++  // Fixed-rate run, and the pairs run's backlog at LANES = 2
 +  localparam int LOOKUP_PERIOD = 8;
 +  localparam int BACKLOG_HOLD = 2500;
 +  int lookup_period = 0;
@@ -67,7 +66,7 @@
    // Clocks
    initial begin : core_clock
      int period_ps;
-@@ -143,6 +150,7 @@
+@@ -143,6 +149,7 @@
    int beat_number = 0;
    int case_nonfinite_received = 0;
    longint batch_end_cycle [$];
@@ -75,7 +74,7 @@
    longint last_output_cycle = 0;
  
    // Rows whose beat 0 was loaded on the edge of the previous row's beat 3 handshake, by whether each
-@@ -397,6 +405,7 @@
+@@ -397,6 +404,7 @@
          end
          if (beat_number == 3 && expected[552]) begin
            batch_end_cycle.push_back(core_cycle);
@@ -83,7 +82,7 @@
          end
          if (beat_number == 3) begin
            counted = expected[553];
-@@ -831,6 +840,7 @@
+@@ -831,6 +839,7 @@
    task automatic send_case(input string name, output bit complete);
      int reset_count;
      bit sent;
@@ -91,7 +90,7 @@
  
      // Every case starts from the reset value of BATCH_SIZE and with STATUS bit 2 clear
      if (model_batch_size != 128) begin
-@@ -848,6 +858,8 @@
+@@ -848,6 +857,8 @@
      beat_number = 0;
      case_nonfinite_received = 0;
      batch_end_cycle.delete();
@@ -100,13 +99,12 @@
      input_stall_cycles = 0;
      checking_rows = 1'b1;
      lookups_sent = 0;
-@@ -868,6 +880,19 @@
+@@ -868,6 +879,18 @@
          expect_register(ADDRESS_BATCH_SIZE, 32'd16, "batch size written inside a batch");
          align_core();
        end
 +
-+      // At a fixed rate lookup i is offered from cycle lookup_period * i of the case on, and counts as late if
-+      // the lookup before it still held the input then
++      // Lookup i is due at cycle lookup_period * i, and late if the one before still holds the input
 +      if (lookup_period > 0) begin
 +        if (i == 0) begin
 +          slot_cycle = core_cycle;
@@ -120,15 +118,13 @@
        send_lookup(i, reset_count, sent);
        if (!sent) begin
          return;
-@@ -1104,8 +1129,16 @@
+@@ -1104,8 +1127,14 @@
      end
    endtask
  
 -  // Throughput, from the out_batch_end handshakes of clean back-to-back batches
 -  task automatic measure_batches(input string name, input bit figure);
-+  // Throughput, from the out_batch_end handshakes of clean back-to-back batches, against a limit in cycles per
-+  // batch of 128. The measured batches end after the handshake of batch measured_from and up to that of batch
-+  // measured_to, and measured_whole says that every batch between them was measured.
++  // Throughput over clean back-to-back batches, in cycles per batch of 128
 +  int measured_per_batch = 0;
 +  int measured_batches = 0;
 +  int measured_from = 0;
@@ -139,7 +135,7 @@
      int first;
      longint cycles;
      longint lookups;
-@@ -1116,18 +1149,26 @@
+@@ -1116,18 +1145,26 @@
      cycles = 0;
      lookups = 0;
      measured = 0;
@@ -166,7 +162,7 @@
      $display("case %s: %0d cycles per batch of 128 over %0d batches (%0d lookups in %0d cycles)", name, per_batch,
               measured, lookups, cycles);
      if (figure) begin
-@@ -1137,10 +1178,53 @@
+@@ -1137,10 +1174,50 @@
        $display("FIGURE batch_cycles %0d", per_batch);
        $display("FIGURE lanes %0d", lanes);
      end
@@ -186,11 +182,8 @@
 +    run_case("lanes2");
 +  endtask
 +
-+  // Fixed-rate run, for power at one lookup every LOOKUP_PERIOD cycles on builds of either LANES: the workload's
-+  // batches with their four beats back to back and no gaps, out_ready held high, and every row checked. Each
-+  // lookup must start in its own slot and be taken without a wait, and the batches must leave at the rate they
-+  // arrive. The steady-state window for power runs from the batch end before the first measured batch to the last
-+  // batch end, and the energy of one batch is that window's energy over fixed_rate_batches.
++  // Fixed-rate run for power, at either LANES. Its power window runs from the batch end before the first
++  // measured batch to the last one.
 +  task automatic fixed_rate_test();
 +    int offered;
 +
@@ -223,7 +216,7 @@
    endtask
  
    // End of run
-@@ -1727,17 +1811,38 @@
+@@ -1727,17 +1804,33 @@
      check_counters("after the non-finite rows");
    endtask
  
@@ -238,9 +231,7 @@
 -                       || close_rows_beat0[1] == 0)) begin
 -      fail("the non-finite rows did not leave back to back at full rate");
 -    end
-+  // The rows of a case must meet in each pairing of counted and finite rows on one edge, and a counted row with its
-+  // non-finite elements in beat 0 alone must follow both a finite and a counted row that way. The counts start
-+  // again for the next case.
++  // Back-to-back rows of a case, by pairing of counted and finite rows
 +  task automatic check_close_rows(input string name);
 +    $display("case %s: %0d rows loaded on the edge of a beat 3 handshake, %0d finite after finite, %0d %s", name,
 +             close_rows[0][0] + close_rows[0][1] + close_rows[1][0] + close_rows[1][1], close_rows[0][0],
@@ -254,11 +245,8 @@
 +    close_rows_beat0 = '{0, 0};
 +  endtask
 +
-+  // Rows leave back to back when they are complete in the ring before the port has sent the row ahead of them. At
-+  // LANES = 4 the singles of case nonfinite do so at full rate. At LANES = 2 a single takes eight cycles to issue
-+  // and the port sends a row in four, so out_ready is held low while the case's first batch fills the ring, and
-+  // its rows then leave at the full rate of the port. In case drain_flags each single follows a long segment, whose
-+  // drain holds its row back until the single's row is complete, at either LANES and with out_ready high.
++  // At LANES = 2 rows leave back to back only from a backlog: out_ready held low while case nonfinite fills the
++  // ring, or a single held behind a long segment's drain (case drain_flags).
 +  task automatic close_rows_test();
 +    close_rows = '{'{0, 0}, '{0, 0}};
 +    close_rows_beat0 = '{0, 0};
@@ -273,7 +261,7 @@
    endtask
  
    // Main sequence
-@@ -1751,7 +1856,7 @@
+@@ -1751,7 +1844,7 @@
      void'($value$plusargs("cases=%s", case_folder));
  
      case (test_name)
@@ -282,15 +270,14 @@
          in_gap_percent = 0;
          out_ready_percent = 100;
        end
-@@ -1800,17 +1905,19 @@
+@@ -1800,17 +1893,18 @@
      case (test_name)
        "workload": begin
          workload_with_status();
 -        measure_batches("workload", 1'b1);
 +        measure_batches("workload", 1'b1, 512 * 4 / lanes);
        end
-+      // The idle sequence runs at the end of the distinct run, which leaves a place for the fixed-rate run among
-+      // the twelve runs of the bench
++      // The idle sequence ends the distinct run, so that the bench keeps twelve runs
        "distinct": begin
          run_case("distinct");
          run_case("same");
@@ -306,7 +293,7 @@
        end
        "short", "backpressure": begin
          run_case(test_name);
-@@ -1825,9 +1932,10 @@
+@@ -1825,9 +1919,10 @@
          flag_clear_sweep();
        end
        "idle": begin
