@@ -3,13 +3,18 @@
 #                          for mutant 25; run with -j)
 #   make proof25-bounded   every assertion of the job for mutant 25, 15 cycles from reset (about 2 minutes)
 #   make proof-controls    the controls alone (under a minute)
+# The same jobs run on the two-lane derivative's copy with make lanes2-proofs, lanes2-proof-controls and
+# lanes2-proof25-bounded (below).
 
-PROOF_DIR    ?= build/proofs
-PROOF_BUDGET ?= 7200
-PROOFS       := 1 3 22 25 95
-CONTROLS     := ingress gather sort
-PROOF_INPUTS := $(wildcard rtl/*.sv) models/ICGx1_ASAP7_75t_L.sv $(wildcard formal/*.sv) formal/state_pairs.py \
-                formal/proofs.mk
+PROOF_DIR     ?= build/proofs
+PROOF_BUDGET  ?= 7200
+PROOF_RTL     ?= rtl
+PROOF_HARNESS ?=
+PROOF_LANES   ?=
+PROOFS        := 1 3 22 25 95
+CONTROLS      := ingress gather sort
+PROOF_INPUTS  := $(wildcard $(PROOF_RTL)/*.sv) models/ICGx1_ASAP7_75t_L.sv $(wildcard formal/*.sv) formal/state_pairs.py \
+                 formal/proofs.mk $(if $(PROOF_HARNESS),$(wildcard $(PROOF_HARNESS)/*))
 
 # Mutants 1, 22 and 95 are proved by induction over the state pairs, 3 by PDR on the miter alone
 proof_sby_1   := proof1.sby
@@ -33,6 +38,10 @@ proof_budget_25 ?= 3600
 control_sby_ingress := mutant3.sby
 control_sby_gather  := gather_miter.sby
 control_sby_sort    := sort_miter.sby
+control_sby_beat_data    := gather_miter.sby
+control_patch_beat_data  := formal/lanes2/control_beat_data.patch
+control_breaks_beat_data := outputs_equal
+control_breaks = $(or $(control_breaks_$*),outputs_equal\|macros_equal)
 INDUCTION_CONTROLS       := gather sort batches busy
 induction_sby_gather     := proof22.sby
 induction_sby_sort       := proof95.sby
@@ -44,14 +53,19 @@ induction_sby_busy       := proof25.sby
 induction_patch_busy     := control_park.patch
 induction_in_place_busy  := yes
 
-# Stage a run: the frozen RTL, the mutated unit renamed to <unit>_mutant, the harnesses and the job
+# Stage a run: the RTL of PROOF_RTL, the mutated unit renamed to <unit>_mutant, the harnesses and the job. The
+# harnesses and jobs in PROOF_HARNESS replace those of the same name, and PROOF_LANES, if set, must be the
+# staged package's LANES.
 define stage_proof
 rm -rf $(1) && mkdir -p $(1)/src $(1)/patched
-cp -r rtl $(1)/patched/ && patch -s -p1 -d $(1)/patched < $(2)
+cp -r $(PROOF_RTL) $(1)/patched/ && patch -s -p1 -d $(1)/patched < $(2)
 unit=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(2)) && test -n "$$unit" && \
   sed -E "s/^module $$unit\b/module $${unit}_mutant/" $(1)/patched/rtl/$$unit.sv > $(1)/src/$${unit}_mutant.sv && \
   grep -q "^module $${unit}_mutant\b" $(1)/src/$${unit}_mutant.sv
-cp rtl/*.sv models/ICGx1_ASAP7_75t_L.sv formal/*.sv formal/state_pairs.py formal/$(3) $(1)/src/
+cp $(PROOF_RTL)/*.sv models/ICGx1_ASAP7_75t_L.sv formal/*.sv formal/state_pairs.py formal/$(3) $(1)/src/
+$(if $(PROOF_HARNESS),cp $(PROOF_HARNESS)/*.sv $(PROOF_HARNESS)/*.sby $(1)/src/)
+$(if $(PROOF_LANES),grep -q '^ *localparam int LANES = $(PROOF_LANES);' $(1)/src/egc_config_pkg.sv || \
+  { echo "$(1): the staged package does not set LANES = $(PROOF_LANES)"; exit 1; })
 endef
 
 run_sby = status=0 && { (cd $(1)/src && timeout $(or $(4),$(PROOF_BUDGET)) sby -f $(2) $(3) -d ../run > ../sby.log 2>&1) || \
@@ -77,10 +91,10 @@ $(PROOF_DIR)/mutant%.passed: formal/patches/%.patch formal/$$(proof_sby_$$*) $(P
 	grep -h 'summary: Elapsed clock time\|DONE' $(PROOF_DIR)/mutant$*/sby.log > $@
 
 # A control passes only when the solver returns a trace that breaks one of the harness's assertions
-$(PROOF_DIR)/control_%.failed: formal/patches/control_%.patch $(PROOF_INPUTS)
+$(PROOF_DIR)/control_%.failed: $$(or $$(control_patch_$$*),formal/patches/control_$$*.patch) $(PROOF_INPUTS)
 	$(call stage_proof,$(PROOF_DIR)/control_$*,$<,$(control_sby_$*))
 	$(call run_sby,$(PROOF_DIR)/control_$*,$(control_sby_$*)); tail -n 4 $(PROOF_DIR)/control_$*/sby.log; \
-	  test $$status -eq 2 && grep -q 'failed assertion .*\.\(outputs_equal\|macros_equal\)' $(PROOF_DIR)/control_$*/sby.log
+	  test $$status -eq 2 && grep -q 'failed assertion .*\.\($(control_breaks)\)' $(PROOF_DIR)/control_$*/sby.log
 	grep -h 'failed assertion\|DONE' $(PROOF_DIR)/control_$*/sby.log > $@
 
 # An induction control runs the proof's harness, state pairs included, as a bounded check from reset of 15
@@ -100,6 +114,20 @@ proof25-bounded: formal/patches/25.patch $(PROOF_INPUTS)
 	$(call stage_proof,$(PROOF_DIR)/bounded25,$<,proof25.sby)
 	$(call run_sby,$(PROOF_DIR)/bounded25,proof25.sby,control); tail -n 4 $(PROOF_DIR)/bounded25/sby.log; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/bounded25/sby.log
+
+# Release 1.6, the two-lane derivative, on its own copy of the RTL at LANES = 2. Its draw numbers the five
+# survivors 1, 4, 24, 28 and 95, which are mutants 1, 3, 22, 25 and 95 here. The gather is built at the package's
+# LANES in formal/lanes2, which holds the miter and job of mutant 22, the harness and job of mutant 25, and a
+# control that flips beat_data. Job 25 takes close to an hour at two lanes, so it gets the default budget and
+# starts first.
+LANES2_PROOF_ARGS := PROOF_DIR=build/proofs_lanes2 PROOF_RTL=build/eco_lanes2/src/rtl PROOF_HARNESS=formal/lanes2 \
+                     PROOF_LANES=2 PROOFS="25 1 3 22 95" CONTROLS="ingress gather sort beat_data" \
+                     proof_budget_25=$(PROOF_BUDGET)
+
+.PHONY: lanes2-proofs lanes2-proof-controls lanes2-proof25-bounded
+lanes2-proofs lanes2-proof-controls lanes2-proof25-bounded: lanes2-%:
+	$(MAKE) eco-source VARIANT=lanes2 ECO=lanes2
+	$(MAKE) $(LANES2_PROOF_ARGS) $*
 
 # Register block counters, and STATUS bit 2 of release 1.4, on the release copies from any start state
 #   make regs-proof ECO=nonfinite   release 1.3, the frozen RTL with the NONFINITE change

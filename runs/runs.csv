@@ -35,3 +35,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 034,releases 1.4 and 1.5,Liberty table point timed flat,45763,7584,52.5,36.2,0.0,10.8,not routed anew,not run,"the 190 ps between release 1.4's and 1.5's models paired two table points; at 92 fF and at no load both models within 0.75 ps of flat timing; scripts/liberty_diff.py now compares at the same slew and port load: 95 tables at SS and 85 at FF beyond 5 ps, was 14 and 21"
 035,full RTL with three ECO patches at LANES = 2,two-lane derivative signed off,40600,6926,51.8,43.5,0.0,10.2,0 gcell edges over the adjusted capacity,0,"VARIANT=lanes2 on its own 195.912 x 163.89 um die (32,108 um2); SIGNOFF PASS, 29 checks, record written; IR 1.40% VDD, 1.36% VSS; file peak bin 67.3% after the gated tree roots were made BUFx8 (70.5% before); every output on its own driver; 46 spare groups; power 52.34 mW at 1,023 cycles a batch, 53.03 mW against release 1.5's 53.57 mW at one lookup every 8 cycles; run 004's -11.8 ps path reads +36.0 ps at placement"
 037,full RTL with three ECO patches at LANES = 2,release 1.6 from a clean checkout,40600,6926,51.8,43.5,0.0,10.2,0 gcell edges over the adjusted capacity,0,"make release VARIANT=lanes2 at cdeb162 with an empty build folder and HOME, 13 min 37 s; SIGNOFF PASS at the release bars, 29 checks (lock not applicable outside the work tree); all 23 recorded figures equal to run 035; final DEF f6a82485 and GDS 409acf47 equal to the work tree's; releases 1.0 to 1.5 rebuilt byte for byte in a second clone in 7 min 26 s; CI 51 of 51 in 8 min 45 s"
+036,LANES = 2 copy,mutant proofs of the derivative,,,,,,,,,"make lanes2-proofs: the five survivors of the derivative's draw (1, 4, 24, 28, 95) proved equivalent at LANES = 2 in 51 min 42 s, the gather's jobs with harnesses built at the package's LANES (formal/lanes2); make lanes2-proof-controls: all eight controls fail as they must, a beat_data flip with beat_valid set among them; mutant 24's proof compares beat_data only with beat_valid, which rests on reading the consumers"
