@@ -1092,6 +1092,14 @@ fixed-rate run passes on both builds, and release 1.5 takes every lookup at that
 cycles a batch. The power comparison reads it on both layouts (integration notes, Two-lane
 derivative).
 
+Coverage is 100% of lines and branches, and the mutant draw on the copy leaves the same five
+survivors as the frozen draw (26 of 30 and 19 of 20 caught, numbered 1, 4, 24, 28 and 95). ``make
+lanes2-proofs`` proves all five equivalent on the copy. The gather's two jobs need harnesses built
+at the package's LANES (``formal/lanes2``), and at LANES = 2 mutant 24 reaches bit 0 of the read
+beat, so its job compares ``beat_data`` only while ``beat_valid`` is high. That rests on the
+consumers loading ``beat_data`` only with ``beat_valid`` or in reset, which was read from the RTL
+and not proved (run 036).
+
 Sizes and margins
 =================
 

@@ -462,3 +462,5 @@ Other targets:
 | `make lanes2-sim` | the frozen testbench built at LANES = 2 on the frozen RTL, outside CI since the derivative's bench covers it |
 | `make liberty-compare-point`, `make liberty-diff-fault` | one table point of the models timed flat (run 034), and the comparison of two models seen failing |
 | `make proofs`, `make proof-controls`, `make proof25-bounded` | equivalence proofs of the surviving mutants, the controls that show each harness can fail, and the bounded check of the mutant 25 job (runs 015 to 017) |
+| `make lanes2-proofs`, `make lanes2-proof-controls` | the same proofs and controls on the derivative's copy at LANES = 2 (run 036) |
+| `make rate-power VARIANT=lanes2` | power and energy a batch of the derivative and release 1.5 at one lookup every 8 cycles |
