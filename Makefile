@@ -61,8 +61,27 @@ else ifeq ($(VARIANT),lanes2)
   BASE_ECO       := lanes2
   OWN_PORT_DRIVERS := yes
   PIN_SCALE_FROM := views/spare_ports/egc.lef
+else ifeq ($(VARIANT),grade1200_spare)
+  BUILD          := build/grade1200_spare/flow
+  PICTURE        := runs/egc_layout_grade1200_spare.png
+  SETTING_FILES  := flow/settings.tcl flow/settings_derivative.tcl flow/settings_spare.tcl flow/settings_grade1200.tcl flow/settings_grade1200_spare.tcl
+  SIGNOFF_CONFIG := signoff/egc_grade1200_spare.toml
+  SIGNOFF_DIR    := build/grade1200_spare/signoff
+  HANDOFF_DIR    := build/grade1200_spare/handoff
+  LAYOUT_VTS     := L SL R
+  FUNC_SDC       := constraints/egc_func_grade1200.sdc
+  SHIFT_SDC      := constraints/egc_shift_grade1200.sdc
+  DESIGN_FILE    := design_grade1200.json
+  PIN_REFERENCE  := views/grade1200/egc.lef
+  BASE_ECO       := ports
+  OWN_PORT_DRIVERS := yes
+  TOP_SDC_SUFFIX := _grade1200
+  SRAM_TAPS      := yes
+  HOLD_RESTORE   := yes
+  STRAP_WIDTHS   := M5 0.216 M6 0.416
+  IR_SHARE_PCT   := 1.67
 else
-  $(error VARIANT is freeze, derivative, grade1200, spare or lanes2, not $(VARIANT))
+  $(error VARIANT is freeze, derivative, grade1200, spare, lanes2 or grade1200_spare, not $(VARIANT))
 endif
 
 # An ECO made on a layout of an earlier ECO's function stacks its patches on that ECO's, and so
@@ -157,11 +176,29 @@ DETAIL_KEY    := $(call content_key,flow/place_detail.tcl $(COMMON),$(STITCH_KEY
 EARLY_KEY     := $(call content_key,flow/write_early_def.tcl $(COMMON),$(DETAIL_KEY))
 CTS_KEY       := $(call content_key,flow/cts.tcl $(COMMON) $(CTS_HOOK),$(DETAIL_KEY))
 ORDER_KEY     := $(call content_key,flow/scan_order.tcl $(COMMON),$(CTS_KEY))
-REPAIR_KEY    := $(call content_key,flow/repair_timing.tcl $(CORNERS),$(ORDER_KEY) $(FAST_LIB_FILES))
+# Where the settings choose the SRAM clock taps on global routes, that stage comes before repair
+ifneq ($(SRAM_TAPS),)
+  TAPS_KEY    := $(call content_key,flow/sram_taps.tcl $(CORNERS),$(ORDER_KEY))
+  REPAIR_FROM_KEY := $(TAPS_KEY)
+else
+  REPAIR_FROM_KEY := $(ORDER_KEY)
+endif
+REPAIR_KEY    := $(call content_key,flow/repair_timing.tcl $(CORNERS),$(REPAIR_FROM_KEY) $(FAST_LIB_FILES))
 GROUTE_KEY    := $(call content_key,flow/route_global.tcl $(CORNERS),$(REPAIR_KEY))
 DROUTE_KEY    := $(call content_key,flow/route_detail.tcl $(CORNERS),$(GROUTE_KEY))
 ECO_KEY       := $(call content_key,flow/eco.tcl $(CORNERS),$(DROUTE_KEY) $(RC_RULES))
-RECOVER_KEY   := $(call content_key,flow/vt_recovery.tcl $(CORNERS),$(ECO_KEY))
+# Where the settings trim hold cells to a floor, rounds of the routed check follow the ECO
+RESTORE_ROUNDS := 1 2 3 4 5 6
+ifneq ($(HOLD_RESTORE),)
+  TRIM_KEY    := $(call content_key,flow/hold_trim.tcl $(CORNERS),$(ECO_KEY))
+  RESTORE_KEY := $(call content_key,flow/hold_restore.tcl $(CORNERS),$(TRIM_KEY) $(RESTORE_ROUNDS))
+  RECOVER_FROM_KEY := $(RESTORE_KEY)
+  RECOVER_FROM_ODB  = $(RESTORE_DIR)/hold_restore.odb
+else
+  RECOVER_FROM_KEY := $(ECO_KEY)
+  RECOVER_FROM_ODB  = $(ECO_DIR)/eco.odb
+endif
+RECOVER_KEY   := $(call content_key,flow/vt_recovery.tcl $(CORNERS),$(RECOVER_FROM_KEY))
 ifeq ($(filter R,$(LAYOUT_VTS)),)
   FILL_FROM_KEY := $(ECO_KEY)
 else
@@ -183,10 +220,13 @@ DETAIL_DIR    := $(BUILD)/place_detail/$(DETAIL_KEY)
 EARLY_DIR     := $(BUILD)/early/$(EARLY_KEY)
 CTS_DIR       := $(BUILD)/cts/$(CTS_KEY)
 ORDER_DIR     := $(BUILD)/scan_order/$(ORDER_KEY)
+TAPS_DIR      := $(BUILD)/sram_taps/$(TAPS_KEY)
 REPAIR_DIR    := $(BUILD)/repair_timing/$(REPAIR_KEY)
 GROUTE_DIR    := $(BUILD)/route_global/$(GROUTE_KEY)
 DROUTE_DIR    := $(BUILD)/route_detail/$(DROUTE_KEY)
 ECO_DIR       := $(BUILD)/eco/$(ECO_KEY)
+TRIM_DIR      := $(BUILD)/hold_trim/$(TRIM_KEY)
+RESTORE_DIR   := $(BUILD)/hold_restore/$(RESTORE_KEY)
 RECOVER_DIR   := $(BUILD)/vt_recovery/$(RECOVER_KEY)
 FILL_DIR      := $(BUILD)/fill/$(FILL_KEY)
 FINAL_DIR     := $(BUILD)/final/$(FINAL_KEY)
@@ -210,7 +250,7 @@ export FLOW_SDC := $(ROOT)/$(FUNC_SDC)
 export SHIFT_SDC_FILE := $(ROOT)/$(SHIFT_SDC)
 
 .PHONY: synth floorplan scan_swap pdn place_global spare_cells scan_stitch place early equiv checks lanes2-sim clean keys
-.PHONY: cts scan_order repair_timing route_global route eco vt_recovery fill final gds views picture signoff signoff-quick
+.PHONY: cts scan_order sram_taps repair_timing route_global route eco hold_trim hold_restore vt_recovery fill final gds views picture signoff signoff-quick
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
@@ -223,9 +263,12 @@ place: $(PLACED)
 cts: $(CTS_DIR)/cts.odb
 scan_order: $(ORDER_DIR)/scan_order.odb
 repair_timing: $(REPAIR_DIR)/repair_timing.odb
+sram_taps: $(TAPS_DIR)/sram_taps.odb
 route_global: $(GROUTE_DIR)/route_global.odb
 route: $(DROUTE_DIR)/route_detail.odb
 eco: $(ECO_DIR)/eco.odb
+hold_trim: $(TRIM_DIR)/hold_trim.odb
+hold_restore: $(RESTORE_DIR)/hold_restore.odb
 vt_recovery: $(RECOVER_DIR)/vt_recovery.odb
 fill: $(FILL_DIR)/fill.odb
 final: $(FINAL_DIR)/final.odb
@@ -280,7 +323,12 @@ $(eval $(call layout_stage,place_detail,$(DETAIL_DIR),$(STITCH_DIR)/scan_stitch.
 $(eval $(call layout_stage,write_early_def,$(EARLY_DIR),$(PLACED)))
 $(eval $(call layout_stage,cts,$(CTS_DIR),$(PLACED)))
 $(eval $(call layout_stage,scan_order,$(ORDER_DIR),$(CTS_DIR)/cts.odb))
+ifneq ($(SRAM_TAPS),)
+$(eval $(call layout_stage,sram_taps,$(TAPS_DIR),$(ORDER_DIR)/scan_order.odb))
+$(eval $(call layout_stage,repair_timing,$(REPAIR_DIR),$(TAPS_DIR)/sram_taps.odb))
+else
 $(eval $(call layout_stage,repair_timing,$(REPAIR_DIR),$(ORDER_DIR)/scan_order.odb))
+endif
 $(eval $(call layout_stage,route_global,$(GROUTE_DIR),$(REPAIR_DIR)/repair_timing.odb))
 $(eval $(call layout_stage,route_detail,$(DROUTE_DIR),$(GROUTE_DIR)/route_global.odb))
 $(eval $(call layout_stage,eco,$(ECO_DIR),$(DROUTE_DIR)/route_detail.odb))
@@ -288,13 +336,35 @@ $(eval $(call layout_stage,eco,$(ECO_DIR),$(DROUTE_DIR)/route_detail.odb))
 ifeq ($(filter R,$(LAYOUT_VTS)),)
 $(eval $(call layout_stage,fill,$(FILL_DIR),$(ECO_DIR)/eco.odb))
 else
-$(eval $(call layout_stage,vt_recovery,$(RECOVER_DIR),$(ECO_DIR)/eco.odb))
+$(eval $(call layout_stage,vt_recovery,$(RECOVER_DIR),$(RECOVER_FROM_ODB)))
 $(eval $(call layout_stage,fill,$(FILL_DIR),$(RECOVER_DIR)/vt_recovery.odb))
 endif
 $(eval $(call layout_stage,final,$(FINAL_DIR),$(FILL_DIR)/fill.odb))
 
+# The routed hold trim, then rounds of its check, each a session on the last round's database
+# and wires, until one finds no endpoint under the floor that a cell taken out would mend
+ifneq ($(HOLD_RESTORE),)
+$(eval $(call layout_stage,hold_trim,$(TRIM_DIR),$(ECO_DIR)/eco.odb))
+
+$(RESTORE_DIR)/hold_restore.odb: $(TRIM_DIR)/hold_trim.odb flow/hold_restore.tcl
+	rm -rf $(RESTORE_DIR).tmp && mkdir -p $(RESTORE_DIR).tmp
+	database=$(ROOT)/$(TRIM_DIR)/hold_trim.odb; wires=$(ROOT)/$(TRIM_DIR)/eco.spef; \
+	for round in $(RESTORE_ROUNDS); do \
+	  folder=$(RESTORE_DIR).tmp/round_$$round; mkdir -p $$folder; \
+	  STAGE_IN=$$database STAGE_OUT=$(ROOT)/$$folder RESTORE_SPEF=$$wires HOLD_TRIMMED=$(ROOT)/$(TRIM_DIR)/hold_trimmed.tsv \
+	    $(call run_layout,flow/hold_restore.tcl,$$folder/hold_restore.log) > /dev/null || { tail -30 $$folder/hold_restore.log; exit 1; }; \
+	  $(call check_stage_log,$$folder/hold_restore.log); \
+	  if [ -e $$folder/settled ]; then break; fi; \
+	  database=$(ROOT)/$$folder/hold_restore.odb; wires=$(ROOT)/$$folder/eco.spef; \
+	done; \
+	test -e $$folder/settled || { echo "hold restore: still putting cells back after round $$round"; exit 1; }; \
+	cp $$database $(RESTORE_DIR).tmp/hold_restore.odb; cp $$wires $(RESTORE_DIR).tmp/eco.spef
+	rm -rf $(RESTORE_DIR) && mv $(RESTORE_DIR).tmp $(RESTORE_DIR)
+	ln -sfn $(RESTORE_KEY) $(BUILD)/hold_restore/latest
+endif
+
 # The routers run on 8 threads, every other stage on 4
-$(GROUTE_DIR)/route_global.odb $(DROUTE_DIR)/route_detail.odb $(ECO_DIR)/eco.odb: private THREADS := 8
+$(GROUTE_DIR)/route_global.odb $(DROUTE_DIR)/route_detail.odb $(ECO_DIR)/eco.odb $(TRIM_DIR)/hold_trim.odb $(RESTORE_DIR)/hold_restore.odb: private THREADS := 8
 
 # GDS merge of the final DEF with the cells' layouts, by KLayout
 $(GDS): $(FINAL_DIR)/final.odb flow/gds.py
@@ -345,6 +415,7 @@ signoff: checks $(GDS) $(VIEWS_DIR)/views.done $(PICTURE) $(SPARE_PICTURE) hando
 	$(MAKE) scan-sim xstate-sim NETLIST=$(FINAL_DIR)/egc.v SCAN_RECORD=$(ORDER_DIR)/chains.txt NETSIM_DIR=$(BUILD)/netsim_final \
 	  $(if $(BASE_ECO),XSTATE_OPTIONS="--testbench $(BASE_SOURCE)/tests/netlist/xstate_tb.sv")
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full
+	$(if $(IR_SHARE_PCT),python3 scripts/ir_share_check.py $(SIGNOFF_DIR)/full/report.json --most $(IR_SHARE_PCT))
 
 # Timing and electrical checks alone, between layouts
 signoff-quick: $(FINAL_DIR)/final.odb
@@ -361,6 +432,7 @@ SIGNOFF_TIMING ?= $(SIGNOFF_DIR)/full/timing
 CORRELATION_DIR := $(BUILD)/correlation
 CORRELATION_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 CORRELATION_PATHS ?=
+export CORRELATION_COUNT ?= 100
 corner_libs_SS := $(LIB_FILES)
 corner_libs_TT := $(TYPICAL_LIB_FILES)
 corner_libs_FF := $(FAST_LIB_FILES)
@@ -414,27 +486,37 @@ equiv: $(PLACED)
 
 # Own checks on the placed layout
 checks: $(EARLY_DIR)/write_early_def.odb
-	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/floorplan_check.tcl,$(DETAIL_DIR)/floorplan_check.log)
+	CHECK_DB=$(ROOT)/$(PLACED) $(if $(STRAP_WIDTHS),CHECK_STRAPS="$(STRAP_WIDTHS)") \
+	  $(call run_layout,scripts/floorplan_check.tcl,$(DETAIL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(PLACED) $(call run_layout,scripts/regfile_report.tcl,$(DETAIL_DIR)/regfile_report.log)
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(EARLY_DEF)
 
-# The derivative's synthesis must read the package of its own copy, at LANES = 2, and build two
-# lanes a pipe; the check must fail on the spare base's synthesis, which has four
+# A variant's synthesis must read the package of its own copy and build its lanes a pipe: two on
+# the derivative, four on the grade at release 1.5's function. The check must fail on the other
+# width's synthesis: the spare base's for the derivative, the derivative's for the grade.
+LANES_lanes2 := 2
+LANES_grade1200_spare := 4
+LANES_FAULT_lanes2 := spare
+LANES_FAULT_grade1200_spare := lanes2
+LANES_FAULT_ECO_lanes2 := nonfinite
+LANES_FAULT_ECO_grade1200_spare := lanes2
+LANES_FAULT_WIDTH_lanes2 := 4
+LANES_FAULT_WIDTH_grade1200_spare := 2
 .PHONY: lanes-check lanes-check-fault
 lanes-check: $(NETLIST)
-	test "$(VARIANT)" = lanes2
-	python3 scripts/lanes_check.py --rtl-files $(SYNTH_DIR)/rtl_files.txt --netlist $(NETLIST) --lanes 2 --source $(BASE_SOURCE)
+	test -n "$(LANES_$(VARIANT))"
+	python3 scripts/lanes_check.py --rtl-files $(SYNTH_DIR)/rtl_files.txt --netlist $(NETLIST) --lanes $(LANES_$(VARIANT)) --source $(BASE_SOURCE)
 
 lanes-check-fault:
-	test "$(VARIANT)" = lanes2
-	$(MAKE) synth VARIANT=spare
-	spare_synth=$$($(MAKE) -s keys VARIANT=spare | awk '$$1 == "synth" { print $$2 }'); \
-	echo $(subst $(BASE_SOURCE),build/eco_nonfinite/src,$(SYNTH_RTL_FILES)) | tr ' ' '\n' > $(BUILD)/lanes_fault_files.txt; \
-	if python3 scripts/lanes_check.py --rtl-files $(BUILD)/lanes_fault_files.txt --netlist $$spare_synth/egc.v --lanes 2 \
-	  --source $(BASE_SOURCE) > $(BUILD)/lanes_fault.log; then echo "the lanes check passed the spare base's synthesis"; exit 1; fi
-	grep -q "sets LANES = 4" $(BUILD)/lanes_fault.log
-	grep -q "u_pipe0 has lanes \[0, 1, 2, 3\]" $(BUILD)/lanes_fault.log
-	echo "lanes-check-fault: the lanes check failed on the spare base's package and netlist, as it must"
+	test -n "$(LANES_$(VARIANT))"
+	$(MAKE) synth VARIANT=$(LANES_FAULT_$(VARIANT))
+	other_synth=$$($(MAKE) -s keys VARIANT=$(LANES_FAULT_$(VARIANT)) | awk '$$1 == "synth" { print $$2 }'); \
+	echo $(subst $(BASE_SOURCE),build/eco_$(LANES_FAULT_ECO_$(VARIANT))/src,$(SYNTH_RTL_FILES)) | tr ' ' '\n' > $(BUILD)/lanes_fault_files.txt; \
+	if python3 scripts/lanes_check.py --rtl-files $(BUILD)/lanes_fault_files.txt --netlist $$other_synth/egc.v --lanes $(LANES_$(VARIANT)) \
+	  --source $(BASE_SOURCE) > $(BUILD)/lanes_fault.log; then echo "the lanes check passed the $(LANES_FAULT_$(VARIANT)) synthesis"; exit 1; fi
+	grep -q "sets LANES = $(LANES_FAULT_WIDTH_$(VARIANT))" $(BUILD)/lanes_fault.log
+	grep -q "u_pipe0 has lanes \[0, 1$(if $(filter 4,$(LANES_FAULT_WIDTH_$(VARIANT))),$(comma) 2$(comma) 3)\]" $(BUILD)/lanes_fault.log
+	echo "lanes-check-fault: the lanes check failed on the $(LANES_FAULT_$(VARIANT)) synthesis's package and netlist, as it must"
 
 # Cell kinds of the register block's synthesized logic against those of a spare group
 .PHONY: spare-mix
@@ -453,6 +535,33 @@ spare-check-fault: $(EARLY_DIR)/write_early_def.odb
 	grep -q "^FAIL  unused spare gates have inputs on their group's ties (1 not)" $(BUILD)/spare_fault_check.log
 	grep -q "^FAIL  spare gates and ties are dont_touch (1 not" $(BUILD)/spare_fault_check.log
 	echo "spare-check-fault: the spare rules failed on the moved, the rewired and the loose gate, as they must"
+
+# The strap widths of the checks must fail on the spare base, whose grid is release 1.1's
+.PHONY: strap-check-fault
+strap-check-fault:
+	test -n "$(STRAP_WIDTHS)"
+	$(MAKE) place VARIANT=spare
+	spare_place=$$($(MAKE) -s keys VARIANT=spare | awk '$$1 == "place" { print $$2 }'); \
+	if CHECK_DB=$(ROOT)/$$spare_place/place_detail.odb CHECK_STRAPS="$(STRAP_WIDTHS)" \
+	  $(call run_layout,scripts/floorplan_check.tcl,$(BUILD)/strap_fault.log) > /dev/null; then \
+	  echo "the placed-design check passed the spare base's grid"; exit 1; fi
+	grep "^FAIL  M5 straps 0.216 um wide (33 straps, 33 of other widths 0.12)" $(BUILD)/strap_fault.log
+	grep "^FAIL  M6 straps 0.416 um wide (60 straps, 60 of other widths 0.288)" $(BUILD)/strap_fault.log
+	echo "strap-check-fault: the strap widths failed on release 1.1's grid, as they must"
+
+# The share check must fail on release 1.1's grid at 833 ps (run 023, 1.71% on VDD) and on a
+# drop that it cannot read
+.PHONY: ir-share-fault
+ir-share-fault:
+	test -n "$(IR_SHARE_PCT)"
+	mkdir -p build/ir_share
+	for case in over unread; do \
+	  if python3 scripts/ir_share_check.py tests/cases/ir_share_$$case.json --most $(IR_SHARE_PCT) > build/ir_share/$$case.log 2>&1; then \
+	    echo "the share check passed tests/cases/ir_share_$$case.json"; exit 1; fi; \
+	done
+	grep -q "FAIL: VDD over the block's share of $(IR_SHARE_PCT)%" build/ir_share/over.log
+	grep -q "FAIL: cannot read the drop of drop/VDD" build/ir_share/unread.log
+	echo "ir-share-fault: the share check failed on the drop over the share and on the unread one, as it must"
 
 # Own checks on the final layout, with the accumulator file timed on its extracted wires
 .PHONY: final-checks
@@ -967,8 +1076,9 @@ release:
 endif
 
 # Reach of the spare cells still free, from every register of the spare base, of a metal
-# revision on it or of the two-lane derivative; the spares that the revisions took are listed as a cross-check of the DEF
-ifneq ($(filter spare lanes2,$(VARIANT)),)
+# revision on it, of the two-lane derivative or of the grade at release 1.5's function; the spares that
+# the revisions took are listed as a cross-check of the DEF
+ifneq ($(filter spare lanes2 grade1200_spare,$(VARIANT)),)
 SPARE_REACH_DEF  := $(if $(ECO),$(ECO_FINAL_DEF),$(FINAL_DEF))
 SPARE_REACH_USED := $(if $(ECO),$(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt)
 SPARE_REACH_DIR  := $(if $(ECO),$(ECO_BUILD),$(BUILD))/spare_reach

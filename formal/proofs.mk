@@ -4,7 +4,7 @@
 #   make proof25-bounded   every assertion of the job for mutant 25, 15 cycles from reset (about 2 minutes)
 #   make proof-controls    the controls alone (under a minute)
 # The same jobs run on the two-lane derivative's copy with make lanes2-proofs, lanes2-proof-controls and
-# lanes2-proof25-bounded (below).
+# lanes2-proof25-bounded, and on release 1.5's stacked copy with make ports-proofs (below).
 
 PROOF_DIR     ?= build/proofs
 PROOF_BUDGET  ?= 7200
@@ -128,6 +128,16 @@ LANES2_PROOF_ARGS := PROOF_DIR=build/proofs_lanes2 PROOF_RTL=build/eco_lanes2/sr
 lanes2-proofs lanes2-proof-controls lanes2-proof25-bounded: lanes2-%:
 	$(MAKE) eco-source VARIANT=lanes2 ECO=lanes2
 	$(MAKE) $(LANES2_PROOF_ARGS) $*
+
+# Release 1.5's stacked copy, which release 1.7 synthesizes at 833 ps. Its draw numbers the survivors 1, 4, 22, 25
+# and 95, which are mutants 1, 3, 22, 25 and 95 here.
+PORTS_PROOF_ARGS := PROOF_DIR=build/proofs_ports PROOF_RTL=build/eco_ports/src/rtl PROOFS="25 1 3 22 95" \
+                    proof_budget_25=$(PROOF_BUDGET)
+
+.PHONY: ports-proofs ports-proof-controls
+ports-proofs ports-proof-controls: ports-%:
+	$(MAKE) eco-source VARIANT=derivative ECO=ports
+	$(MAKE) $(PORTS_PROOF_ARGS) $*
 
 # Register block counters, and STATUS bit 2 of release 1.4, on the release copies from any start state
 #   make regs-proof ECO=nonfinite   release 1.3, the frozen RTL with the NONFINITE change

@@ -101,20 +101,39 @@ lanes2() {
   step unit_sims_lanes2 make unit-sims VARIANT=lanes2 ECO=lanes2
 }
 
+# Release 1.7: the grade at release 1.5's function, its bench on the stacked copy at 833 ps with
+# coverage and mutants, and release 1.2's outline placed and held to the floorplan, grid, scan
+# and spare rules
+grade1200_spare() {
+  group=grade1200_spare
+  step grade_spare_function signoff run signoff/egc_grade1200_spare.toml --only design,bench,coverage,mutants --out build/ci/signoff_grade_spare_function
+  step grade_spare_place make place VARIANT=grade1200_spare
+  step grade_spare_package make lanes-check VARIANT=grade1200_spare
+  step grade_spare_checks make checks VARIANT=grade1200_spare
+  step grade_spare_spare_check_fault make spare-check-fault VARIANT=grade1200_spare
+  step grade_spare_ir_share_fault make ir-share-fault VARIANT=grade1200_spare
+  step grade_spare_equiv make equiv VARIANT=grade1200_spare
+  step grade_spare_early make early VARIANT=grade1200_spare
+}
+
 frozen &
 nonfinite &
 spare &
 ports &
 lanes2 &
+grade1200_spare &
 wait
 
-# The package check's fault run synthesizes the spare base, so it waits for the spare group
+# The fault runs of the package and strap checks read another variant's synthesis or placement,
+# which the groups above build, so they wait for them
 group=last
 step lanes2_package_fault make lanes-check-fault VARIANT=lanes2
+step grade_spare_package_fault make lanes-check-fault VARIANT=grade1200_spare
+step grade_spare_strap_fault make strap-check-fault VARIANT=grade1200_spare
 
 passed=0
 failed=0
-for group in sources frozen nonfinite spare ports lanes2 last; do
+for group in sources frozen nonfinite spare ports lanes2 grade1200_spare last; do
   while read -r name; do
     read -r verdict seconds < "build/ci/$name.status"
     echo "== $name ($group, ${seconds} s)"

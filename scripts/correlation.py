@@ -5,11 +5,15 @@
   correlation.py compare TIMING_DIR OUT RUNS  the flow's slack at those endpoints against them
 
 A run is MODE_CORNER (func_SS). The comparison fails when an endpoint differs by more than the
-bound, when one has no figure, or when a file is missing.
+bound, when one has no figure, or when a file is missing. CORRELATION_COUNT in the environment
+sets how many of the worst endpoints are taken, or "all"; the endpoints beyond the bound are
+listed in OUT/RUN_CHECK.over.
 """
+import os
 import sys
 
-COUNT = 100
+COUNT_SETTING = os.environ.get("CORRELATION_COUNT", "100")
+COUNT = None if COUNT_SETTING == "all" else int(COUNT_SETTING)
 BOUND_PS = 10.0
 SIDES = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
 
@@ -70,12 +74,17 @@ def compare(timing_dir, out_dir, runs):
             diffs = [flow[side][end] - slack for end, slack in ends]
             largest = max(diffs, key=abs)
             over = [end for (end, _), diff in zip(ends, diffs) if abs(diff) > BOUND_PS]
+            with open(f"{out_dir}/{run}_{check}.over", "w") as listing:
+                for (end, slack), diff in zip(ends, diffs):
+                    if abs(diff) > BOUND_PS:
+                        listing.write(f"{end}\t{slack:.1f}\t{flow[side][end]:.1f}\t{diff:+.1f}\n")
             ports = [end for end in over if "/" not in end]
             failed |= len(over) > 0
             flow_worst = min(flow[side][end] for end, _ in ends)
             print(f"{run:<10} {check:<6} {len(ends):>4} {flow_worst:>11.1f} {ends[0][1]:>15.1f} "
                   f"{sum(diffs) / len(diffs):>10.1f} {largest:>13.1f} {len(over):>10} {len(ports):>13}")
-    print("CORRELATION " + ("MISSED" if failed else "MET") + f" (bound {BOUND_PS:.0f} ps on the {COUNT} worst endpoints)")
+    scope = "every endpoint" if COUNT is None else f"the {COUNT} worst endpoints"
+    print("CORRELATION " + ("MISSED" if failed else "MET") + f" (bound {BOUND_PS:.0f} ps on {scope})")
     return 1 if failed else 0
 
 

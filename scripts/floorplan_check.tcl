@@ -178,6 +178,38 @@ foreach net [$block getNets] {
 }
 result [expr {$grid_inside == 0}] "power grid leaves the keep-out on $keepout_layers ($grid_inside shapes)"
 
+# Grid straps, where the build names their widths. The core's straps run over 60% of the core or
+# more, and the macros' own straps are shorter.
+if {[info exists ::env(CHECK_STRAPS)]} {
+  set long [expr {0.6 * min($core_x2 - $core_x1, $core_y2 - $core_y1)}]
+  foreach {layer_name width} $::env(CHECK_STRAPS) {
+    set straps 0
+    set others {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          set across [um [expr {min([$shape getDX], [$shape getDY])}]]
+          if {[um [expr {max([$shape getDX], [$shape getDY])}]] < $long} {
+            continue
+          }
+          incr straps
+          if {abs($across - $width) > 1e-3} {
+            lappend others $across
+          }
+        }
+      }
+    }
+    result [expr {$straps > 0 && [llength $others] == 0}] \
+      "$layer_name straps $width um wide ($straps straps, [llength $others] of other widths [lsort -unique $others])"
+  }
+}
+
 # Pins by edge, and on allowed layers
 set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
