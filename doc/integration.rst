@@ -128,7 +128,7 @@ Power at workload activity, TT                 57.0 mW, view power and counted m
 View power, whole block                        42.6 mW
 View power, the eight macros                   24.3 mW, 3.0 to 3.1 mW a macro
 Counted macro power                            14.4 mW
-Macros in the 57.0 mW                          38.7 mW
+Macros' share of the 57.0 mW                   between 24.3 and 38.7 mW (estimates)
 Leakage                                        1.08 mW, 1.03 mW of it in the macro views
 =============================================  ==========================================
 
@@ -136,7 +136,9 @@ The view power is what the sign-off's timer finds from the Liberty views at the 
 activity, the macros included. On top of each macro's view the sign-off counts a fixed power
 from the specification's limits, 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro,
 14.4 mW for the eight. The 57.0 mW is the sum of the two. The static drop analysis loads every
-macro with its view power plus its fixed power, so the drop rests on the same 57.0 mW. The macro
+macro with its view power plus its fixed power, so the drop rests on the same 57.0 mW. Since the
+fixed power is added on top of the views' own, the sum may count the SRAMs twice, and their share
+of the block's power lies between their views' 24.3 mW and the sum of 38.7 mW. The macro
 figures come from the SRAMs' typical-only views and from these fixed figures, so the macro power,
 the total and the drop are estimates. The activity comes from the testbench's workload run
 without cell delays, so glitch power is left out.
@@ -439,8 +441,8 @@ Port-register skew, core_clk, SS          20.5 ps over 359 registers
 Slack, func setup SS and hold FF          +46.0 ps and +8.4 ps
 Power at TT on the workload               57.7 mW in run 014, 43.3 mW of view power and
                                           14.4 mW counted for the macros
-Macros                                    38.7 mW, 24.3 mW of view power and the 14.4 mW
-                                          counted
+Macros                                    between 24.3 mW of view power and 38.7 mW with the
+                                          14.4 mW counted on top (estimates)
 Leakage at TT                             1.11 mW, 1.03 mW of it in the macro views
 Scan chains                               reordered by clock leaf within each chain, lengths
                                           1,578, 1,579, 1,577, 1,578 x 4 and 88
@@ -846,22 +848,98 @@ in the accumulator file's bins  3,711      cfg_clk, core_clk  26.2          53.3
 all registers                   10,628     cfg_clk, core_clk  9.2           53.3         7.6           51.7
 ==============================  =========  =================  ============  ===========  ============  ===========
 
+The 1.2 GHz grade at release 1.5's function (release 1.7)
+=========================================================
+
+Release 1.7 is the 1.2 GHz grade's next tape-out: release 1.5's function at 833 ps, laid out anew
+on release 1.2's outline with release 1.2's signal pins and with spare groups
+(``VARIANT=grade1200_spare``). A top that took release 1.2 keeps its floorplan, pin plan, supply
+straps and budgets. The LEF and Liberty views are committed under ``views/grade1200_spare``, and
+``make handoff VARIANT=grade1200_spare`` fills ``build/grade1200_spare/handoff`` with every view,
+the list of spare cells and a manifest. Figures are from run 040.
+
+What changes for a top that took release 1.2
+--------------------------------------------
+
+=======================================  =========================  ===========================
+Item                                     Release 1.2 (run 023)      Release 1.7 (run 040)
+=======================================  =========================  ===========================
+ID                                       0x45474301                 0x45474304
+Registers                                no NONFINITE, STATUS bit   NONFINITE at 0x0024, STATUS
+                                         2 reads 0                  bit 2 ``nonfinite_seen``
+                                                                    (W1C), as release 1.5
+Outline, signal pins, supply pins        198.936 x 166.59 um        unchanged: all 439 signal
+                                                                    pins equal release 1.2's
+                                                                    shape for shape, the same
+                                                                    M7 straps
+Mean clock arrival, core_clk (SS, TT,    285, 214, 174 ps           282, 212, 172 ps
+FF)
+Mean clock arrival, cfg_clk (SS, TT,     119, 86, 67 ps             111, 81, 64 ps
+FF)
+Port-register skew, core_clk, SS         14.3 ps                    9.4 ps
+Setup at SS, func; hold at FF            +30.4 ps; +9.4 ps          +29.3 ps; +5.2 ps
+Hold cells                               1,781                      715
+Power at TT on the workload              65.46 mW                   64.18 mW
+Static drop, VDD and VSS                 1.46%, 1.41%               1.41%, 1.40%
+Spare cells                              none                       45 groups, 675 cells
+=======================================  =========================  ===========================
+
+The mean arrivals stay within 8 ps of release 1.2's, so the top keeps its clock balance. The new
+tree has fewer levels above its leaves and arrived 21 ps (core_clk) and 26 ps (cfg_clk) earlier
+at SS. One buffer stage ahead of each tree's root brings it back, and as a stage common to every
+register it changes no path inside the block.
+
+Hold at FF inside the block is 5.2 ps where release 1.2 had 9.4 ps. The grade's layout kept 607
+hold cells that its routed wires did not need, and release 1.7 keeps only the cells that hold an
+endpoint at 5 ps in the flow. Flat timing in a top can read a block's inner hold a few ps worse
+than the block alone, so a top that times the block flat should check hold at FF with it.
+
+The power per copy falls by 1.3 mW at TT, to 2.05 W for 32 copies. The SRAM figures rest on
+typical-only views and the sign-off adds the counted macro power on top of each SRAM's view, so
+the power and the drop are estimates. The drop stays within the 1.67 points per rail that release
+1.1 and 1.2 take.
+
+The Liberty models are written with the clock tree arcs derated and the reset checks taken at
+ideal clocks (run 039), so a top that bounds the resets with ``-ignore_clock_latency`` reads them
+as flat timing does. Releases 1.0 to 1.6 keep their models (What was not checked).
+
+Spare cells
+-----------
+
+The spare groups follow the spare base, 45 groups of 15 cells (675 cells, 70.2 um2) with none in
+use, listed in the hand-off's ``spare_cells.txt``. The grid lost one group to the accumulator file,
+which covers one grid point more here than on the spare base. The register block keeps at least
+100 ps of setup at SS on every endpoint except the top bits of its counters, which had less before
+the Vt recovery and keep what they had (``lookups[31]`` +36.1 ps, ``lookups[30]`` +41.5 ps,
+``nonfinite[31]`` +50.2 ps, ``rows[31]`` +62.2 ps at the flow's reading). ``make spare-reach
+VARIANT=grade1200_spare`` gives the distance from every register to the nearest free spare.
+
 What was not checked
 ====================
 
 * The Liberty models were compared with flat timing in a small top (runs 019 and 021). Within a
   tolerance of 5 ps they agree on every data port but these, at SS and FF in both modes:
 
-  * The setup checks of ``core_rst_n`` and ``cfg_rst_n`` read 229 and 106 ps optimistic at SS in
-    the model, by the clock tree to their synchronizers. A top that times its resets through the
-    model must add that tree delay to their bound.
+  * The models of releases 1.0 to 1.6 fold the clock tree to each reset synchronizer into the
+    setup arcs of ``core_rst_n`` and ``cfg_rst_n``. A top that bounds the resets as the block
+    does (``set_max_delay -ignore_clock_latency``) reads them optimistic by that tree, 253.7 and
+    104.5 ps at SS and 157.1 and 61.8 ps at FF on release 1.2, and 225.8 and 99.3 ps at SS on
+    release 1.6, and must add that tree delay to their bound (run 039).
   * ``cfg_rdata[13]`` (``out_data[127]`` on release 1.0) is driven through the net of
     ``scan_out[7]`` (``scan_out[6]``), and ``out_ready`` meets ``out_valid``'s net at a gate (Scan).
     The model takes the extremes of the other port's load there and reads up to 286 ps
     pessimistic. The 1.2 GHz grade gives every output a driver of its own, and its models agree
     on every data port.
-  * The models' clock insertion delays carry no derates and differ by 6 to 14 ps from flat
-    timing with its 5% OCV.
+  * The clock insertion delays of the models of releases 1.0 to 1.6 carry no derates and differ
+    by up to 15 ps from flat timing with its 5% OCV.
+  * From release 1.7 both are written as flat timing reads them, and agree within 1 ps on the
+    layouts tried. The tree arcs carry the block's own derates (0.95 early, 1.05 late), so a top
+    with other derates still reads these, and a timer that derates a model's tree arcs would
+    count them twice. The reset arcs hold only with ``-ignore_clock_latency`` on the reset pins.
+    A top that times the resets against its propagated clock reads them about 250 ps (core_clk)
+    and 100 ps (cfg_clk) pessimistic at SS. On release 1.2 ``out_ready`` setup at SS reads
+    6.1 ps optimistic in the model, for a cause in the model writer that was not traced. The
+    models were read by the layout tool's timer only, not by the sign-off's.
 * The abstract has not been used in a top placement or route.
 * No DRC or LVS of a top with the block in it has been run. The block's own DRC covered 72 of
   357 windows, and its LVS traced wiring to cell pins without device extraction.

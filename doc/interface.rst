@@ -199,7 +199,8 @@ Releases 1.0 to 1.2                      0x45474301  0x0024 unmapped (reads 0), 
 Release 1.3, and the spare base of 1.4   0x45474302  NONFINITE at 0x0024, STATUS bit 2 reads
                                                      0 and ignores writes
 Release 1.4 with STATUS bit 2            0x45474303  NONFINITE and STATUS.nonfinite_seen
-Release 1.5                              0x45474304  as release 1.4
+Releases 1.5 to 1.7                      0x45474304  as release 1.4; release 1.6 reads
+                                                     LANES = 2
 =======================================  ==========  =======================================
 
 CONTROL.in_enable allows ``in_ready`` and CONTROL.out_enable allows ``out_valid``. With in_enable at

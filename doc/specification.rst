@@ -1100,6 +1100,78 @@ beat, so its job compares ``beat_data`` only while ``beat_valid`` is high. That 
 consumers loading ``beat_data`` only with ``beat_valid`` or in reset, which was read from the RTL
 and not proved (run 036).
 
+The 1.2 GHz grade at release 1.5's function
+===========================================
+
+Release 1.7 is the next tape-out of the 1.2 GHz grade. It carries release 1.5's function (ID
+0x45474304, NONFINITE, STATUS bit 2, LANES = 4) at 833 ps, laid out anew on release 1.2's outline
+with release 1.2's signal pins and with spare groups, so that the faster product can take a metal
+fix too. Every register and port behaves as on release 1.5, cycle for cycle. Releases 1.0 to 1.6
+are not changed by it.
+
+Sources
+-------
+
+The layout variant ``grade1200_spare`` synthesizes release 1.5's stacked copy
+(``build/eco_ports/src``, the patch sets ``nonfinite``, ``flag`` and ``ports`` on the frozen
+sources) with the grade's constraints, and signs it off with the copy's
+``design_grade1200.json``, which runs the testbench at 833 ps. It has no patch of its own, since
+no timing report asked for one. The synthesis key covers the frozen sources and every patch of
+the stack. ``make lanes-check`` holds the package and the netlist to four lanes a pipe, and fails
+on the two-lane derivative's synthesis.
+
+Layout
+------
+
+The floorplan, macro plan, pin channels, keep-out and grid are release 1.2's, and the signal pins
+are copied from release 1.2's abstract. The settings source the spare base's first and then the
+grade's, so the M5 and M6 straps keep the grade's 0.216 and 0.416 um and the Vt recovery keeps
+the grade's 10 ps floor and 150 ps slew bound. The placed-design check holds the strap widths
+(``STRAP_WIDTHS``), and it fails on the spare base's grid. Every output has a driver of its own,
+and the register block keeps 100 ps of setup at SS, or what it had, for metal fixes.
+
+Spare groups follow the spare base (Spare cells). The grid's points are fixed by the core, and a
+point that falls in one of the accumulator file's bins is left out. On this placement the file
+covers one grid point more than on the spare base, so release 1.7 has 38 grid groups and 45 in
+all (675 cells).
+
+Three stages differ from release 1.2's flow:
+
+* Clock roots. The top balances its clocks against the mean arrival at the block's registers.
+  The new tree has fewer levels above its leaf buffers, and put core_clk 21 ps and cfg_clk 26 ps earlier at
+  SS than release 1.2's. One buffer ahead of each root buffer (BUFx16f on core_clk, BUFx8 on
+  cfg_clk) brings both within 8 ps at every corner. A stage common to every register changes no
+  path inside the block.
+* SRAM clock taps (``flow/sram_taps.tcl``). One clock pin serves every input of a macro, and
+  the macro's 50 ps hold at FF is what most of its hold cells repair. After the tree, each
+  macro's clock buffer is hung in turn from every level of the tree between the leaf nearest its
+  pin and the root, on global routes, and each level is timed for setup at SS on the macro's
+  inputs and on its read data, and for hold at FF on both. The level kept has the least hold
+  shortfall below the 5 ps margin among those that leave at least 20 ps of setup, which is what
+  the rest of the block ends with in the flow, and the better setup between equal shortfalls. A
+  level up gives the inputs about 15 to 40 ps of hold and takes 30 to 40 ps of setup.
+* Routed hold trim (``flow/hold_trim.tcl``, ``flow/hold_restore.tcl``). After the routed ECO,
+  every hold cell whose endpoint keeps 5 ps at FF without it on the extracted wires comes out,
+  one at a time. The merged nets are routed and extracted, and each round then puts back, where
+  it stood and under its own name, every cell that lay on the worst path of an endpoint now under
+  5 ps, and routes and extracts again, until a round finds none. A cell at an SRAM input is
+  judged like any other, since the routed result decides.
+
+The static drop is held to release 1.1's 1.67 points a rail by ``scripts/ir_share_check.py`` on
+the sign-off's report, because the sign-off's configuration cannot set a lower bar on a limit
+that its locked limits file already sets. The check fails on run 023's 1.71% (the grade on
+release 1.1's grid) and on a drop it cannot read.
+
+Tests
+-----
+
+The testbench is release 1.5's stacked bench on the copy, every run at 833 ps on the RTL and on
+both netlists, and the workload gives 512 cycles a batch at LANES = 4. Coverage is 100% of lines
+and branches, and the mutant draw leaves release 1.5's five survivors (numbered 1, 4, 22, 25 and
+95 in this draw), which ``make ports-proofs`` proves equivalent on the copy, with every control
+failing as it must. The scan shift runs through all eight chains of the routed netlist with the
+spare flops, and the four-state run finds every control output known after reset.
+
 Sizes and margins
 =================
 

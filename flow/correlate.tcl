@@ -31,11 +31,19 @@ while {[gets $ends line] >= 0} {
   if {$found eq ""} {
     error "endpoint $pin is not in the design"
   }
-  set path [lindex [find_timing_paths -path_delay $side -to $found -group_path_count 1] 0]
-  if {$path eq ""} {
+
+  # An endpoint that both clocks reach has a path in each group, and the worst of them counts
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -to $found -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     error "no $side path ends at $pin"
   }
-  puts $out "$side\t$pin\t[format %.2f [get_property $path slack]]"
+  puts $out "$side\t$pin\t[format %.2f $worst]"
 }
 close $ends
 close $out

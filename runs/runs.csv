@@ -36,3 +36,5 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 035,full RTL with three ECO patches at LANES = 2,two-lane derivative signed off,40600,6926,51.8,43.5,0.0,10.2,0 gcell edges over the adjusted capacity,0,"VARIANT=lanes2 on its own 195.912 x 163.89 um die (32,108 um2); SIGNOFF PASS, 29 checks, record written; IR 1.40% VDD, 1.36% VSS; file peak bin 67.3% after the gated tree roots were made BUFx8 (70.5% before); every output on its own driver; 46 spare groups; power 52.34 mW at 1,023 cycles a batch, 53.03 mW against release 1.5's 53.57 mW at one lookup every 8 cycles; run 004's -11.8 ps path reads +36.0 ps at placement"
 037,full RTL with three ECO patches at LANES = 2,release 1.6 from a clean checkout,40600,6926,51.8,43.5,0.0,10.2,0 gcell edges over the adjusted capacity,0,"make release VARIANT=lanes2 at cdeb162 with an empty build folder and HOME, 13 min 37 s; SIGNOFF PASS at the release bars, 29 checks (lock not applicable outside the work tree); all 23 recorded figures equal to run 035; final DEF f6a82485 and GDS 409acf47 equal to the work tree's; releases 1.0 to 1.5 rebuilt byte for byte in a second clone in 7 min 26 s; CI 51 of 51 in 8 min 45 s"
 036,LANES = 2 copy,mutant proofs of the derivative,,,,,,,,,"make lanes2-proofs: the five survivors of the derivative's draw (1, 4, 24, 28, 95) proved equivalent at LANES = 2 in 51 min 42 s, the gather's jobs with harnesses built at the package's LANES (formal/lanes2); make lanes2-proof-controls: all eight controls fail as they must, a beat_data flip with beat_valid set among them; mutant 24's proof compares beat_data only with beat_valid, which rests on reading the consumers"
+039,release 1.2's layout,Liberty models with flat clock latency,44116,7442,51.5,30.4,0.0,9.4,not routed anew,not run,"the model writer folds the early tree into the reset pins' setup arcs (253.7 and 104.5 ps optimistic at SS) and leaves the derates out of the tree arcs (up to 15 ps); with liberty_flat_latency both agree within 1 ps; views without the setting byte for byte as before; out_ready setup 6.1 ps optimistic stays"
+040,full RTL with three ECO patches at 833 ps,1.2 GHz grade at release 1.5's function signed off,43827,7414,51.3,29.3,0.0,5.2,0 gcell edges over the adjusted capacity,0,"VARIANT=grade1200_spare on release 1.2's outline and pins; SIGNOFF PASS, 29 checks, record written; IR 1.41% VDD, 1.40% VSS (own check at 1.67%); hold cells 715 (SRAM inputs 142, other functional 568, shift 5) against release 1.2's 1,781 after SRAM taps chosen on global routes and a routed trim to 5 ps at FF with put-back rounds; clock root stages keep the mean arrival within 8 ps of release 1.2's; 45 spare groups; power 64.18 mW; file peak bin 67.7%"

@@ -63,6 +63,24 @@ egc_grade1200_nonfinite,setup_slack_ns,0.017064
 egc_grade1200_nonfinite,synth_cells,39311
 egc_grade1200_nonfinite,timed_endpoints,47958
 egc_grade1200_nonfinite,wire_length_um,397024
+egc_grade1200_spare,batch_cycles_vs_plan,1
+egc_grade1200_spare,bench_batch_cycles,512
+egc_grade1200_spare,bench_lanes,4
+egc_grade1200_spare,cell_area_um2,7414.19
+egc_grade1200_spare,core_area_um2,31580.3
+egc_grade1200_spare,die_area_um2,33140.7
+egc_grade1200_spare,excepted_endpoints,320
+egc_grade1200_spare,exceptions,14
+egc_grade1200_spare,hold_slack_ns,0.005195
+egc_grade1200_spare,lanes_highest,4
+egc_grade1200_spare,lanes_lowest,4
+egc_grade1200_spare,max_delays_ns,0.833
+egc_grade1200_spare,period_ns,0.833
+egc_grade1200_spare,power_mw,64.178
+egc_grade1200_spare,setup_slack_ns,0.02927
+egc_grade1200_spare,synth_cells,39363
+egc_grade1200_spare,timed_endpoints,48052
+egc_grade1200_spare,wire_length_um,379212
 egc_lanes2,batch_cycles_vs_plan,0.999023
 egc_lanes2,bench_batch_cycles,1023
 egc_lanes2,bench_fixed_rate_batches,10

@@ -4,11 +4,31 @@ Poplar-EGC is the embedding-gradient coalescer of a recommendation training acce
 flat block (`egc`) on ASAP7 at 1.0625 GHz (941 ps). It takes the gradient rows of one
 embedding-table shard in batches of up to 128 lookups, sorts each batch by row index, adds the
 gradients of lookups that share a row in FP32, and streams one BF16 row per distinct index to the
-sparse-update engine. The die carries 32 copies. Releases 1.4 and 1.5 hold 45,763 placed cells and the two-lane
-derivative of release 1.6 holds 40,600, each with eight SRAM macros (six 256x128 for parking and
-the output ring, two 64x256 for the sort).
+sparse-update engine. The die carries 32 copies. Releases 1.4 and 1.5 hold 45,763 placed cells,
+the two-lane derivative of release 1.6 holds 40,600 and the 1.2 GHz grade of release 1.7 holds
+43,827, each with eight SRAM macros (six 256x128 for parking and the output ring, two 64x256 for
+the sort).
 
-<img src="runs/egc_layout_lanes2.png" alt="Routed layout of egc, release 1.6, the two-lane derivative" width="400">
+<img src="runs/egc_layout_grade1200_spare.png" alt="Routed layout of egc, release 1.7, the 1.2 GHz grade at release 1.5's function" width="400">
+
+Release 1.7 is the 1.2 GHz grade's next tape-out (`VARIANT=grade1200_spare`): release 1.5's
+function (ID 0x45474304, NONFINITE, STATUS bit 2, LANES = 4) at 833 ps, laid out anew on release
+1.2's outline with release 1.2's signal pins and 45 spare groups, so that the faster product can
+take a metal fix too. It synthesizes release 1.5's stacked copy of the sources with the grade's
+constraints (`make lanes-check` holds it to four lanes), keeps the grade's grid and Vt floors, and
+gives every output a driver of its own. Its hold is fixed at the cause: each SRAM's clock tap is
+chosen on global routes by weighing setup at SS on the macro's inputs and read data against hold
+at FF (`flow/sram_taps.tcl`), and after the routed ECO every hold cell that the extracted wires
+do not need comes out and is put back only where its endpoint then falls under 5 ps at FF
+(`flow/hold_trim.tcl`, `flow/hold_restore.tcl`). It has 715 hold cells against release 1.2's
+1,781. A buffer ahead of each clock tree's root keeps the mean clock arrival within 8 ps of release
+1.2's. `make release VARIANT=grade1200_spare` builds, checks and signs it off with
+`signoff/egc_grade1200_spare.toml` and the locked `signoff/egc_grade1200_spare.limits.toml`; its
+sign-off ended SIGNOFF PASS (run 040), and the release run (run 041) did it from a clean checkout
+at the release bars. The hand-off views, with the list of spare cells, are in
+`build/grade1200_spare/handoff`. The sign-off's configuration cannot set a lower bar on a limit that
+its locked file already sets, so the static drop is held to release 1.1's 1.67 points a rail by
+`scripts/ir_share_check.py` on the sign-off's report, which `make signoff` runs.
 
 Release 1.6 is commit cdeb162, the two-lane derivative (`VARIANT=lanes2`): release 1.5's function
 at LANES = 2, laid out anew on an outline of its own for a shard whose lookups arrive at no more
@@ -89,6 +109,52 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
 
+## Release 1.7 against its targets and release 1.2
+
+Release 1.7 is held to its locked limits (`signoff/egc_grade1200_spare.limits.toml`: the grade's
+833 ps and budgets, a cell ceiling of 96,000, a die of at most 33,141 um2 and every bench run at
+LANES = 4) and to the plan's own bars. Figures are from run 040, the whole sign-off of
+`signoff/egc_grade1200_spare.toml`, beside release 1.2 (run 023) and release 1.5 (run 031).
+Power rests on the SRAMs' typical-only views and is an estimate.
+
+| Target | Bound | Release 1.7 (run 040) | Release 1.2 (run 023) | Release 1.5 (run 031) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| ID, LANES | 0x45474304, 4 | 0x45474304, 4 | 0x45474301, 4 | 0x45474304, 4 |
+| core_clk | 833 ps | 833 ps | 833 ps | 941 ps |
+| Batch of 128 lookups | 512 cycles | 512 | 512 | 512 |
+| Die | release 1.2's, at most 33,141 um2 | 198.936 x 166.59 um (33,141 um2) | the same | the same |
+| Abstract signal pins | equal to release 1.2's | 439 equal | | 439 equal to release 1.1's |
+| Utilization, spares apart | 51% to 53% | 51.3% of 14,444 um2, spares 70.2 um2 (0.49 points) | 51.5% | 52.5%, spares 71.8 um2 |
+| Placed cells, taps and fill aside; after synthesis | at most 96,000 | 43,827; 39,363 | 44,116; 39,225 | 45,763; 39,128 |
+| Setup at SS, func and shift | at least 0 | +29.3 ps, +260.8 ps | +30.4 ps, +273.9 ps | +36.2 ps, +241.9 ps |
+| Hold at FF | at least 0 | +5.2 ps | +9.4 ps | +10.8 ps |
+| Hold cells: SRAM inputs, other functional paths, shift paths | fewer than 1,781; about 1,200 | 715: 142, 568, 5 | 1,781: 599, 1,157, 25 | 2,618 |
+| Register block endpoints at SS | 100 ps, or as found | all but four counter bits; those +36.1 to +62.2 ps, as found | not kept | +44.6 ps (`read_data[1]`) |
+| Mean clock arrival, core_clk SS, TT, FF | within 15 ps of release 1.2's | 282.4, 211.7, 172.0 ps | 285.3, 214.2, 174.4 ps | 283.5, 212.8, 173.2 ps |
+| Mean clock arrival, cfg_clk SS, TT, FF | within 15 ps of release 1.2's | 111.0, 80.9, 64.2 ps | 118.9, 85.8, 67.2 ps | 113.4, 82.5, 65.2 ps |
+| Static IR drop per rail | 1.67 points (release 1.1's share of 2%) | 1.41% VDD, 1.40% VSS | 1.46%, 1.41% | 1.54%, 1.49% |
+| M5 and M6 strap widths | release 1.2's | 0.216 and 0.416 um | 0.216 and 0.416 um | 0.12 and 0.288 um |
+| SLVT share (LVT, RVT) | at most 35% | 1.0% (41.8%, 57.2%) | 1.1% (38.7%, 60.2%) | 0.9% |
+| Port-register skew, core_clk | at most 41.6 ps | 9.4 ps | 14.3 ps | 14.9 ps |
+| Output ports whose driver loads other pins | none | 0 | 0 | 0 |
+| Liberty models against flat timing | within 5 ps; outputs, reset checks and insertion delays | all 206 outputs, the resets and the insertion delays within 1.4 ps; `out_ready` setup 7.0 ps at SS | resets 253.7 and 104.5 ps, insertion up to 15 ps off (run 039) | |
+| Flow against sign-off, func SS, every register and SRAM pin | within 10 ps, or listed | 654 of 23,820 beyond, all with at least 57.5 ps of slack (run 040) | | |
+| Register file peak bin | at most 70% | 67.7% | 67.6% | 68.9% |
+| Spare groups | as on the spare base | 45 (675 cells): 38 grid, 2 regs, 1 each ingress, sort, egress, 2 cfg | none | 46 (690 cells) |
+| Global route, router, DRC, LVS | no overflow or violation | 0, 0, pass, pass | 0, 0, pass, pass | 0, 0, pass, pass |
+| Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95%, survivors proved (`make ports-proofs`) | 100%; 86.7% and 95% | 100%; 86.7% and 95% |
+| Power at TT on the workload | | 64.18 mW | 65.46 mW | 57.45 mW |
+| Leakage at SS, TT, FF (SRAMs' typical 1.03 mW in each) | | 1.454, 1.076, 1.056 mW | 1.457, 1.076, 1.056 mW | |
+
+What the new layout gains against release 1.2 is release 1.5's function with spare cells for a
+metal fix, 1,066 fewer hold cells, every output on its own driver, models whose reset and clock
+tree arcs agree with flat timing (run 039), 1.3 mW less power and a little less static drop. It
+costs hold margin (5.2 ps at FF against 9.4 ps, since the trim keeps 5 ps in the flow), 1.1 ps of
+setup at SS, a spare group short of the spare base's 46, about 19 ps more clock arrival at SS than its
+own tree would give (one buffer stage at each root), and a layout and a set of views of its own
+for the top.
+
 ## Release 1.6 against its targets and release 1.5
 
 The derivative is held to its locked limits (`signoff/egc_lanes2.limits.toml`: the
@@ -126,8 +192,12 @@ typical-only views, so it is an estimate.
 
 What the derivative saves is area and a little logic power: 1,033 um2 a copy (3.1%), 5,163 cells,
 0.52 mW of logic at the half-plan rate (the clock tree draws 0.78 mW less and the rest 0.26 mW
-more) and 1.1% of the energy a batch, with 0.14 points less static drop. The SRAMs, which are the same in both, draw 38.6 mW
-of the 53 mW, so the block's power falls by 1% only. It costs half the peak rate (1,024 cycles a
+more) and 1.1% of the energy a batch, with 0.14 points less static drop. The SRAMs are the same in
+both. The sign-off's power is the power of every instance's view plus the specification's counted
+macro power, which it adds to each SRAM instance on top of its view (2.0 mW a 256x128 macro and
+1.2 mW a 64x256). The SRAMs' share of the 53 mW therefore lies between their views' 24.2 mW and
+the sum of 38.6 mW, which may count them twice, and both figures rest on typical-only views. The
+block's power falls by 1% only. It costs half the peak rate (1,024 cycles a
 batch, so a shard that ever sends faster than one lookup every 8 cycles is held back by
 `in_ready`), a pin plan and a set of views of its own at the top, and a second layout to keep.
 
