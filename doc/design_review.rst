@@ -785,8 +785,9 @@ the first finding on release 1.6).
        unchecked windows run whole, up to 24 a layout, on releases 1.5, 1.6 and 1.7. The windows
        covered and those left are stated, and a violation would be listed and fixed in a revision
        of its own.
-     - run 038, ``scripts/drc_windows.py``
-     - DRC1_STATUS
+     - run 038, ``scripts/drc_windows.py``: 220, 225 and 233 of 340 squares checked on releases
+       1.5, 1.6 and 1.7, every draw passing; the squares left are listed
+     - passed, 107 to 120 squares left
    * - 1.6/R2
      - The README said the SRAMs draw 38.6 mW of the 53 mW, the sum of the views' power and the
        counted macro power, which the sign-off adds on top of each SRAM's view, so the sum may
@@ -851,8 +852,8 @@ the first finding on release 1.6).
      - serious
      - Screened seeds, at most 24 whole draws a layout on releases 1.5 to 1.7, the windows left
        stated, and any violation fixed in a revision of its own.
-     - run 038
-     - DRC5_STATUS
+     - run 038: 8, 13 and 14 seeds run whole after 34 to 44 screened a layout
+     - passed
    * - 1.7/S6
      - The plan gave 357 windows for release 1.1, which is release 1.0's count. Release 1.1's
        outline has 340.
@@ -897,6 +898,10 @@ remain open:
   1.5 cut M1 to M4 and V1 to V3 (run 031). Its router still mends small faults of the spliced
   wires below M5 (minimum area of cut ends, two line ends beside jogs), which the splice does not
   avoid by itself.
+* The DRC draws of releases 1.5 to 1.7 left 120, 115 and 107 of 340 squares unchecked, most under
+  the SRAMs or along the die's edge, and releases 1.0 to 1.4 have only their sign-off draw (run
+  038). The GATE.S.1 markers of releases 1.6 and 1.7 and the GATE.ACTIVE.S.4 marker of releases
+  1.1 and 1.3 are in rules that the sign-off counts as stock, and were not looked into further.
 * The spare mix covers 38% of the register block's synthesized gates by kind. The rest would take
   two or three spare gates each (run 028).
 * Release 1.2 itself has no spare cells, so a metal fix to it is not possible; release 1.7 gives

@@ -941,8 +941,11 @@ What was not checked
     6.1 ps optimistic in the model, for a cause in the model writer that was not traced. The
     models were read by the layout tool's timer only, not by the sign-off's.
 * The abstract has not been used in a top placement or route.
-* No DRC or LVS of a top with the block in it has been run. The block's own DRC covered 72 of
-  357 windows, and its LVS traced wiring to cell pins without device extraction.
+* No DRC or LVS of a top with the block in it has been run. The block's own DRC runs on a draw of
+  windows: release 1.0's sign-off draw covered 72 of 357, each of releases 1.1 to 1.4 68 of 340,
+  and further draws brought releases 1.5, 1.6 and 1.7 to 220, 225 and 233 of 340 (run 038), with
+  the rest mostly under the SRAMs or along the die's edge. Its LVS traced wiring to cell pins
+  without device extraction.
 * The SRAM timing and power rest on typical-only views.
 * The top's M8 and M9 grid is not drawn. The feed points are assumed, and only static drop was
   analyzed.

@@ -1149,7 +1149,8 @@ Three stages differ from release 1.2's flow:
   inputs and on its read data, and for hold at FF on both. The level kept has the least hold
   shortfall below the 5 ps margin among those that leave at least 20 ps of setup, which is what
   the rest of the block ends with in the flow, and the better setup between equal shortfalls. A
-  level up gives the inputs about 15 to 40 ps of hold and takes 30 to 40 ps of setup.
+  level up took 22 to 37 ps of setup from the inputs on this layout, and the read data gained
+  about as much.
 * Routed hold trim (``flow/hold_trim.tcl``, ``flow/hold_restore.tcl``). After the routed ECO,
   every hold cell whose endpoint keeps 5 ps at FF without it on the extracted wires comes out,
   one at a time. The merged nets are routed and extracted, and each round then puts back, where

@@ -86,8 +86,7 @@ Macro                         Level      Input setup ps   Read setup    Input ho
 ``u_sort.u_runs1``            3          7.1              435.5         0.0
 ============================  =========  ===============  ============  ======================
 
-A level up takes 30 to 40 ps of setup from the inputs and gives 15 to 40 ps of hold, and the read
-data gains what the inputs lose. The level kept has the least shortfall among those that leave at
+A level up takes 22 to 37 ps of setup from the inputs, and the read data gains about as much. The level kept has the least shortfall among those that leave at
 least the floor of setup, or the best setup where none does. With a floor of 30 ps the runs
 macros fell back a level, since ``u_sort.u_runs1`` reads 29.0 ps at its own level, and took 2,546
 ps of shortfall. The floor is now 20 ps, what the rest of the block ends with in the flow, so no
@@ -165,6 +164,24 @@ file covers one more grid point than on the spare base, so the grid has 38 group
 moved such points up to 7.5 um off the file gave 47 grid groups, 8 more than the spare base's,
 since the spare base also lost points to its file, and was not kept. Every spare rule of the
 placed-design check passes, and ``make spare-check-fault`` fails as it must.
+
+``make spare-reach VARIANT=grade1200_spare`` gives the distance from each register to the
+nearest free spare flop on its clock and to the nearest free NAND2, NOR2, INV, AOI21 or OAI21, in
+um, centre to centre:
+
+==============================  =========  ============  ===========  ============  ===========
+Unit                            Registers  Flop, median  Flop, worst  Gate, median  Gate, worst
+==============================  =========  ============  ===========  ============  ===========
+u_regs                          176        6.9           13.6         4.4           10.7
+u_cfg                           86         3.4           9.8          2.9           6.2
+u_ingress                       502        5.2           44.7         4.9           45.4
+u_sort                          2,514      5.6           10.5         4.8           9.5
+u_egress                        3,723      10.7          54.2         9.7           49.5
+u_acc                           2,082      29.2          52.2         28.5          49.0
+all registers                   11,169     9.9           54.2         8.5           49.5
+==============================  =========  ============  ===========  ============  ===========
+
+The accumulator file's bins hold no spares by rule, so its registers lie farthest from them.
 
 The Vt recovery keeps 100 ps of setup at SS on the register block's endpoints, except these,
 which had less before it and keep what they had: ``lookups[31]`` +36.1 ps, ``lookups[30]``

@@ -39,3 +39,4 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 039,release 1.2's layout,Liberty models with flat clock latency,44116,7442,51.5,30.4,0.0,9.4,not routed anew,not run,"the model writer folds the early tree into the reset pins' setup arcs (253.7 and 104.5 ps optimistic at SS) and leaves the derates out of the tree arcs (up to 15 ps); with liberty_flat_latency both agree within 1 ps; views without the setting byte for byte as before; out_ready setup 6.1 ps optimistic stays"
 040,full RTL with three ECO patches at 833 ps,1.2 GHz grade at release 1.5's function signed off,43827,7414,51.3,29.3,0.0,5.2,0 gcell edges over the adjusted capacity,0,"VARIANT=grade1200_spare on release 1.2's outline and pins; SIGNOFF PASS, 29 checks, record written; IR 1.41% VDD, 1.40% VSS (own check at 1.67%); hold cells 715 (SRAM inputs 142, other functional 568, shift 5) against release 1.2's 1,781 after SRAM taps chosen on global routes and a routed trim to 5 ps at FF with put-back rounds; clock root stages keep the mean arrival within 8 ps of release 1.2's; 45 spare groups; power 64.18 mW; file peak bin 67.7%"
 041,full RTL with three ECO patches at 833 ps,release 1.7 from a clean checkout,43827,7414,51.3,29.3,0.0,5.2,0 gcell edges over the adjusted capacity,0,"make release VARIANT=grade1200_spare at cb42fc3 with an empty build folder and HOME, 20 min 57 s; SIGNOFF PASS at the release bars, 29 checks (lock not applicable outside the work tree); all 20 recorded figures equal to run 040; final DEF fde9e3f6 and GDS c827f6bc equal to the work tree's; releases 1.0 to 1.6 rebuilt byte for byte in a second clone; CI 61 of 61 in 15 min 25 s"
+038,released layouts 1.5 to 1.7,DRC windows of further draws,,,,,,,,0,"scripts/drc_windows.py: squares of each draw, coverage of passing whole draws and screening of stopped ones; 220, 225 and 233 of 340 squares checked on releases 1.5, 1.6 and 1.7 (8, 13 and 14 seeds run whole after 34 to 44 screened), every draw passing; 22 GATE.S.1 markers each on releases 1.6 and 1.7 and one GATE.ACTIVE.S.4 on releases 1.1 and 1.3, rules the sign-off counts as stock; releases 1.0 to 1.4 checked 72 of 357 and 68 of 340 in their sign-off draws"

@@ -29,8 +29,12 @@ NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 MARKER = re.compile(r"^(\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 
 
+# scripts that import this one set their own name here
+PROGRAM = "splice_windows"
+
+
 def fail(message):
-    raise SystemExit(f"splice_windows: {message}")
+    raise SystemExit(f"{PROGRAM}: {message}")
 
 
 def read(path):
@@ -284,28 +288,16 @@ def file_boxes(path):
     return np.array(boxes, dtype=float) * layout.dbu
 
 
-def read_run(label, folder, die):
-    report_path = os.path.join(folder, "report.json")
-    try:
-        report = json.loads(read(report_path))
-    except json.JSONDecodeError as error:
-        fail(f"{report_path} is not JSON: {error}")
-    drc = report.get("checks", {}).get("drc")
-    if not drc or "status" not in drc:
-        fail(f"{report_path} has no DRC check")
-    notes = [NOTE.search(note) for note in drc.get("notes", [])]
-    notes = [match for match in notes if match]
-    if len(notes) != 1:
-        fail(f"{report_path}: no note of the windows drawn")
-    drawn, total = int(notes[0].group(1)), int(notes[0].group(2))
-
-    # the squares of the die
+def die_squares(die):
+    """Edges of the window squares over the die, in um."""
     x1, y1, x2, y2 = die
     columns, lines = math.ceil((x2 - x1) / WINDOW_UM), math.ceil((y2 - y1) / WINDOW_UM)
-    if columns * lines != total:
-        fail(f"{report_path}: {total} windows, but the die gives {columns} x {lines}")
-    xs, ys = np.linspace(x1, x2, columns + 1), np.linspace(y1, y2, lines + 1)
-    squares = [(column, line) for column in range(columns) for line in range(lines)]
+    return np.linspace(x1, x2, columns + 1), np.linspace(y1, y2, lines + 1)
+
+
+def read_windows(folder, drawn, xs, ys):
+    """The square of each of the first window files of a DRC folder."""
+    squares = [(column, line) for column in range(len(xs) - 1) for line in range(len(ys) - 1)]
     low_x = np.array([xs[column] for column, _ in squares]) - SLACK_UM
     high_x = np.array([xs[column + 1] for column, _ in squares]) + SLACK_UM
     low_y = np.array([ys[line] for _, line in squares]) - SLACK_UM
@@ -326,6 +318,29 @@ def read_run(label, folder, die):
         if square in windows.values():
             fail(f"{path}: square {square} is drawn twice")
         windows[index] = square
+    return windows
+
+
+def read_run(label, folder, die, reader=None):
+    report_path = os.path.join(folder, "report.json")
+    try:
+        report = json.loads(read(report_path))
+    except json.JSONDecodeError as error:
+        fail(f"{report_path} is not JSON: {error}")
+    drc = report.get("checks", {}).get("drc")
+    if not drc or "status" not in drc:
+        fail(f"{report_path} has no DRC check")
+    notes = [NOTE.search(note) for note in drc.get("notes", [])]
+    notes = [match for match in notes if match]
+    if len(notes) != 1:
+        fail(f"{report_path}: no note of the windows drawn")
+    drawn, total = int(notes[0].group(1)), int(notes[0].group(2))
+
+    xs, ys = die_squares(die)
+    columns, lines = len(xs) - 1, len(ys) - 1
+    if columns * lines != total:
+        fail(f"{report_path}: {total} windows, but the die gives {columns} x {lines}")
+    windows = (reader or read_windows)(folder, drawn, xs, ys)
     if os.path.exists(os.path.join(folder, "drc", f"window{drawn}.gds")):
         fail(f"{folder}: more window files than the {drawn} of the note")
 

@@ -155,6 +155,29 @@ setup at SS, a spare group short of the spare base's 46, about 19 ps more clock 
 own tree would give (one buffer stage at each root), and a layout and a set of views of its own
 for the top.
 
+## DRC windows of the released layouts
+
+On ASAP7 the sign-off's DRC runs the rule deck on a draw of about a fifth of the die's 10 um
+squares, weighted toward signal wire, so a layout called DRC clean is clean in the squares that
+its draws checked. Run 038 screened further seeds by the window files that a draw writes first and
+ran whole the seeds that add unchecked squares:
+
+| Layout | Passing draws | Squares checked | Signal wire and cells in them | Squares left |
+|---|---|---|---|---|
+| Release 1.7 | 15 (run 040's and 14 seeds) | 233 of 340 | 90.5%, 99.7% | 107: 86 at least half under an SRAM, 87 without a cell; 36,197 um of wire and 142 cells in all |
+| Release 1.6 | 14 (run 035's and 13 seeds) | 225 of 340 | 88.5%, 98.8% | 115: 85 at least half under an SRAM; 42,660 um of wire and 505 cells |
+| Release 1.5 | 14 (run 031's, run 033's five and 8 seeds) | 220 of 340 | 88.1%, 99.1% | 120: 91 at least half under an SRAM; 46,499 um of wire and 416 cells |
+| Releases 1.1 to 1.4 (each layout) | the sign-off draw | 68 of 340 | 34% to 35% of the wire | 272 |
+| Release 1.0 | the sign-off draw | 72 of 357 | 36% of the wire | 285 |
+
+Every draw passed, with markers in rules that the sign-off counts as stock and does not judge.
+Two such rules were found outside the twelve that run 033 saw, and nothing was changed for them:
+22 markers of GATE.S.1 on release 1.6 in square (1, 16), where a half-site filler stands between
+two INVx3_ASAP7_75t_R cells, 22 on release 1.7 in square (17, 14), where two half-site fillers meet
+an OA332x1_ASAP7_75t_R, and one marker of GATE.ACTIVE.S.4 on releases 1.1 and 1.3 in square
+(18, 3), inside an AO211x2_ASAP7_75t_SL. No draw raised a rule that the sign-off judges. Run 038
+lists the squares left with their wire and cells.
+
 ## Release 1.6 against its targets and release 1.5
 
 The derivative is held to its locked limits (`signoff/egc_lanes2.limits.toml`: the
