@@ -11,7 +11,7 @@ the sort).
 
 <img src="runs/egc_layout_grade1200_spare.png" alt="Routed layout of egc, release 1.7, the 1.2 GHz grade at release 1.5's function" width="400">
 
-Release 1.7 is the 1.2 GHz grade's next tape-out (`VARIANT=grade1200_spare`): release 1.5's
+Release 1.7 is commit cb42fc3, the 1.2 GHz grade's next tape-out (`VARIANT=grade1200_spare`): release 1.5's
 function (ID 0x45474304, NONFINITE, STATUS bit 2, LANES = 4) at 833 ps, laid out anew on release
 1.2's outline with release 1.2's signal pins and 45 spare groups, so that the faster product can
 take a metal fix too. It synthesizes release 1.5's stacked copy of the sources with the grade's
@@ -28,7 +28,9 @@ sign-off ended SIGNOFF PASS (run 040), and the release run (run 041) did it from
 at the release bars. The hand-off views, with the list of spare cells, are in
 `build/grade1200_spare/handoff`. The sign-off's configuration cannot set a lower bar on a limit that
 its locked file already sets, so the static drop is held to release 1.1's 1.67 points a rail by
-`scripts/ir_share_check.py` on the sign-off's report, which `make signoff` runs.
+`scripts/ir_share_check.py` on the sign-off's report, which `make signoff` runs. Commits after
+cb42fc3 add the release run's record, run 038's DRC draws with `scripts/drc_windows.py`, and
+documents; no file that the layout or the sign-off of any release reads was changed by them.
 
 Release 1.6 is commit cdeb162, the two-lane derivative (`VARIANT=lanes2`): release 1.5's function
 at LANES = 2, laid out anew on an outline of its own for a shard whose lookups arrive at no more
