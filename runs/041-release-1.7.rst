@@ -68,4 +68,6 @@ frozen design and of releases 1.3 to 1.7 run as six groups side by side, and the
 read another variant's synthesis or placement last. Release 1.7's group (function on the copy at
 833 ps, placement, package, floorplan and spare checks, the spare and share fault runs,
 equivalence of the placed netlist and the early sign-off) took 14 min 18 s, 10 min 44 s of it in
-the function group of the sign-off, which ran beside five others of its kind.
+the function group of the sign-off, which ran beside five others of its kind. On a clean clone of
+280e890, with run 038's draws ended, it passed 61 of 61 in 10 min 20 s (``ci: 61 passed, 0
+failed in 618 s``).
