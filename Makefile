@@ -89,6 +89,7 @@ endif
 ECO_STACK_flag := nonfinite
 ECO_STACK_ports := nonfinite flag
 ECO_STACK_lanes2 := nonfinite flag ports
+ECO_STACK_status := nonfinite flag ports
 
 include tools/flow.mk
 
@@ -462,17 +463,17 @@ $(CORRELATION_DIR)/%.slack:
 # Setup slack at SS of every endpoint of one stage's database, by unit (UNIT_STAGE is
 # place_detail, cts, route_global or final)
 UNIT_STAGE ?= place_detail
-UNIT_DIR   := $(BUILD)/unit_slack/$(UNIT_STAGE)
+UNIT_SLACK_DIR   := $(BUILD)/unit_slack/$(UNIT_STAGE)
 unit_stage_settings = $(if $(filter place_detail,$(UNIT_STAGE)),,UNIT_SLACK_PROPAGATED=1) \
   $(if $(filter final,$(UNIT_STAGE)),UNIT_SLACK_SPEF=$(ROOT)/$(FINAL_DIR)/egc.spef)
 
 .PHONY: unit-slack
 unit-slack:
-	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
-	STAGE_IN=$(ROOT)/$(BUILD)/$(UNIT_STAGE)/latest/$(UNIT_STAGE).odb UNIT_SLACK_OUT=$(ROOT)/$(UNIT_DIR) \
-	  $(unit_stage_settings) $(call run_layout,flow/unit_slack.tcl,$(UNIT_DIR)/unit_slack.log) > /dev/null \
-	  || { tail -20 $(UNIT_DIR)/unit_slack.log; exit 1; }
-	python3 scripts/unit_slack.py $(UNIT_DIR)/endpoints.rpt --margin 5 --window 100 | tee $(UNIT_DIR)/units.txt
+	rm -rf $(UNIT_SLACK_DIR) && mkdir -p $(UNIT_SLACK_DIR)
+	STAGE_IN=$(ROOT)/$(BUILD)/$(UNIT_STAGE)/latest/$(UNIT_STAGE).odb UNIT_SLACK_OUT=$(ROOT)/$(UNIT_SLACK_DIR) \
+	  $(unit_stage_settings) $(call run_layout,flow/unit_slack.tcl,$(UNIT_SLACK_DIR)/unit_slack.log) > /dev/null \
+	  || { tail -20 $(UNIT_SLACK_DIR)/unit_slack.log; exit 1; }
+	python3 scripts/unit_slack.py $(UNIT_SLACK_DIR)/endpoints.rpt --margin 5 --window 100 | tee $(UNIT_SLACK_DIR)/units.txt
 
 # Sign-off of constraints and taps on the placed layout
 early: $(EARLY_DIR)/write_early_def.odb
@@ -659,19 +660,29 @@ include scripts/leakage.mk
 # they are: the patches in eco/NAME/ are applied to a copy under the build tree, shared by both
 # variants, and a check holds the copy to the frozen sources and the patches.
 ECO ?=
-ECO_SOURCE  := build/eco_$(ECO)/src
+ECO_COPY    := eco_$(ECO)
+ECO_SOURCE  := build/$(ECO_COPY)/src
 
 ECO_PATCHES := $(foreach eco,$(ECO_STACK_$(ECO)) $(ECO),$(sort $(wildcard eco/$(eco)/*.patch)))
+
+# The STATUS fix on the two-lane derivative stacks on that derivative's patches in a copy of its own,
+# with the copy's own paths in the design files
+ifeq ($(ECO) $(VARIANT),status lanes2)
+ECO_COPY    := eco_status_lanes2
+ECO_SOURCE  := build/$(ECO_COPY)/src
+ECO_PATCHES := $(foreach eco,$(ECO_STACK_lanes2) lanes2,$(sort $(wildcard eco/$(eco)/*.patch))) \
+               $(filter-out eco/status/design.patch,$(sort $(wildcard eco/status/*.patch))) $(sort $(wildcard eco/status/lanes2/*.patch))
+endif
 ECO_FROZEN  := $(shell git ls-files rtl model tb tests models design.json design_grade1200.json)
 ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_source_check.py,$(ECO))
-ECO_SOURCE_DONE := build/eco_$(ECO)/source_$(ECO_SOURCE_KEY).done
+ECO_SOURCE_DONE := build/$(ECO_COPY)/source_$(ECO_SOURCE_KEY).done
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE_DONE)
 
 $(ECO_SOURCE_DONE): $(ECO_PATCHES)
 	test -n "$(ECO)" -a -n "$(ECO_PATCHES)"
-	rm -rf $(ECO_SOURCE) build/eco_$(ECO)/source_*.done && mkdir -p $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE) build/$(ECO_COPY)/source_*.done && mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_FROZEN) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(ROOT)/$$patch; done
 	python3 scripts/eco_source_check.py $(ECO_SOURCE) --frozen $(ECO_FROZEN) --patch $(ECO_PATCHES)
@@ -680,13 +691,13 @@ $(ECO_SOURCE_DONE): $(ECO_PATCHES)
 # The copy check must fail on a copy with one frozen file edited and one file added
 .PHONY: eco-source-fault
 eco-source-fault: $(ECO_SOURCE_DONE)
-	rm -rf build/eco_$(ECO)/fault && cp -r $(ECO_SOURCE) build/eco_$(ECO)/fault
-	echo "// edited outside the patches" >> build/eco_$(ECO)/fault/rtl/egc_sort.sv
-	touch build/eco_$(ECO)/fault/rtl/egc_extra.sv
-	if python3 scripts/eco_source_check.py build/eco_$(ECO)/fault --frozen $(ECO_FROZEN) --patch $(ECO_PATCHES) \
-	  > build/eco_$(ECO)/fault.log; then echo "the copy check passed a faulty copy"; exit 1; fi
-	grep -q "differs from the frozen source with the patches: rtl/egc_sort.sv" build/eco_$(ECO)/fault.log
-	grep -q "not in the frozen sources or the patches: rtl/egc_extra.sv" build/eco_$(ECO)/fault.log
+	rm -rf build/$(ECO_COPY)/fault && cp -r $(ECO_SOURCE) build/$(ECO_COPY)/fault
+	echo "// edited outside the patches" >> build/$(ECO_COPY)/fault/rtl/egc_sort.sv
+	touch build/$(ECO_COPY)/fault/rtl/egc_extra.sv
+	if python3 scripts/eco_source_check.py build/$(ECO_COPY)/fault --frozen $(ECO_FROZEN) --patch $(ECO_PATCHES) \
+	  > build/$(ECO_COPY)/fault.log; then echo "the copy check passed a faulty copy"; exit 1; fi
+	grep -q "differs from the frozen source with the patches: rtl/egc_sort.sv" build/$(ECO_COPY)/fault.log
+	grep -q "not in the frozen sources or the patches: rtl/egc_extra.sv" build/$(ECO_COPY)/fault.log
 	echo "eco-source-fault: the copy check failed on the edited and the added file, as it must"
 
 # The ECO's stages run on the routed database of the variant, each in a folder keyed on its
@@ -726,6 +737,27 @@ ECO_TOP_LAYER   := M4
 ECO_PATCH_KEY   := $(call content_key,scripts/spare_map.py,$(ECO_SYNTH_KEY) $(notdir $(EARLIER_FINAL_DIR)) $(run_spare_map))
 ECO_CONNECT_KEY := $(call content_key,flow/spare_connect.tcl $(ECO_STAGE_COMMON),$(ECO_PATCH_KEY) port_drivers keep_wires)
 ECO_ROUTE_KEY   := $(call content_key,flow/eco_splice.tcl scripts/wire_splice.py $(ECO_STAGE_COMMON),$(ECO_CONNECT_KEY))
+ECO_FINAL_KEY   := $(call content_key,flow/final.tcl $(CORNERS),$(ECO_ROUTE_KEY) $(RC_RULES))
+else ifeq ($(ECO),status)
+# STATUS bit 1 on a flop, on each layout of release 1.5's function. On the spare base the change
+# stacks on the two earlier metal revisions, whose spares are no longer free.
+ifeq ($(VARIANT),spare)
+ECO_EARLIER      := ports
+EARLIER_FINAL_DIR := $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s eco-final-dir VARIANT=$(VARIANT) ECO=ports)
+EARLIER_PATCH_DIRS := $(foreach eco,flag ports,$(shell MAKEFLAGS= $(MAKE) --no-print-directory -s eco-patch-dir VARIANT=$(VARIANT) ECO=$(eco)))
+EARLIER_CONNECT_DIRS := $(foreach eco,flag ports,$(shell MAKEFLAGS= $(MAKE) --no-print-directory -s eco-connect-dir VARIANT=$(VARIANT) ECO=$(eco)))
+ifeq ($(EARLIER_FINAL_DIR),)
+  $(error no final database of the earlier revision ports)
+endif
+STATUS_BASE_DIR := $(EARLIER_FINAL_DIR)
+else
+STATUS_BASE_DIR := $(FINAL_DIR)
+endif
+SPARE_MAP_LIBS  := $(call corner_cell_libs,SS,L)
+
+ECO_PATCH_KEY   := $(call content_key,scripts/spare_rewire.py scripts/spare_map.py scripts/eco_compare.py,$(ECO_SYNTH_KEY) $(notdir $(STATUS_BASE_DIR)) $(run_spare_map))
+ECO_CONNECT_KEY := $(call content_key,flow/spare_connect.tcl $(ECO_STAGE_COMMON),$(ECO_PATCH_KEY))
+ECO_ROUTE_KEY   := $(call content_key,flow/eco_route.tcl $(ECO_STAGE_COMMON),$(ECO_CONNECT_KEY))
 ECO_FINAL_KEY   := $(call content_key,flow/final.tcl $(CORNERS),$(ECO_ROUTE_KEY) $(RC_RULES))
 else ifeq ($(ECO),flag)
 SPARE_MAP_LIBS  := $(call corner_cell_libs,SS,L)
@@ -853,6 +885,60 @@ $(ECO_ROUTE_DIR)/eco_splice.odb: $(ECO_CONNECT_DIR)/spare_connect.odb scripts/wi
 $(ECO_ROUTE_DIR)/eco_splice.odb: private THREADS := 8
 $(eval $(call layout_stage,final,$(ECO_FINAL_DIR),$(ECO_ROUTE_DIR)/eco_splice.odb))
 
+else ifeq ($(ECO),status)
+# Metal-only, worked out on the layout's routed netlist: the changed register inputs as terms or
+# moved pins and the new register's input, each proved by SAT, mapped onto the spare types and
+# assigned to the nearest free spares; then connected, and the touched nets routed again
+export SPARE_PLAN := $(ROOT)/$(ECO_PATCH_DIR)/plan.tsv
+$(ECO_PATCH_DIR)/plan.tsv: $(ECO_NETLIST) scripts/spare_rewire.py $(STATUS_BASE_DIR)/final.odb
+	rm -rf $(ECO_PATCH_DIR).tmp && mkdir -p $(ECO_PATCH_DIR).tmp
+	python3 scripts/spare_rewire.py patch --routed $(STATUS_BASE_DIR)/egc.v --patched-synth $(ECO_NETLIST) \
+	  $(if $(EARLIER_PATCH_DIRS),--earlier-plans $(EARLIER_PATCH_DIRS:%=%/plan.tsv)) \
+	  --lef $(LEF_FILES) --lib $(LIB_FILES) --sat "$(SAT_SOLVER)" --placed $(STATUS_BASE_DIR)/egc.def \
+	  --out $(ECO_PATCH_DIR).tmp | tee $(ECO_PATCH_DIR).tmp/patch.txt
+	cat /dev/null $(EARLIER_CONNECT_DIRS:%=%/spares_used.txt) \
+	  | awk 'FILENAME == "-" { if ($$0 !~ /^#/ && NF) used[$$1] = 1; next } !($$1 in used)' - $(SPARE_DIR)/spare_cells.txt \
+	  > $(ECO_PATCH_DIR).tmp/free_spares.txt
+	echo "# Written by scripts/spare_map.py assign: spare cells of the ECO and the nets of their pins" > $(ECO_PATCH_DIR).tmp/plan.tsv
+	for part in terms registers; do \
+	  folder=$(ECO_PATCH_DIR).tmp/$$part; test -d $$folder || continue; \
+	  $(call run_spare_map,$$folder/patch.v,$$folder/dont_use.txt,$$folder/mapped.v) > $$folder/map.log 2>&1 \
+	    || { tail -20 $$folder/map.log; exit 1; }; \
+	  python3 scripts/spare_rewire.py group --mapped $$folder/mapped.v --ports $$folder/ports.tsv --cells $$folder/cells.tsv \
+	    $$(test $$part = registers && echo --moves $(ECO_PATCH_DIR).tmp/moves.tsv) --spares $(ECO_PATCH_DIR).tmp/free_spares.txt \
+	    --placed $(STATUS_BASE_DIR)/egc.def --out $$folder/group_spares.txt | tee -a $(ECO_PATCH_DIR).tmp/assign.txt; \
+	  python3 scripts/spare_map.py assign --cells $$folder/cells.tsv --lef $(LEF_FILES) --mapped $$folder/mapped.v \
+	    --ports $$folder/ports.tsv --spares $$folder/group_spares.txt \
+	    --placed $(STATUS_BASE_DIR)/egc.def --routed $(STATUS_BASE_DIR)/egc.v --out $$folder/plan.tsv \
+	    | tee -a $(ECO_PATCH_DIR).tmp/assign.txt; \
+	  grep -v '^#' $$folder/plan.tsv | sed "s/new:/new:$${part}_/g" >> $(ECO_PATCH_DIR).tmp/plan.tsv; \
+	  awk -F'\t' '$$1 == "flop" || $$1 == "gate" { print $$2 }' $$folder/plan.tsv \
+	    | awk 'FILENAME == "-" { used[$$1] = 1; next } !($$1 in used)' - $(ECO_PATCH_DIR).tmp/free_spares.txt > $$folder/free_after.txt; \
+	  mv $$folder/free_after.txt $(ECO_PATCH_DIR).tmp/free_spares.txt; \
+	done
+	python3 scripts/spare_rewire.py moves --plan $(ECO_PATCH_DIR).tmp/plan.tsv --moves $(ECO_PATCH_DIR).tmp/moves.tsv \
+	  --spares $(ECO_PATCH_DIR).tmp/free_spares.txt \
+	  --out $(ECO_PATCH_DIR).tmp/plan.tsv | tee -a $(ECO_PATCH_DIR).tmp/assign.txt
+	rm -rf $(ECO_PATCH_DIR) && mv $(ECO_PATCH_DIR).tmp $(ECO_PATCH_DIR)
+	ln -sfn $(ECO_PATCH_KEY) $(ECO_BUILD)/spare_map/latest
+
+.PHONY: eco-map eco-connect eco-route eco-final
+eco-map: $(ECO_PATCH_DIR)/plan.tsv
+eco-connect: $(ECO_CONNECT_DIR)/spare_connect.odb
+eco-route: $(ECO_ROUTE_DIR)/eco_route.odb
+eco-final: $(ECO_FINAL_DIR)/final.odb
+
+ifeq ($(VARIANT),spare)
+$(EARLIER_FINAL_DIR)/final.odb:
+	$(MAKE) eco-final VARIANT=$(VARIANT) ECO=$(ECO_EARLIER)
+endif
+
+$(eval $(call layout_stage,spare_connect,$(ECO_CONNECT_DIR),$(STATUS_BASE_DIR)/final.odb))
+$(ECO_CONNECT_DIR)/spare_connect.odb: $(ECO_PATCH_DIR)/plan.tsv
+$(eval $(call layout_stage,eco_route,$(ECO_ROUTE_DIR),$(ECO_CONNECT_DIR)/spare_connect.odb))
+$(eval $(call layout_stage,final,$(ECO_FINAL_DIR),$(ECO_ROUTE_DIR)/eco_route.odb))
+$(ECO_ROUTE_DIR)/eco_route.odb: private THREADS := 8
+
 else ifeq ($(ECO),flag)
 # Metal-only: the comparison's new logic as a patch module, mapped onto the spare types alone by
 # synthesis, each gate on the nearest free spare of its type; then the spares' pins and the
@@ -908,14 +994,14 @@ eco-connect-dir:
 
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/egc.def
 ECO_GDS       := $(ECO_GDS_DIR)/egc.gds
-ECO_CHAINS    := $(if $(filter flag ports,$(ECO)),$(ORDER_DIR)/chains.txt,$(ECO_SCAN_DIR)/chains.txt)
+ECO_CHAINS    := $(if $(filter flag ports status,$(ECO)),$(ORDER_DIR)/chains.txt,$(ECO_SCAN_DIR)/chains.txt)
 ECO_TAG       := $(if $(filter derivative,$(VARIANT)),,$(VARIANT)_)$(ECO)
 ECO_SIGNOFF_CONFIG := signoff/egc_$(ECO_TAG).toml
 ECO_FROZEN_TABLE   := signoff/egc_$(ECO_TAG)_frozen.toml
 ECO_SIGNOFF_DIR    := $(ECO_BUILD)/signoff
 ECO_HANDOFF_DIR    := $(ECO_BUILD)/handoff
 ECO_PICTURE        := runs/egc_layout_$(ECO_TAG).png
-ECO_PIN_REFERENCE  := $(if $(filter-out spare,$(VARIANT)),$(if $(PIN_REFERENCE),$(patsubst views/derivative/%,views/$(VARIANT)/%,$(PIN_REFERENCE)),views/derivative/egc.lef),views/derivative/egc.lef)
+ECO_PIN_REFERENCE  := $(if $(filter lanes2,$(VARIANT)),views/lanes2/egc.lef,$(if $(filter-out spare,$(VARIANT)),$(if $(PIN_REFERENCE),$(patsubst views/derivative/%,views/$(VARIANT)/%,$(PIN_REFERENCE)),views/derivative/egc.lef),views/derivative/egc.lef))
 
 .PHONY: eco-gds eco-views eco-frozen eco-equiv eco-final-checks
 eco-gds: $(ECO_GDS)
@@ -947,7 +1033,7 @@ $(ECO_PICTURE): $(ECO_FINAL_DIR)/final.odb flow/picture.tcl
 
 # The ECO's cells marked on the whole layout, drawn by KLayout
 ECO_CELLS_PICTURE := runs/eco_$(ECO_TAG)_cells.png
-ECO_MARKED := $(if $(filter flag ports,$(ECO)),$(ECO_CONNECT_DIR)/spares_marked.tsv,$(ECO_COMPARE_DIR)/cells.tsv)
+ECO_MARKED := $(if $(filter flag ports status,$(ECO)),$(ECO_CONNECT_DIR)/spares_marked.tsv,$(ECO_COMPARE_DIR)/cells.tsv)
 $(ECO_CELLS_PICTURE): $(ECO_FINAL_DIR)/final.odb scripts/eco_picture.py
 	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def_file=$(ECO_FINAL_DEF) -rd lefs="$(LEF_FILES)" \
 	  -rd cells=$(ECO_MARKED) -rd prefix=eco_$(ECO)_ -rd out=$@ \
@@ -963,6 +1049,10 @@ else ifeq ($(ECO),flag)
 ECO_FROZEN_SCRIPT := scripts/spare_frozen.py
 ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
   --touched $(ECO_CONNECT_DIR)/touched_nets.txt --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
+else ifeq ($(ECO),status)
+ECO_FROZEN_SCRIPT := scripts/spare_frozen.py
+ECO_FROZEN_ARGS = --start $(patsubst %/$(notdir $(STATUS_BASE_DIR)),%/latest,$(STATUS_BASE_DIR))/egc.def \
+  --touched $(ECO_CONNECT_DIR)/touched_nets.txt --command "make eco-frozen VARIANT=$(VARIANT) ECO=$(ECO)"
 else
 ECO_FROZEN_SCRIPT := scripts/eco_frozen.py
 ECO_FROZEN_ARGS = --start $(FINAL_DEF:$(FINAL_DIR)/%=$(BUILD)/final/latest/%) \
@@ -977,12 +1067,13 @@ eco-frozen: $(ECO_FINAL_DIR)/final.odb
 .PHONY: eco-verify
 eco-verify: $(ECO_FINAL_DIR)/final.odb
 	python3 scripts/eco_verify.py $(ECO_NETLIST) $(ECO_FINAL_DIR)/egc.v --lef $(LEF_FILES) --lib $(LIB_FILES) \
-	  $(if $(filter flag,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv)$(if $(filter ports,$(ECO)),--plan $(EARLIER_PATCH_DIR)/plan.tsv)
+	  $(if $(filter flag,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv)$(if $(filter ports,$(ECO)),--plan $(EARLIER_PATCH_DIR)/plan.tsv) \
+	  $(if $(filter status,$(ECO)),--plan $(ECO_PATCH_DIR)/plan.tsv $(EARLIER_PATCH_DIRS:%=%/plan.tsv))
 
 # The ECO's Liberty models against its base's, table by table, beyond 5 ps. An output's pin
 # capacitance drops when its port net loses loads, and the top adds it to the load it puts on the
 # pin, so the tables are compared at the same load on the port (--port-load).
-BASE_VIEWS := views/$(VARIANT)$(if $(filter ports,$(ECO)),_$(ECO_EARLIER))
+BASE_VIEWS := views/$(VARIANT)$(if $(filter ports status,$(ECO)),$(ECO_EARLIER:%=_%))
 LIBERTY_DIFF := scripts/liberty_diff.py
 .PHONY: eco-liberty-diff liberty-diff-fault
 eco-liberty-diff:
@@ -1014,9 +1105,9 @@ liberty-diff-fault:
 # A spare flop that holds a new register is named as that register in the checker's copy of the
 # netlist, so that the checker pairs them as it pairs every other register
 eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
-ifneq ($(filter flag ports,$(ECO)),)
+ifneq ($(filter flag ports status,$(ECO)),)
 eco-equiv: $(ECO_FINAL_DIR)/final.odb
-	awk -F'\t' '$$1 == "flop" { printf "s/ %s (/ \\\\%s  (/\n", $$2, $$4 }' $(ECO_PATCH_DIR)/plan.tsv $(EARLIER_PATCH_DIR:%=%/plan.tsv) \
+	awk -F'\t' '$$1 == "flop" { printf "s/ %s (/ \\\\%s  (/\n", $$2, $$4 }' $(ECO_PATCH_DIR)/plan.tsv $(EARLIER_PATCH_DIR:%=%/plan.tsv) $(EARLIER_PATCH_DIRS:%=%/plan.tsv) \
 	  | sed 's/\$$/\\$$/g; s/\[/\\[/g; s/\]/\\]/g' > $(ECO_BUILD)/equiv_names.sed
 	test -s $(ECO_BUILD)/equiv_names.sed
 	sed -f $(ECO_BUILD)/equiv_names.sed $(ECO_FINAL_DIR)/egc.v > $(ECO_BUILD)/equiv_netlist.v
@@ -1027,8 +1118,8 @@ eco-equiv: $(ECO_FINAL_DIR)/final.odb
 endif
 
 eco-final-checks: $(ECO_FINAL_DIR)/final.odb
-	$(if $(filter flag ports,$(ECO)),cat $(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt > $(ECO_BUILD)/spares_used_all.txt)
-	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(if $(filter flag ports,$(ECO)),CHECK_SPARES_USED=$(ROOT)/$(ECO_BUILD)/spares_used_all.txt) $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
+	$(if $(filter flag ports status,$(ECO)),cat $(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(EARLIER_CONNECT_DIRS:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt > $(ECO_BUILD)/spares_used_all.txt)
+	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_ROUTED=1 $(if $(filter flag ports status,$(ECO)),CHECK_SPARES_USED=$(ROOT)/$(ECO_BUILD)/spares_used_all.txt) $(call run_layout,scripts/floorplan_check.tcl,$(ECO_FINAL_DIR)/floorplan_check.log)
 	CHECK_DB=$(ROOT)/$(ECO_FINAL_DIR)/final.odb CHECK_SPEF=$(ROOT)/$(ECO_FINAL_DIR)/egc.spef \
 	  $(call run_layout,scripts/regfile_report.tcl,$(ECO_FINAL_DIR)/regfile_report.log)
 	sed -n '/^Accumulator file report/,$$p' $(ECO_FINAL_DIR)/regfile_report.log > $(ECO_FINAL_DIR)/regfile_report.txt
@@ -1040,10 +1131,10 @@ ECO_HANDOFF_VIEWS = layout=$(ECO_GDS) placement=$(ECO_FINAL_DEF) abstract=$(ECO_
   timing_shift_slow=$(ECO_VIEWS_DIR)/egc_shift_slow.lib timing_shift_fast=$(ECO_VIEWS_DIR)/egc_shift_fast.lib \
   constraints_func=$(ECO_VIEWS_DIR)/egc_func.sdc constraints_shift=$(ECO_VIEWS_DIR)/egc_shift.sdc \
   regfile_report=$(ECO_FINAL_DIR)/regfile_report.txt scan_chains=$(ECO_CHAINS) \
-  $(if $(filter ports,$(ECO)),spare_cells_free=$(ECO_BUILD)/spare_reach/spare_cells_free.txt)
+  $(if $(filter ports status,$(ECO)),spare_cells_free=$(ECO_BUILD)/spare_reach/spare_cells_free.txt)
 
 .PHONY: signoff handoff handoff-views release
-handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks $(if $(filter ports,$(ECO)),spare-reach)
+handoff-views: $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done eco-final-checks $(if $(filter ports status,$(ECO)),spare-reach)
 	rm -rf $(ECO_HANDOFF_DIR)
 	python3 scripts/handoff.py views $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_VIEWS)
 
@@ -1060,11 +1151,12 @@ signoff: checks $(ECO_GDS) $(ECO_VIEWS_DIR)/views.done $(ECO_PICTURE) $(ECO_CELL
 	diff $(ECO_BUILD)/frozen.toml $(ECO_FROZEN_TABLE) || { echo "$(ECO_FROZEN_TABLE) is not the table of this build: make eco-frozen"; exit 1; }
 	python3 scripts/vt_mix.py --flavors "$(LAYOUT_VTS)" $(ECO_FINAL_DEF)
 	python3 scripts/abstract_pins_check.py $(ECO_VIEWS_DIR)/egc.lef $(ECO_PIN_REFERENCE)
-	$(if $(OWN_PORT_DRIVERS),python3 scripts/port_nets_check.py $(ECO_FINAL_DEF))
+	$(if $(OWN_PORT_DRIVERS)$(filter status,$(ECO)),python3 scripts/port_nets_check.py $(ECO_FINAL_DEF))
 	$(MAKE) eco-verify eco-equiv
 	$(MAKE) scan-sim xstate-sim NETLIST=$(ECO_FINAL_DIR)/egc.v SCAN_RECORD=$(ECO_CHAINS) NETSIM_DIR=$(ECO_BUILD)/netsim_final \
 	  XSTATE_OPTIONS="--testbench $(ECO_SOURCE)/tests/netlist/xstate_tb.sv"
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR)/full
+	$(if $(IR_SHARE_PCT),python3 scripts/ir_share_check.py $(ECO_SIGNOFF_DIR)/full/report.json --most $(IR_SHARE_PCT))
 
 handoff: handoff-views
 	python3 scripts/handoff.py manifest $(ECO_HANDOFF_DIR) --report $(ECO_SIGNOFF_DIR)/full/report.json \
@@ -1080,7 +1172,7 @@ endif
 # the revisions took are listed as a cross-check of the DEF
 ifneq ($(filter spare lanes2 grade1200_spare,$(VARIANT)),)
 SPARE_REACH_DEF  := $(if $(ECO),$(ECO_FINAL_DEF),$(FINAL_DEF))
-SPARE_REACH_USED := $(if $(ECO),$(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt)
+SPARE_REACH_USED := $(if $(ECO),$(EARLIER_CONNECT_DIR:%=%/spares_used.txt) $(EARLIER_CONNECT_DIRS:%=%/spares_used.txt) $(ECO_CONNECT_DIR)/spares_used.txt)
 SPARE_REACH_DIR  := $(if $(ECO),$(ECO_BUILD),$(BUILD))/spare_reach
 .PHONY: spare-reach
 spare-reach: $(SPARE_REACH_DEF:%/egc.def=%/final.odb) $(SPARE_DIR)/spare_cells.txt
@@ -1146,3 +1238,6 @@ frozen-fault: $(ECO_FINAL_DIR)/final.odb
 	grep "fail layer/M6" $(FROZEN_FAULT_DIR)/signoff.log
 	echo "frozen-fault: the held layers' check failed on the moved M6 wire, as it must"
 endif
+
+# Mean clock arrival of the final layout
+include scripts/clock_arrival.mk

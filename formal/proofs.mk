@@ -139,6 +139,21 @@ ports-proofs ports-proof-controls: ports-%:
 	$(MAKE) eco-source VARIANT=derivative ECO=ports
 	$(MAKE) $(PORTS_PROOF_ARGS) $*
 
+# Release 1.8's copies, which differ from those of releases 1.5 and 1.6 in the register block alone. Their
+# draws keep the same survivors, under the same numbers.
+STATUS_PROOF_ARGS := PROOF_DIR=build/proofs_status PROOF_RTL=build/eco_status/src/rtl PROOFS="25 1 3 22 95" \
+                     proof_budget_25=$(PROOF_BUDGET)
+STATUS_LANES2_PROOF_ARGS := $(subst build/proofs_lanes2,build/proofs_status_lanes2,$(subst build/eco_lanes2/,build/eco_status_lanes2/,$(LANES2_PROOF_ARGS)))
+
+.PHONY: status-proofs status-proof-controls status-lanes2-proofs status-lanes2-proof-controls
+status-proofs status-proof-controls: status-%:
+	$(MAKE) eco-source VARIANT=spare ECO=status
+	$(MAKE) $(STATUS_PROOF_ARGS) $*
+
+status-lanes2-proofs status-lanes2-proof-controls: status-lanes2-%:
+	$(MAKE) eco-source VARIANT=lanes2 ECO=status
+	$(MAKE) $(STATUS_LANES2_PROOF_ARGS) $*
+
 # Register block counters, and STATUS bit 2 of release 1.4, on the release copies from any start state
 #   make regs-proof ECO=nonfinite   release 1.3, the frozen RTL with the NONFINITE change
 #   make regs-proof ECO=flag        release 1.4, the same with STATUS bit 2

@@ -81,6 +81,24 @@ egc_grade1200_spare,setup_slack_ns,0.02927
 egc_grade1200_spare,synth_cells,39363
 egc_grade1200_spare,timed_endpoints,48052
 egc_grade1200_spare,wire_length_um,379212
+egc_grade1200_spare_status,batch_cycles_vs_plan,1
+egc_grade1200_spare_status,bench_batch_cycles,512
+egc_grade1200_spare_status,bench_lanes,4
+egc_grade1200_spare_status,cell_area_um2,7414.19
+egc_grade1200_spare_status,core_area_um2,31580.3
+egc_grade1200_spare_status,die_area_um2,33140.7
+egc_grade1200_spare_status,excepted_endpoints,320
+egc_grade1200_spare_status,exceptions,14
+egc_grade1200_spare_status,hold_slack_ns,0.005257
+egc_grade1200_spare_status,lanes_highest,4
+egc_grade1200_spare_status,lanes_lowest,4
+egc_grade1200_spare_status,max_delays_ns,0.833
+egc_grade1200_spare_status,period_ns,0.833
+egc_grade1200_spare_status,power_mw,64.1784
+egc_grade1200_spare_status,setup_slack_ns,0.02927
+egc_grade1200_spare_status,synth_cells,39330
+egc_grade1200_spare_status,timed_endpoints,48054
+egc_grade1200_spare_status,wire_length_um,379394
 egc_lanes2,batch_cycles_vs_plan,0.999023
 egc_lanes2,bench_batch_cycles,1023
 egc_lanes2,bench_fixed_rate_batches,10
@@ -102,6 +120,27 @@ egc_lanes2,setup_slack_ns,0.043487
 egc_lanes2,synth_cells,34847
 egc_lanes2,timed_endpoints,45902
 egc_lanes2,wire_length_um,372351
+egc_lanes2_status,batch_cycles_vs_plan,0.999023
+egc_lanes2_status,bench_batch_cycles,1023
+egc_lanes2_status,bench_fixed_rate_batches,10
+egc_lanes2_status,bench_fixed_rate_from_ns,3401.2
+egc_lanes2_status,bench_fixed_rate_to_ns,13025.8
+egc_lanes2_status,bench_lanes,2
+egc_lanes2_status,cell_area_um2,6926.21
+egc_lanes2_status,core_area_um2,30572.3
+egc_lanes2_status,die_area_um2,32108
+egc_lanes2_status,excepted_endpoints,320
+egc_lanes2_status,exceptions,14
+egc_lanes2_status,hold_slack_ns,0.010204
+egc_lanes2_status,lanes_highest,2
+egc_lanes2_status,lanes_lowest,2
+egc_lanes2_status,max_delays_ns,0.941
+egc_lanes2_status,period_ns,0.941
+egc_lanes2_status,power_mw,52.3384
+egc_lanes2_status,setup_slack_ns,0.043487
+egc_lanes2_status,synth_cells,34859
+egc_lanes2_status,timed_endpoints,45904
+egc_lanes2_status,wire_length_um,372388
 egc_nonfinite,batch_cycles_vs_plan,1
 egc_nonfinite,bench_batch_cycles,512
 egc_nonfinite,bench_lanes,4
@@ -166,3 +205,19 @@ egc_spare_ports,setup_slack_ns,0.036187
 egc_spare_ports,synth_cells,39080
 egc_spare_ports,timed_endpoints,48052
 egc_spare_ports,wire_length_um,392045
+egc_spare_status,batch_cycles_vs_plan,1
+egc_spare_status,bench_batch_cycles,512
+egc_spare_status,bench_lanes,4
+egc_spare_status,cell_area_um2,7583.71
+egc_spare_status,core_area_um2,31580.3
+egc_spare_status,die_area_um2,33140.7
+egc_spare_status,excepted_endpoints,320
+egc_spare_status,exceptions,14
+egc_spare_status,hold_slack_ns,0.010801
+egc_spare_status,max_delays_ns,0.941
+egc_spare_status,period_ns,0.941
+egc_spare_status,power_mw,57.4484
+egc_spare_status,setup_slack_ns,0.036187
+egc_spare_status,synth_cells,39127
+egc_spare_status,timed_endpoints,48054
+egc_spare_status,wire_length_um,392093

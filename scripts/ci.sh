@@ -26,6 +26,8 @@ step eco_source make eco-source ECO=nonfinite
 step flag_source make eco-source VARIANT=spare ECO=flag
 step ports_source make eco-source VARIANT=spare ECO=ports
 step lanes2_source make eco-source VARIANT=lanes2 ECO=lanes2
+step status_source make eco-source VARIANT=spare ECO=status
+step status_lanes2_source make eco-source VARIANT=lanes2 ECO=status
 
 # Frozen design: model, bench with coverage and mutants, placement and its checks
 frozen() {
@@ -116,12 +118,31 @@ grade1200_spare() {
   step grade_spare_early make early VARIANT=grade1200_spare
 }
 
+# Release 1.8: the STATUS fix on the copies at four and two lanes, their benches with coverage
+# and mutants, the grade's bench at 833 ps, and the STATUS edge run seen failing on the RTL
+# that each copy stacks on
+status() {
+  group=status
+  step status_source_fault make eco-source-fault VARIANT=spare ECO=status
+  step status_lanes2_source_fault make eco-source-fault VARIANT=lanes2 ECO=status
+  step status_grade_design python3 scripts/grade_design_check.py --root . build/eco_status/src/design.json build/eco_status/src/design_grade1200.json
+  step status_function signoff run signoff/egc_spare_status.toml --only design,bench,coverage,mutants --out build/ci/signoff_status_function
+  step status_lanes2_function signoff run signoff/egc_lanes2_status.toml --only design,bench,coverage,mutants --out build/ci/signoff_status_lanes2_function
+  step status_grade_bench signoff run signoff/egc_grade1200_spare_status.toml --only design,bench --out build/ci/signoff_status_grade_bench
+  step status_edges_fault make status-edges-fault VARIANT=spare ECO=status
+  step status_edges_fault_lanes2 make status-edges-fault VARIANT=lanes2 ECO=status
+  step status_edges_fault_grade make status-edges-fault VARIANT=grade1200_spare ECO=status
+  step unit_sims_status make unit-sims VARIANT=spare ECO=status
+  step unit_sims_status_lanes2 make unit-sims VARIANT=lanes2 ECO=status
+}
+
 frozen &
 nonfinite &
 spare &
 ports &
 lanes2 &
 grade1200_spare &
+status &
 wait
 
 # The fault runs of the package and strap checks read another variant's synthesis or placement,
@@ -133,7 +154,7 @@ step grade_spare_strap_fault make strap-check-fault VARIANT=grade1200_spare
 
 passed=0
 failed=0
-for group in sources frozen nonfinite spare ports lanes2 grade1200_spare last; do
+for group in sources frozen nonfinite spare ports lanes2 grade1200_spare status last; do
   while read -r name; do
     read -r verdict seconds < "build/ci/$name.status"
     echo "== $name ($group, ${seconds} s)"

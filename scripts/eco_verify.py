@@ -19,13 +19,14 @@ def main():
     parser.add_argument("final", help="routed netlist after the ECO")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--plan", help="plan of a metal-only ECO, whose spare flops hold the new registers")
+    parser.add_argument("--plan", nargs="+", default=[],
+                        help="plans of the metal-only revisions, whose spare flops hold the new registers")
     args = parser.parse_args()
 
     # A spare flop that holds a new register stands for it under the register's name
     spare_of = {}
-    if args.plan:
-        for line in open(args.plan):
+    for plan in args.plan:
+        for line in open(plan):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "flop":
                 spare_of[fields[3]] = fields[1]

@@ -2,8 +2,8 @@
 
 UNIT_BENCHES := egc_back_tb egc_front_tb egc_reduce_tb egc_sort_tb
 UNIT_SEED    ?= 1
-UNIT_SOURCE   = $(if $(ECO),$(ROOT)/build/eco_$(ECO)/src,$(ROOT))
-UNIT_DIR     ?= build/unit_sims/$(if $(ECO),eco_$(ECO),frozen)
+UNIT_SOURCE   = $(if $(ECO),$(ROOT)/build/$(ECO_COPY)/src,$(ROOT))
+UNIT_DIR     ?= build/unit_sims/$(if $(ECO),$(ECO_COPY),frozen)
 
 # The reduction bench has a file list of its own. The others take the package first and find
 # every other module by name in rtl/ and models/.
@@ -29,12 +29,12 @@ unit-sims: $(if $(ECO),eco-source)
 	    passed=$$((passed + 1)); echo "unit: $$bench passed ($$verdict)"; \
 	  else failed=$$((failed + 1)); echo "unit: $$bench failed (exit $$status, $$verdict), see $(UNIT_DIR)/$$bench.run.log"; fi; \
 	done; \
-	echo "unit ($(if $(ECO),eco_$(ECO),frozen)): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(UNIT_BENCHES))
+	echo "unit ($(if $(ECO),$(ECO_COPY),frozen)): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(UNIT_BENCHES))
 
 # The survivor of an earlier mutant draw, request_seen inverted, must fail the patched bench's
 # flush run, and the unmutated copy must pass it. It runs on any ECO's patched copy (ECO=NAME,
 # with the VARIANT that the ECO is built on).
-PROBE_DIR = build/request_probe/eco_$(ECO)
+PROBE_DIR = build/request_probe/$(ECO_COPY)
 probe_files = { echo $(1)/rtl/egc_config_pkg.sv; ls $(1)/rtl/*.sv | grep -v egc_config_pkg; ls models/*.sv; \
                 echo $(ECO_SOURCE)/tb/egc_tb.sv; }
 
@@ -55,3 +55,28 @@ request-probe: eco-source
 	if grep -q "BENCH PASS" $(PROBE_DIR)/mutant.log; then echo "request-probe: request_seen inverted passes the flush run"; exit 1; fi
 	grep -m 2 '^ERROR' $(PROBE_DIR)/mutant.log
 	echo "request-probe: request_seen inverted fails the flush run, the unmutated copy passes it"
+
+# The STATUS edge run of the mended bench must fail on the RTL of the copy that it stacks on,
+# with both of its cases, and pass on its own copy, at the block's rated period
+EDGES_DIR = build/status_edges/$(ECO_COPY)
+EDGES_BEFORE = $(if $(filter lanes2,$(VARIANT)),build/eco_lanes2/src,build/eco_ports/src)
+EDGES_PERIOD = $(if $(filter grade1200%,$(VARIANT)),0.833,0.941)
+
+.PHONY: status-edges-fault
+status-edges-fault: eco-source
+	test "$(ECO)" = status
+	$(MAKE) eco-source VARIANT=$(if $(filter lanes2,$(VARIANT)),lanes2 ECO=lanes2,spare ECO=ports)
+	rm -rf $(EDGES_DIR) && mkdir -p $(EDGES_DIR)
+	$(call probe_files,$(ECO_SOURCE)) > $(EDGES_DIR)/mended.f
+	$(call probe_files,$(EDGES_BEFORE)) > $(EDGES_DIR)/before.f
+	$(call run_bench_build,egc_tb,$(EDGES_DIR)/mended,$(EDGES_DIR)/mended.f)
+	$(call run_bench_build,egc_tb,$(EDGES_DIR)/before,$(EDGES_DIR)/before.f)
+	for build in mended before; do \
+	  timeout 300 $(EDGES_DIR)/$$build/bench +test=status_edges +cases=$(ECO_SOURCE)/tests/cases +period_ns=$(EDGES_PERIOD) \
+	    > $(EDGES_DIR)/$$build.log 2>&1 || true; \
+	done
+	test "$$(grep -v '^- ' $(EDGES_DIR)/mended.log | tail -1)" = "BENCH PASS" || { echo "status-edges-fault: the mended copy fails"; exit 1; }
+	if grep -q "BENCH PASS" $(EDGES_DIR)/before.log; then echo "status-edges-fault: the earlier RTL passes the run"; exit 1; fi
+	grep "STATUS reads 00000000 with the last row's beat 3 handshake" $(EDGES_DIR)/before.log
+	grep "STATUS reads 00000002 with the first beat accepted" $(EDGES_DIR)/before.log
+	echo "status-edges-fault: $(EDGES_BEFORE) fails the STATUS edge run in both cases, $(ECO_SOURCE) passes it"
