@@ -862,14 +862,57 @@ the first finding on release 1.6).
      - run 038
      - passed
 
+Release 1.8
+===========
+
+Two faults of the function that releases 1.5 to 1.7 carry were shown after release 1.7, each with
+its failing case, and mended in release 1.8 (T1) and in the specification (T2). Release 1.8 makes
+no other change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1.8/T1
+     - STATUS bit 1 is the OR of the units' busy outputs, which change on the port handshake edge,
+       while bits 0 and 2 change one edge later. At BATCH_SIZE 1 with bit 2 cleared, a read whose
+       cycle P begins on the beat 3 handshake of a step's last row, that row holding +inf, returns
+       0x00000000: busy 0, and the row not yet counted. A host that polls until busy reads 0
+       misses the overflow. A read in the cycle after a batch's first beat returns 0x00000002,
+       busy with no batch open.
+     - serious
+     - One flop on the OR, ``busy_seen <= !rst & busy``, by a metal-only change on the layouts of
+       releases 1.5, 1.6 and 1.7, and ID 0x45474305.
+     - testbench run registers (STATUS read at every edge from 8 before to 8 after each
+       handshake, at both LANES), ``make status-edges-fault``; run 043
+     - passed
+   * - 1.8/T2
+     - A core reset of the stated 8 cycles cuts a read after the cfg side has sampled the
+       acknowledge. The core leaves reset while ``request`` is still high and performs the read
+       again, reloading the held read data 5 to 1,157 ps before the cfg side captures it. That
+       crossing has no hold check, and even a clean capture returns the value after the reset.
+     - serious
+     - The minimum core reset is 16 core_clk cycles, which covers the capture, the crossing
+       bound and both synchronizers (specification, Minimum reset length). Release 1.8's benches
+       hold ``core_rst_n`` for exactly that.
+     - the derivation (specification, Minimum reset length); testbench runs reset_core and
+       reset_both, which cut transfers at every offset, pass at 16 cycles; run 043
+     - passed
+
 Still open
 ==========
 
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
 021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, K1 to K5 and L1 to
 L4 in runs 028 and 029, M1 to M5, N1 and N2 in run 031, P1 to P4 in runs 033 and 034, Q1 to Q6
-in runs 035 to 037, 1.6/R1 to 1.7/S6 in runs 038 to 041, the others in run 013. These points
-remain open:
+in runs 035 to 037, 1.6/R1 to 1.7/S6 in runs 038 to 041, 1.8/T1 and 1.8/T2 in run 043, the
+others in run 013. These points remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered (runs 016 and 017).

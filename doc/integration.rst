@@ -164,10 +164,13 @@ Clocks and resets
 ==============  ================================================================================
 Pin             What the top provides
 ==============  ================================================================================
-core_clk        941 ps in functional mode, 10 ns in shift, at the south edge
-cfg_clk         4 ns in functional mode, 10 ns in shift, with no phase relation to core_clk
-core_rst_n      asynchronous, active low, held for at least 8 core_clk cycles (7.53 ns) with the
-                clock running. The lookup distributor must be reset by the same signal
+core_clk        941 ps in functional mode, 10 ns in shift, at the south edge. core_clk may run
+                slower than its rated period, up to 2 ns, at any phase to cfg_clk
+cfg_clk         4 ns in functional mode, 10 ns in shift, with no phase relation to core_clk.
+                cfg_clk may stop while cfg_req and cfg_ack are both 0 and cfg_rst_n is high
+core_rst_n      asynchronous, active low, held for at least 16 core_clk cycles (15.1 ns at
+                941 ps, 13.3 ns at 833 ps) with the clock running. The lookup distributor must be
+                reset by the same signal
 cfg_rst_n       asynchronous, active low, held for at least 8 cfg_clk cycles (32 ns) with the
                 clock running. The register requester should be reset by the same signal
 scan_en         0 in functional mode, 1 for scan shift
@@ -182,14 +185,32 @@ power-up either reset may be applied alone, or both together, at any time. The i
 specification (Resets) gives the outcome of each case for a register transfer in progress.
 
 The port budgets count from the mean clock arrival at the block's registers, so the top balances
-its clocks at the distributor and the engine against it:
+its clocks at the distributor and the engine against the arrival of the layout that it places.
+Each layout has its own, the mean over its registers' clock pins at each corner, in ps (run 042,
+and run 043 for release 1.8):
 
-==========  ========  ========  ========
-Clock       SS        TT        FF
-==========  ========  ========  ========
-core_clk    260 ps    195 ps    158 ps
-cfg_clk     123 ps    91 ps     72 ps
-==========  ========  ========  ========
+=======  ==================================  ====================  ==================
+Release  Layout                              core_clk SS, TT, FF   cfg_clk SS, TT, FF
+=======  ==================================  ====================  ==================
+1.0      ``VARIANT=freeze``                  249.0, 187.1, 152.3   90.0, 65.8, 52.3
+1.1      derivative, the default             259.5, 194.6, 157.9   123.4, 90.7, 72.2
+1.2      ``VARIANT=grade1200``               285.3, 214.2, 174.4   118.9, 85.8, 67.2
+1.3      ``ECO=nonfinite`` on release 1.1    259.7, 194.8, 158.0   124.1, 91.2, 72.6
+1.3      ``ECO=nonfinite`` on release 1.2    285.4, 214.3, 174.5   119.3, 86.1, 67.4
+1.4      ``VARIANT=spare``                   283.5, 212.8, 173.2   113.2, 82.3, 65.1
+1.4      ``VARIANT=spare ECO=flag``          283.5, 212.9, 173.2   113.4, 82.4, 65.2
+1.5      ``VARIANT=spare ECO=ports``         283.5, 212.9, 173.2   113.4, 82.5, 65.2
+1.6      ``VARIANT=lanes2``                  255.9, 193.0, 157.3   117.6, 85.3, 67.2
+1.7      ``VARIANT=grade1200_spare``         282.4, 211.7, 172.0   111.0, 80.9, 64.2
+1.8      ``VARIANT=spare ECO=status``        283.5, 212.9, 173.2   113.5, 82.5, 65.3
+1.8      ``VARIANT=lanes2 ECO=status``       255.9, 192.9, 157.3   117.6, 85.2, 67.2
+1.8      ``VARIANT=grade1200_spare           282.6, 211.9, 172.2   111.2, 81.0, 64.3
+         ECO=status``
+=======  ==================================  ====================  ==================
+
+Releases 1.4 and 1.5 keep release 1.1's outline and pins, but their core_clk arrives 24 ps later
+at SS. A top that balanced against release 1.1 must move its balance for them, or the egress
+output budget loses that much.
 
 The Liberty models carry the insertion delays as clock-tree-path arcs on both clock pins.
 
@@ -496,7 +517,7 @@ Committed views                           ``views/grade1200/egc.lef`` and ``egc_
 
 The grade's budgets are the same shares of the shorter period, so the distributor and the engine
 must meet them at 833 ps. They count from the mean clock arrival at the block's registers, as on
-release 1.1, and the top balances its clocks against the arrivals above, which lie 25 ps later at
+release 1.1, and the top balances its clocks against the arrivals above, which lie 26 ps later at
 SS than release 1.1's because the grade's tree has 875 buffers against 703. The power per copy is
 15% above release 1.1's, 2.09 W for 32 copies against 1.83 W, and the top's mesh must carry that.
 The SRAM figures rest on typical-only views and are estimates.
@@ -547,11 +568,10 @@ it paired table values in the order written, and gave ``cfg_rdata[16]`` 12.8 ps 
 ``out_data`` bits 7.5 ps at FF, which the same comparison at the same points does not find.
 
 What stays the same: every port, pin shape and pin order, the outline, the supply pins and grid,
-the clock arrival at the registers (core_clk 260, 195 and 158 ps at SS, TT and FF on release
-1.1, 285, 214 and 175 ps on the grade), the port budgets, the reset and register-port behaviour, and 512 cycles a batch. The
-abstract LEF of the ECO'd release 1.1 is byte for byte release 1.1's. The block's share of the
-static drop moved by less than 0.01 point on release 1.1, so the top keeps the 0.33 points that
-release 1.1 leaves it.
+the clock arrival at the registers, within 0.7 ps of the base's (Clocks and resets), the port
+budgets, the reset and register-port behaviour, and 512 cycles a batch. The abstract LEF of the
+ECO'd release 1.1 is byte for byte release 1.1's. The block's share of the static drop moved by
+less than 0.01 point on release 1.1, so the top keeps the 0.33 points that release 1.1 leaves it.
 
 Spare base and STATUS bit 2 (release 1.4)
 =========================================
@@ -578,8 +598,10 @@ Registers                                 as release 1.3 (ID           ID 0x4547
 Power per copy at TT, workload            58.10 mW (57.04 on 1.1)      57.45 mW
 Static IR drop, VDD and VSS               1.55%, 1.50% (1.67%,         1.54%, 1.49%
                                           1.49% on 1.1)
-Clock arrival at the registers            new tree, skew 24.6 ps       the base's
-                                          (38.0 on 1.1)
+Clock arrival at the registers            new tree: core_clk 24 ps     the base's, within 0.2 ps
+                                          later and cfg_clk 10 ps
+                                          earlier at SS than on 1.1,
+                                          skew 24.6 ps (38.0 on 1.1)
 Scan chains                               1,589 or 1,590 flops on      the base's chains
                                           chains 0 to 6, 90 on chain
                                           7, spare flops included
@@ -588,11 +610,12 @@ Liberty arcs beyond 5 ps of the base's    new layout: take its own     none (lar
 ========================================  ===========================  ===========================
 
 The spare base is a new layout, so its Liberty models and parasitics are its own and a top that
-timed release 1.1 must take them. The metal-only change moved no arc beyond 0.68 ps of the
-spare base's, because its new logic reads internal nets only and no port net gained a load. The
-block's share of the static drop is 1.55 points on the spare base and 1.54 with STATUS bit 2, so
-the top keeps 0.45 points of the 2% limit. The workload's power differs between the two by the
-bench's activity, which reads STATUS 89 times during traffic in the run with STATUS bit 2.
+timed release 1.1 must take them and balance its clocks against the new arrival (Clocks and
+resets). The metal-only change moved no arc beyond 0.68 ps of the spare base's, because its new
+logic reads internal nets only and no port net gained a load. The block's share of the static drop
+is 1.55 points on the spare base and 1.54 with STATUS bit 2, so the top keeps 0.45 points of the 2%
+limit. The workload's power differs between the two by the bench's activity, which reads STATUS 89
+times during traffic in the run with STATUS bit 2.
 
 What stays the same: every port, pin shape and pin order, the outline, the supply pins and grid,
 the port budgets, the reset and register-port behaviour, every register but ID and STATUS, and
@@ -688,8 +711,9 @@ release 1.4 writes 6 clock slews by 5 loads and release 1.5 writes 5 by 6, so it
 ``make liberty-compare`` on the new views puts every output port within 5 ps of flat timing at
 SS and FF in both modes, ``cfg_rdata[20]`` among them (287 ps off on release 1.4). The reset
 checks and the clock insertion delays stay in the classes listed under What was not checked.
-Everything else stays as on release 1.4: the ports, pin shapes and order, the outline, the
-supply pins and grid, the port budgets, every register but ID, and 512 cycles a batch.
+Everything else stays as on release 1.4: the ports, pin shapes and order, the outline, the clock
+arrival at the registers, the supply pins and grid, the port budgets, every register but ID, and
+512 cycles a batch.
 
 Spare cells left
 ----------------
@@ -742,9 +766,10 @@ Every register and port behaves as on release 1.5, and ID reads 0x45474304 on bo
 reads 2, and that is how the host tells the two apart. The reduction takes one beat every two
 cycles, so a batch of 128 lookups takes 1,024 cycles, against 512 on release 1.5, and the ingress
 holds ``in_ready`` low to match. Offered one lookup every 8 cycles, its four beats back to back,
-the derivative takes every lookup without a wait, as release 1.5 does (the fixed-rate run of the
-testbench). A top that offers lookups faster sees ``in_ready`` fall, and the derivative's
-workload run measures 1,023 cycles a batch.
+the derivative takes every lookup without a wait from a BATCH_SIZE of 2, as release 1.5 does (the
+fixed-rate run of the testbench, at 128). At a BATCH_SIZE of 1, ``in_ready`` makes most such
+lookups wait on both builds. A top that offers lookups faster sees ``in_ready`` fall, and the
+derivative's workload run measures 1,023 cycles a batch.
 
 Outline and pins
 ----------------
@@ -801,13 +826,17 @@ Item                                    Release 1.5 (run 031)        Derivative 
 Setup slack, func and shift at SS       +36.2 ps, +241.9 ps          +43.5 ps, +228.4 ps
 Hold slack at FF                        +10.8 ps                     +10.2 ps
 Port-register skew, core_clk, SS        14.9 ps                      12.6 ps
+Mean clock arrival at SS, core_clk and  283.5 ps, 113.4 ps (run      255.9 ps, 117.6 ps (run
+cfg_clk                                 042)                         042)
 Static IR drop, VDD and VSS             1.54%, 1.49%                 1.40%, 1.36%
 Power at TT, own workload               57.45 mW (512 cycles a       52.34 mW (1,023 cycles a
                                         batch)                       batch)
 ======================================  ===========================  ===========================
 
-The drop is fed at the same M8 rows as release 1.1's (Power), and stays inside the 1.67 points
-per rail that release 1.1 takes, so the top's mesh needs no change for it.
+The derivative's own tree puts core_clk 27.6 ps earlier at SS than release 1.5's, so a top that
+carries both builds balances each against its own arrival (Clocks and resets). The drop is fed at
+the same M8 rows as release 1.1's (Power), and stays inside the 1.67 points per rail that release
+1.1 takes, so the top's mesh needs no change for it.
 
 At the half-plan rate, one lookup every 8 cycles, both builds were run with the same stimulus
 (``make rate-power VARIANT=lanes2``, TT). The SRAM figures rest on typical-only views, so these
@@ -913,6 +942,38 @@ which covers one grid point more here than on the spare base. The register block
 the Vt recovery and keep what they had (``lookups[31]`` +36.1 ps, ``lookups[30]`` +41.5 ps,
 ``nonfinite[31]`` +50.2 ps, ``rows[31]`` +62.2 ps at the flow's reading). ``make spare-reach
 VARIANT=grade1200_spare`` gives the distance from every register to the nearest free spare.
+
+STATUS bit 1 on the edges of bits 0 and 2 (release 1.8)
+=======================================================
+
+Release 1.8 is a metal-only revision of each layout of release 1.5's function: release 1.5
+(``VARIANT=spare ECO=status``), release 1.6 (``VARIANT=lanes2 ECO=status``) and release 1.7
+(``VARIANT=grade1200_spare ECO=status``). STATUS bit 1 is read from one spare flop, so that it
+changes on the same edges as bits 0 and 2, and ID reads 0x45474305 on all three (interface
+specification, Register map). A host that ends an update step on a read of busy 0 must check for
+that ID. No cell is added, removed, resized or moved, and the pins, outline, supply pins, clock
+tree, port budgets and every other register stay as on the layout it revises, so a top that took
+that layout keeps its floorplan, pin plan and clock balance. The views are committed under
+``views/spare_status``, ``views/lanes2_status`` and ``views/grade1200_spare_status``, and ``make
+handoff VARIANT=... ECO=status`` fills ``build/VARIANT/eco_status/handoff`` with every view, the
+list of spare cells still free and a manifest. Figures are from run 043.
+
+=====================================  ====================  ====================  ====================
+Item                                   On release 1.5        On release 1.6        On release 1.7
+=====================================  ====================  ====================  ====================
+Spares taken: gates, flop              5, 1                  5, 1                  7, 1
+Pins moved onto the flop's output      1                     1                     3
+Nets routed again                      12                    15                    21
+Setup at SS, func; hold at FF          +36.2 ps; +10.8 ps    +43.5 ps; +10.2 ps    +29.3 ps; +5.3 ps
+Mean clock arrival, core_clk, ps       283.5, 212.9, 173.2   255.9, 192.9, 157.3   282.6, 211.9, 172.2
+(SS, TT, FF)
+Static drop, VDD                       1.54%                 1.40%                 1.41%
+Power at TT on the workload            57.45 mW              52.34 mW              64.18 mW
+Liberty arcs beyond 5 ps of the base   none                  none                  none
+=====================================  ====================  ====================  ====================
+
+The minimum length of ``core_rst_n`` is 16 core_clk cycles on every release (Clocks and resets),
+and release 1.8's testbenches use it.
 
 What was not checked
 ====================

@@ -21,7 +21,9 @@ Port            Dir  Width  Clock     Meaning
 ==============  ===  =====  ========  ===========================================================
 core_clk        in   1                core clock, 941 ps
 core_rst_n      in   1      async     core reset, active low
-cfg_clk         in   1                register port clock, 4 ns, asynchronous to core_clk
+cfg_clk         in   1                register port clock, 4 ns, asynchronous to core_clk.
+                                      cfg_clk may stop while cfg_req and cfg_ack are both 0
+                                      and cfg_rst_n is high
 cfg_rst_n       in   1      async     register port reset, active low
 in_valid        in   1      core      beat valid
 in_ready        out  1      core      a beat is accepted at a rising edge with in_valid and
@@ -47,6 +49,8 @@ scan_in         in   8                chain inputs, chains 0 to 6 on core_clk, 7
 scan_out        out  8                chain outputs, chains 0 to 6 on core_clk, 7 on cfg_clk
 ==============  ===  =====  ========  ===========================================================
 
+core_clk may run slower than its rated period, up to 2 ns, at any phase to cfg_clk.
+
 Lookup stream
 =============
 
@@ -60,7 +64,7 @@ The distributor must follow the usual valid/ready rules. Once it raises ``in_val
 and the beat's data stable until the beat is accepted. Gaps are allowed anywhere, between or
 inside lookups, for any number of cycles.
 
-``in_ready`` is 0 in any of these cases:
+``in_ready`` is 0 only in these cases:
 
 * the core domain is in reset,
 * CONTROL.in_enable is 0,
@@ -71,9 +75,11 @@ inside lookups, for any number of cycles.
 therefore also hold it low for the fourth beat of a lookup that follows a gap, since the block
 cannot tell in time whether that beat was taken in the cycle before.
 
-The block can take one beat per cycle. Over a long run it takes beats at the rate the reduction
-allows, which is one beat per cycle at LANES = 4 and one per two cycles at LANES = 2, and
-``in_ready`` falls when it is behind.
+The block can take one beat per cycle. Over a long run of batches of 8 or more lookups (2 or more
+at LANES = 2) it takes beats at the rate the reduction allows, which is one beat per cycle at
+LANES = 4 and one per two cycles at LANES = 2, and ``in_ready`` falls when it is behind. Shorter
+batches wait for their sort. At LANES = 4 a batch size of 4 takes about 4.25 cycles a lookup, 2
+about 6.5 and 1 about 12, and at LANES = 2 a batch size of 1 also takes about 12.
 
 Row stream
 ==========
@@ -176,7 +182,7 @@ It reads 0 and ignores writes. Writes to read-only registers are ignored, and un
 =======  ==========  =======  ==========  ===========================================================
 Address  Name        Access   Reset       Contents
 =======  ==========  =======  ==========  ===========================================================
-0x0000   ID          RO       0x45474304  constant, see below for earlier releases
+0x0000   ID          RO       0x45474305  constant, see below for earlier releases
 0x0004   CONTROL     RW       0x00000003  bit 0 in_enable, bit 1 out_enable
 0x0008   BATCH_SIZE  RW       0x00000080  bits [7:0], batch size for the next batch to open
 0x000C   FLUSH       WO                   write with bit 0 set requests a flush, reads 0
@@ -189,7 +195,8 @@ Address  Name        Access   Reset       Contents
 =======  ==========  =======  ==========  ===========================================================
 
 NONFINITE was added in release 1.3 and STATUS bit 2 in release 1.4. Release 1.5 changes the
-value of ID and nothing else at the pins. ID tells the builds apart:
+value of ID and nothing else at the pins. Release 1.8 moves STATUS bit 1 onto the edges of bits 0
+and 2 and changes ID, on the layouts of releases 1.5, 1.6 and 1.7. ID tells the builds apart:
 
 =======================================  ==========  =======================================
 Build                                    ID          Registers
@@ -201,6 +208,9 @@ Release 1.3, and the spare base of 1.4   0x45474302  NONFINITE at 0x0024, STATUS
 Release 1.4 with STATUS bit 2            0x45474303  NONFINITE and STATUS.nonfinite_seen
 Releases 1.5 to 1.7                      0x45474304  as release 1.4; release 1.6 reads
                                                      LANES = 2
+Release 1.8, on the layouts of releases  0x45474305  as release 1.5, with STATUS bit 1 on the
+1.5, 1.6 and 1.7                                     edges of bits 0 and 2; on release 1.6's
+                                                     layout LANES reads 2
 =======================================  ==========  =======================================
 
 CONTROL.in_enable allows ``in_ready`` and CONTROL.out_enable allows ``out_valid``. With in_enable at
@@ -217,8 +227,14 @@ batch after it has 16.
 A write to FLUSH with bit 0 at 0 does nothing.
 
 STATUS bit 0 is 1 from the opening of a batch until its close. Bit 1 (busy) is 1 while any lookup
-is parked or any row of a closed batch has not yet been sent. It falls within 8 ``core_clk``
-cycles of the beat 3 handshake of the last row.
+is parked or any row of a closed batch has not yet been sent. A lookup counts as parked from its
+first accepted beat. The bit falls within 8 ``core_clk`` cycles of the beat 3 handshake of the last
+row. On the builds with ID 0x45474305 bit 1 changes on the same edges as bits 0 and 2. It rises
+with bit 0 on the edge after a batch's first beat is accepted, and falls on the edge after the beat
+3 handshake of the last row, the edge on which bit 2 is set if that row is counted. One read
+therefore never shows busy 0 before the last row is counted, nor busy 1 before the batch has
+opened. On earlier builds bit 1 changes one edge sooner, so a read whose cycle P is that cycle can
+return 0x00000000 right after a counted last row, or 0x00000002 before a batch opens.
 
 LOOKUPS counts a lookup at its fourth beat, ROWS counts a row at the handshake of its beat 3, and
 BATCHES counts each close. They wrap at 2^32 and are cleared only by the core reset. A read
@@ -248,17 +264,19 @@ The clear is performed in cycle P. A row counted in cycle P sets the bit in the 
 the set wins, so no counted row is lost. In terms of the window, a row whose beat 3 handshake is
 before the window is cleared by the write, and one after ``cfg_ack`` has risen leaves the bit set.
 The core reset clears the bit and a cfg reset does not change it. A host that skips an update step
-on overflow clears the bit at the start of the step and reads STATUS at its end. For example, a
-step whose rows are all finite reads STATUS = 0x00000002 while the block is busy, and one row
-with an infinity in it makes that read 0x00000006.
+on overflow clears the bit at the start of the step and reads STATUS at its end. On the builds
+with ID 0x45474305, the step ends when the FLUSH write that closes its last batch has been
+acknowledged, with the next step's lookups held back until then, and a STATUS read shows busy 0.
+Bit 2 of that read is the answer. For example, a step whose rows are all finite ends on a read of
+STATUS = 0x00000000, and one row with an infinity in it makes that read 0x00000004.
 
 Resets
 ======
 
 Both reset pins are asynchronous and active low and are synchronized inside, each in its own
-domain. Each must be held low for at least 8 cycles of its own clock (7.53 ns for
-``core_rst_n``, 32 ns for ``cfg_rst_n``) with the clock running. The specification (Minimum reset
-length) derives this figure.
+domain. ``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles (15.1 ns at 941 ps,
+13.3 ns at 833 ps) and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles (32 ns), each with its
+clock running. The specification (Minimum reset length) derives these figures.
 
 =======================================  ====================================================
 Output                                   Timing
@@ -312,11 +330,11 @@ Acknowledge seen, ``cfg_ack`` high or rising          Completed. A read returns 
 
 From the pins, an access under way at a core reset is always completed and acknowledged, once.
 A read returns the register's value from before or after the reset. A write leaves the written
-value, except that a write whose ``cfg_ack`` rises within five ``cfg_clk`` cycles after
-``core_rst_n`` falls may leave the reset value instead. A FLUSH write performed again after the
-reset acts as a flush at that time, and whether it finds the first batch after the reset open is
-free. A testbench that checks the traffic after a core reset should therefore not leave a FLUSH
-write in flight across it.
+value, except that a write whose ``cfg_ack`` is high when ``core_rst_n`` falls, or rises within
+five ``cfg_clk`` cycles after it, may leave the reset value instead. A FLUSH write performed
+again after the reset acts as a flush at that time, and whether it finds the first batch after
+the reset open is free. A testbench that checks the traffic after a core reset should therefore
+not leave a FLUSH write in flight across it.
 
 Cfg reset alone
 ---------------

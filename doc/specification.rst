@@ -553,6 +553,22 @@ read term takes the bit as ``!QN``, and the flop keeps its place in its scan cha
 Release 1.5 sets the ID constant to 0x45474304 and changes nothing else in the RTL. It is a
 second metal-only ECO, made on the layout of release 1.4.
 
+Bits 0 and 2 of STATUS are flops one edge behind the port handshakes that move them:
+``batch_open`` rises at the ingress's batch decision, the edge after a batch's first beat is
+accepted, and ``nonfinite_seen`` is set from the registered ``row_nonfinite``, the edge after a
+row's beat 3 handshake. The OR of the ``busy`` outputs changes on those handshake edges
+themselves, since u_ingress's ``stage_valid`` rises and u_egress's ``out_full`` falls on them. A
+read in the one cycle between could show a counted last row as sent but not counted, or a parked
+lookup with no batch open. Release 1.8 therefore reads bit 1 from one flop on the ungated
+``core_clk``,
+
+``busy_seen <= !rst & busy``
+
+and sets ID to 0x45474305. It is made as a metal-only ECO on the layouts of releases 1.5, 1.6 and
+1.7, with the flop on a spare as for bit 2. No other STATUS bit reads a port event sooner than
+another: a FLUSH write closes a batch while bit 1 stays 1, a write to STATUS moves bit 2 alone,
+and the core reset clears all three bits on its first edge.
+
 Clocks and resets
 =================
 
@@ -572,8 +588,12 @@ data they qualify, which is held stable while it crosses. The cfg side's holding
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` have no reset, so a cfg reset cannot change them
 mid-crossing. The core side's held read data is loaded at each access, with 0 for a write, and
 has no reset either, because the cfg side may still be loading it when a core reset arrives.
-Each crossing path is bounded by a maximum delay of one core_clk period with its hold check cut.
-Clock groups are not used.
+Each crossing path is bounded by a maximum delay of one rated core_clk period with its hold check
+cut. Clock groups are not used.
+
+core_clk may run slower than its rated period, up to 2 ns, at any phase to cfg_clk. A crossing
+then still lands within one core_clk period, and the handshake that a cfg reset must clear takes
+about 22 ns at 2 ns, within that reset's 8 cycles (Minimum reset length).
 
 Reset structure
 ---------------
@@ -605,17 +625,19 @@ interface specification (Resets).
 Minimum reset length
 --------------------
 
-A reset must hold long enough for all flops to take it and for the register handshake to settle.
+A reset must hold long enough for all flops to take it and for every register handshake that it
+cuts to settle.
 
-======================================================  ================
+======================================================  ==========================
 Step                                                    Cycles
-======================================================  ================
+======================================================  ==========================
 Synchronizer, two stages                                2
 Clock gate latch opens (enable ORed with reset)         1
 Reset edge at all flops                                 1
 Logic alone                                             4
 Handshake settles after a cfg reset drops ``request``   5 (cfg_clk)
-======================================================  ================
+Cut read captured before a core reset ends              2 + 2 (cfg_clk) + 3
+======================================================  ==========================
 
 When a cfg reset drops ``request``, the core may just have seen it and be about to acknowledge.
 That acknowledge rises and falls within about five core_clk cycles, and the cfg side needs up to
@@ -623,15 +645,24 @@ three cfg_clk cycles after that to see it low. From the reset edge this is about
 cfg_clk cycles. If the cfg reset ended sooner, the cfg side could take that late acknowledge for
 the first access after the reset.
 
-Because the pin is sampled asynchronously, a pulse of N cycles gives at least N - 1 cycles of
-internal reset. We set the minimum at 8 cycles of the domain's clock for each pin (7.53 ns for
-core_rst_n, 32 ns for cfg_rst_n). This covers the handshake with two cycles to spare and is
-twice what the logic alone needs. The reset runs of the testbench use this length.
+A core reset can cut a read after the cfg side has sampled the acknowledge. The cfg side loads
+``cfg_rdata`` two cfg_clk edges after that sample and holds ``request`` high until then, so a core
+that left reset sooner would perform the read again and reload the held read data under the
+capture. That crossing has no hold check, so the capture could be torn, and a clean one would
+return the value after the reset, not the one before that the interface specification (Core
+reset alone) promises. The core reset must therefore last until the fall of ``request`` has
+reached the core's logic: two core_clk cycles for the acknowledge's reset edge and crossing
+bound, two cfg_clk cycles to the capture, and three core_clk cycles for the crossing bound and
+synchronizer of ``request``. That is 12.7 ns at 941 ps and 12.2 ns at 833 ps, or 13.5 and 14.6
+core_clk cycles.
 
-The core reset needs no extra handshake time. A pending request is performed again after the
-reset, and an acknowledge replayed that way is over within about five core_clk cycles after the
-cfg side drops ``request``. The cfg side needs two cfg_clk cycles to see its acknowledge low
-before it can start another access, so it cannot take a replayed acknowledge for a later one.
+Because the pin is sampled asynchronously, a pulse of N cycles gives at least N - 1 cycles of
+internal reset. We set the minimum at 16 core_clk cycles for core_rst_n (15.1 ns at 941 ps,
+13.3 ns at 833 ps) and at 8 cfg_clk cycles for cfg_rst_n (32 ns). The core's 15 cycles of
+internal reset cover the cut read at either period, and the cfg reset's 7 cover its handshake
+with two cycles to spare. Both are well above what the logic alone needs. The reset runs of the
+testbench hold each pin for these lengths on release 1.8, and for 8 cycles of its own clock on
+earlier releases.
 
 At power-up the cfg side holds random values, and a core that left reset first could perform a
 random access from the random holding registers. The core reset must therefore end after the cfg
@@ -808,8 +839,8 @@ batch_cycles 512 at LANES = 4 and 1023 at LANES = 2, and the pairs run also held
 
 The units are also tested alone, in four testbenches: front (ingress, parking and gather), sort,
 reduction and back (egress, registers and register port). The back unit test cut a transfer
-with each kind of reset at 170 offsets (510 trials), half of them writes of BATCH_SIZE, at the
-minimum reset length. The writes ended as follows:
+with each kind of reset at 170 offsets (510 trials), half of them writes of BATCH_SIZE, with each
+pin held for 8 cycles of its clock. The writes ended as follows:
 
 ============  ================================  ============================  ==============
 Reset         Not acknowledged, not performed   Not acknowledged, performed   Acknowledged
@@ -918,6 +949,19 @@ Release 1.5 is tested by the runs and unit benches of release 1.4, with ID read 
 the testbench, the back unit bench and the four-state reset run. The cases are generated again
 for that ID, which changes their header lines only.
 
+Release 1.8 keeps the twelve runs, with ID read as 0x45474305 and ``core_rst_n`` held for 16
+core_clk cycles in every run that pulses it (``cfg_rst_n`` for 8 cfg_clk cycles). The bench fails
+a core pulse of any other length. The registers run also reads STATUS against the beat 3
+handshake of a step's last row, that row non-finite at BATCH_SIZE 1, and against the first beat
+of a batch into an empty block, with the handshake moved one core_clk edge at a time from eight
+edges before cycle P to eight after. Each read must be 0x2, 0x4 or 0x6 against the last row and
+0x0 or 0x3 against the first beat, and the run fails unless reads from both sides of each
+handshake were seen. On release 1.5's and release 1.6's copies the same reads return 0x0 and 0x2
+when the handshake lies on the edge that begins P (``make status-edges-fault``). The back unit
+bench holds the core pin for 16 cycles too. Its cut writes then end as in the table above,
+except that with both resets together 11 are not acknowledged and not performed, 6 not
+acknowledged and performed, and 68 acknowledged and performed (seed 1).
+
 Spare cells
 ===========
 
@@ -995,6 +1039,19 @@ database:
 Timing is repaired only by another spare or another route. The first layout of STATUS bit 2 read
 the reset from the synchronizer's own output, 45 um away, and every reset path of the parking map
 lost up to 72 ps. Reading it from the nearest buffer of the reset tree mended that (run 029).
+
+Release 1.8 works its change out on each layout's routed netlist (``scripts/spare_rewire.py``)
+instead of the base's synthesis. On release 1.5 the register block already holds two metal
+revisions, and on every layout synthesis merged the OR of the ``busy`` outputs into the read mux.
+A changed register's input is its routed input with one product term, as above, or the same
+routed logic with one pin, or one product group of pins of one cell (A1 to A3 of an AO32), moved
+onto the new register's output. That cell must feed nothing but the changed register. The new
+register's input is the value that the moved pins read ANDed with a net of the layout (the
+reset), or its synthesized gate with each input proved equal to a net of the layout. Each step is
+proved by SAT before it is taken. The terms and the new register are then assigned apart, each to
+the one free spare group nearest its nets that holds all its cell types, so that the flop sits by
+the gates that feed it. A moved pin that needs the register's true value reads QN through a spare
+inverter of the flop's group.
 
 Two-lane derivative
 ===================

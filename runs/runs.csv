@@ -40,3 +40,5 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 040,full RTL with three ECO patches at 833 ps,1.2 GHz grade at release 1.5's function signed off,43827,7414,51.3,29.3,0.0,5.2,0 gcell edges over the adjusted capacity,0,"VARIANT=grade1200_spare on release 1.2's outline and pins; SIGNOFF PASS, 29 checks, record written; IR 1.41% VDD, 1.40% VSS (own check at 1.67%); hold cells 715 (SRAM inputs 142, other functional 568, shift 5) against release 1.2's 1,781 after SRAM taps chosen on global routes and a routed trim to 5 ps at FF with put-back rounds; clock root stages keep the mean arrival within 8 ps of release 1.2's; 45 spare groups; power 64.18 mW; file peak bin 67.7%"
 041,full RTL with three ECO patches at 833 ps,release 1.7 from a clean checkout,43827,7414,51.3,29.3,0.0,5.2,0 gcell edges over the adjusted capacity,0,"make release VARIANT=grade1200_spare at cb42fc3 with an empty build folder and HOME, 20 min 57 s; SIGNOFF PASS at the release bars, 29 checks (lock not applicable outside the work tree); all 20 recorded figures equal to run 040; final DEF fde9e3f6 and GDS c827f6bc equal to the work tree's; releases 1.0 to 1.6 rebuilt byte for byte in a second clone; CI 61 of 61 in 15 min 25 s"
 038,released layouts 1.5 to 1.7,DRC windows of further draws,,,,,,,,0,"scripts/drc_windows.py: squares of each draw, coverage of passing whole draws and screening of stopped ones; 220, 225 and 233 of 340 squares checked on releases 1.5, 1.6 and 1.7 (8, 13 and 14 seeds run whole after 34 to 44 screened), every draw passing; 22 GATE.S.1 markers each on releases 1.6 and 1.7 and one GATE.ACTIVE.S.4 on releases 1.1 and 1.3, rules the sign-off counts as stock; releases 1.0 to 1.4 checked 72 of 357 and 68 of 340 in their sign-off draws"
+042,released layouts 1.0 to 1.7,mean clock arrival,,,,,,,,,"flow/clock_arrival.tcl in OpenROAD on each final DEF, one session a corner (make clock-arrival); releases 1.2 and 1.7 equal run 040, release 1.5 equal but core_clk TT 212.851 (212.8 recorded); spare base and its ECOs 24 ps later on core_clk at SS than release 1.1, the derivative 27.6 ps earlier than release 1.5; without the kit's via resistances release 1.7 read 6.9 ps early"
+043,release 1.5's function with STATUS bit 1 on a flop (three layouts),metal-only ECO signed off,"45763, 40600, 43827",,,"36.2, 43.5, 29.3",0.0,"10.8, 10.2, 5.3",not routed anew,0,"ECO=status on the layouts of releases 1.5, 1.6 and 1.7; scripts/spare_rewire.py on the routed netlists: 5, 5 and 7 spare gates and one spare flop, 1, 1 and 3 pins moved, 12, 15 and 21 nets rerouted; SIGNOFF PASS, 30 checks each, records written; first assignment by nearest spare of each type gave -258.3 ps at SS on release 1.7, one group per part +23.4 ps; a reset read near its tree's root cost 20.1 ps on release 1.6 until the nearest proved copy was taken; the STATUS sweep fails on the RTL of releases 1.5 and 1.6 at both LANES"

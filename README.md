@@ -7,9 +7,26 @@ gradients of lookups that share a row in FP32, and streams one BF16 row per dist
 sparse-update engine. The die carries 32 copies. Releases 1.4 and 1.5 hold 45,763 placed cells,
 the two-lane derivative of release 1.6 holds 40,600 and the 1.2 GHz grade of release 1.7 holds
 43,827, each with eight SRAM macros (six 256x128 for parking and the output ring, two 64x256 for
-the sort).
+the sort). Release 1.8 revises those three layouts in metal alone.
 
 <img src="runs/egc_layout_grade1200_spare.png" alt="Routed layout of egc, release 1.7, the 1.2 GHz grade at release 1.5's function" width="400">
+
+Release 1.8 is a metal-only revision of each layout of release 1.5's function
+(`ECO=status` with `VARIANT=spare`, `lanes2` and `grade1200_spare`, on the layouts of releases 1.5,
+1.6 and 1.7). STATUS bit 1 (busy) is read from one spare flop, so that it changes on the same edges
+as bits 0 and 2. Before, it led them by one cycle, and a STATUS read at the step's last row could
+show busy 0 with a non-finite row not yet counted. ID reads 0x45474305 on all three, which tells a
+host that the build carries the fix (`doc/interface.rst`, Register map). Each revision takes 5 to
+7 spare gates and one spare flop and moves one to three pins; no cell is added, removed, resized
+or moved. The change is worked out on each layout's routed netlist and proved step by step
+(`scripts/spare_rewire.py`), the patches are in `eco/status/`, and the testbench's registers run
+reads STATUS at every edge around both handshakes, which fails on the RTL of releases 1.5 and 1.6
+(`make status-edges-fault`). The benches of release 1.8 hold `core_rst_n` for 16 core_clk cycles,
+the minimum that the specification now gives for every release. `make release VARIANT=... ECO=status`
+builds, checks and signs off each with `signoff/egc_spare_status.toml`,
+`signoff/egc_lanes2_status.toml` and `signoff/egc_grade1200_spare_status.toml` and the locked
+limits of the layout it revises. All three ended SIGNOFF PASS (run 043). The hand-off views are in
+`build/VARIANT/eco_status/handoff`.
 
 Release 1.7 is commit cb42fc3, the 1.2 GHz grade's next tape-out (`VARIANT=grade1200_spare`): release 1.5's
 function (ID 0x45474304, NONFINITE, STATUS bit 2, LANES = 4) at 833 ps, laid out anew on release
@@ -28,9 +45,9 @@ sign-off ended SIGNOFF PASS (run 040), and the release run (run 041) did it from
 at the release bars. The hand-off views, with the list of spare cells, are in
 `build/grade1200_spare/handoff`. The sign-off's configuration cannot set a lower bar on a limit that
 its locked file already sets, so the static drop is held to release 1.1's 1.67 points a rail by
-`scripts/ir_share_check.py` on the sign-off's report, which `make signoff` runs. Commits after
-cb42fc3 add the release run's record, run 038's DRC draws with `scripts/drc_windows.py`, and
-documents; no file that the layout or the sign-off of any release reads was changed by them.
+`scripts/ir_share_check.py` on the sign-off's report, which `make signoff` runs. The commits from
+cb42fc3 to e7df635 add the release run's record, run 038's DRC draws with `scripts/drc_windows.py`,
+and documents; no file that the layout or the sign-off of any release reads was changed by them.
 
 Release 1.6 is commit cdeb162, the two-lane derivative (`VARIANT=lanes2`): release 1.5's function
 at LANES = 2, laid out anew on an outline of its own for a shard whose lookups arrive at no more
@@ -110,6 +127,32 @@ Release 1.0 is commit 9b37c0d, on the outline fixed at RTL freeze. It also build
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the notes for chip integration in
 `doc/integration.rst`. Run records are under `runs/`.
+
+## Release 1.8 against its targets and the layouts it revises
+
+Each revision is held to the locked limits of the layout that it revises and to the goals of its
+own [frozen] table (no cell added, removed, resized or moved; routes changed on at most twice the
+nets that the connection touched). Figures are from run 043; the layouts' own figures (release
+1.5 run 031, release 1.6 run 035, release 1.7 run 040) are in brackets where they differ. Power
+rests on the SRAMs' typical-only views and is an estimate.
+
+| Target | Bound | On release 1.5 | On release 1.6 | On release 1.7 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| ID, LANES | 0x45474305 | 0x45474305, 4 | 0x45474305, 2 | 0x45474305, 4 |
+| STATUS read at every edge around the last row and the first beat | 0x2, 0x4 or 0x6; 0x0 or 0x3 | pass at 941 ps | pass at 941 ps | pass at 833 ps |
+| The same reads on the layout's own RTL | fail | 0x0 and 0x2 at P+0 | 0x0 and 0x2 at P+0 | 0x0 and 0x2 at P+0 |
+| Spares taken: gates, flops; pins moved | | 5, 1; 1 | 5, 1; 1 | 7, 1; 3 |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted | at most twice those touched | 12 of at most 24 | 15 of at most 30 | 21 of at most 42 |
+| Setup at SS, func and shift | at least 0 | +36.2 ps, +242.0 ps (+241.9) | +43.5 ps, +228.9 ps (+228.4) | +29.3 ps, +249.4 ps (+260.8) |
+| Hold at FF | at least 0 | +10.8 ps | +10.2 ps | +5.3 ps (+5.2) |
+| Static IR drop, VDD | 1.67 points | 1.54% | 1.40% | 1.41% |
+| Power at TT, own workload | | 57.45 mW | 52.34 mW | 64.18 mW |
+| Mean clock arrival, core_clk SS, TT, FF | the layout's | 283.5, 212.9, 173.2 ps | 255.9, 192.9, 157.3 ps (193.0 at TT) | 282.6, 211.9, 172.2 ps (282.4, 211.7, 172.0) |
+| Liberty arcs beyond 5 ps of the layout's | none | 0 (1.48 ps at most) | 0 (0.99 ps) | 0 (0.72 ps) |
+| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| Coverage; mutants all and control | 90%; 85% and 70% | 100%; 86.7% and 95% | 100%; 86.7% and 95% | 100%; 86.7% and 95% |
 
 ## Release 1.7 against its targets and release 1.2
 
@@ -411,6 +454,10 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 ## Status
 
+Release 1.8 is signed off on all three layouts: `make signoff VARIANT=spare ECO=status`,
+`VARIANT=lanes2 ECO=status` and `VARIANT=grade1200_spare ECO=status` rebuild each base, run the
+metal-only change on its routed database and end with SIGNOFF PASS (run 043).
+
 Release 1.6 is signed off: `make signoff VARIANT=lanes2` builds the two-lane derivative from a
 clean checkout and ends with SIGNOFF PASS (run 035). Releases 1.0 to 1.5 build unchanged (run
 037).
@@ -497,6 +544,14 @@ Still open:
   while `beat_valid` is high, which rests on reading the consumers (run 036). The power at the
   half-plan rate rests on the SRAMs' typical-only views and is an estimate.
 
+- Release 1.8: the STATUS sweep of the registers run places its reads by the rated periods and
+  cannot run at a core_clk that divides cfg_clk's period exactly (1 ns), nor reach its earliest
+  offsets at 2 ns; the other eleven runs pass at both (run 043). Releases 1.0 to 1.7 keep their
+  benches, which hold `core_rst_n` for 8 cycles, under the 16 that the specification now gives;
+  their released function is unchanged, and a top should hold that pin for 16 cycles on every
+  release. The four-state run reports the length of its cfg pulse ("8-cycle reset"); release
+  1.8's testbench holds the core pin for 16.
+
 The list of open sign-off items, `tb/pending`, is empty.
 
 ## Tools
@@ -529,8 +584,11 @@ and both copies. For releases 1.5 and 1.6 it checks their copies in the same way
 benches with coverage and mutants, and for release 1.6 it also holds the package and the netlist
 to two lanes (`make lanes-check`, and its fault run on the spare base), places the derivative and
 holds it to the floorplan, scan and spare rules, proves its placed netlist equal to its RTL and
-runs its early sign-off. The copies are made first, then five groups of steps run side by side;
-a clean clone of release 1.6 took 8 min 45 s (run 037).
+runs its early sign-off. For release 1.7 it places the grade's layout and holds it to the same
+rules, its strap widths and its IR share. For release 1.8 it checks both new copies, runs their
+benches with coverage and mutants and the grade's bench at 833 ps, shows the STATUS sweep failing
+on the RTL that each copy stacks on (`make status-edges-fault`) and runs the unit benches on both.
+The copies are made first, then the groups of steps run side by side.
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
@@ -558,4 +616,7 @@ Other targets:
 | `make liberty-compare-point`, `make liberty-diff-fault` | one table point of the models timed flat (run 034), and the comparison of two models seen failing |
 | `make proofs`, `make proof-controls`, `make proof25-bounded` | equivalence proofs of the surviving mutants, the controls that show each harness can fail, and the bounded check of the mutant 25 job (runs 015 to 017) |
 | `make lanes2-proofs`, `make lanes2-proof-controls` | the same proofs and controls on the derivative's copy at LANES = 2 (run 036) |
+| `ECO=status` with `VARIANT=spare`, `lanes2` or `grade1200_spare` | release 1.8 on that layout, in `build/VARIANT/eco_status`; `make eco-final`, `eco-verify`, `eco-equiv`, `eco-frozen`, `eco-liberty-diff` and `status-edges-fault` run its parts |
+| `make clock-arrival` | mean clock arrival at the final layout's registers at SS, TT and FF (run 042), with `ECO=` on an ECO's layout |
+| `make status-proofs`, `make status-lanes2-proofs` | the surviving mutants' proofs on release 1.8's copies |
 | `make rate-power VARIANT=lanes2` | power and energy a batch of the derivative and release 1.5 at one lookup every 8 cycles |
