@@ -911,8 +911,8 @@ Still open
 All findings pass: C3 with the proofs of runs 015 to 017, D1 to D4 and F1 to F5 in runs 018 to
 021, G1 to G4, H1 and H2 in runs 022 and 023, E1 to E5 in runs 025 and 026, K1 to K5 and L1 to
 L4 in runs 028 and 029, M1 to M5, N1 and N2 in run 031, P1 to P4 in runs 033 and 034, Q1 to Q6
-in runs 035 to 037, 1.6/R1 to 1.7/S6 in runs 038 to 041, 1.8/T1 and 1.8/T2 in run 043, the
-others in run 013. These points remain open:
+in runs 035 to 037, 1.6/R1 to 1.7/S6 in runs 038 to 041, 1.8/T1 and 1.8/T2 in runs 043 and
+044, the others in run 013. These points remain open:
 
 * The mutant proofs start every register at 0, so a power-up value of a register without reset,
   before its first load, is not covered (runs 016 and 017).

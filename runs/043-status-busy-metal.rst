@@ -131,7 +131,8 @@ scan shift matched the base's chain record on all eight chains with the new flop
 and the four-state run (core pulse of 16 cycles) passed. The Liberty models differ from their
 base's by at most 1.5 ps (``make eco-liberty-diff``). The mutant draw keeps the survivors of
 releases 1.5 and 1.6 (1, 4, 22, 25 and 95 at four lanes; 1, 4, 24, 28 and 95 at two), which are
-mutants of the sort, ingress and gather, files that this change does not touch.
+mutants of the sort, ingress and gather, files that this change does not touch. Their proofs
+pass on both of release 1.8's copies (run 044).
 
 What was not checked
 --------------------

@@ -11,7 +11,7 @@ the sort). Release 1.8 revises those three layouts in metal alone.
 
 <img src="runs/egc_layout_grade1200_spare.png" alt="Routed layout of egc, release 1.7, the 1.2 GHz grade at release 1.5's function" width="400">
 
-Release 1.8 is a metal-only revision of each layout of release 1.5's function
+Release 1.8 is commit 8f31f14, a metal-only revision of each layout of release 1.5's function
 (`ECO=status` with `VARIANT=spare`, `lanes2` and `grade1200_spare`, on the layouts of releases 1.5,
 1.6 and 1.7). STATUS bit 1 (busy) is read from one spare flop, so that it changes on the same edges
 as bits 0 and 2. Before, it led them by one cycle, and a STATUS read at the step's last row could
@@ -25,7 +25,8 @@ reads STATUS at every edge around both handshakes, which fails on the RTL of rel
 the minimum that the specification now gives for every release. `make release VARIANT=... ECO=status`
 builds, checks and signs off each with `signoff/egc_spare_status.toml`,
 `signoff/egc_lanes2_status.toml` and `signoff/egc_grade1200_spare_status.toml` and the locked
-limits of the layout it revises. All three ended SIGNOFF PASS (run 043). The hand-off views are in
+limits of the layout it revises. All three ended SIGNOFF PASS (run 043), and the release run
+(run 044) did them from a clean checkout at the release bars. The hand-off views are in
 `build/VARIANT/eco_status/handoff`.
 
 Release 1.7 is commit cb42fc3, the 1.2 GHz grade's next tape-out (`VARIANT=grade1200_spare`): release 1.5's
@@ -456,7 +457,8 @@ the routed layout moved 29,302 cells to a higher Vt (run 020).
 
 Release 1.8 is signed off on all three layouts: `make signoff VARIANT=spare ECO=status`,
 `VARIANT=lanes2 ECO=status` and `VARIANT=grade1200_spare ECO=status` rebuild each base, run the
-metal-only change on its routed database and end with SIGNOFF PASS (run 043).
+metal-only change on its routed database and end with SIGNOFF PASS (run 043). Releases 1.0 to 1.7 build unchanged with release 1.8's
+scripts (run 044).
 
 Release 1.6 is signed off: `make signoff VARIANT=lanes2` builds the two-lane derivative from a
 clean checkout and ends with SIGNOFF PASS (run 035). Releases 1.0 to 1.5 build unchanged (run
@@ -588,7 +590,8 @@ runs its early sign-off. For release 1.7 it places the grade's layout and holds 
 rules, its strap widths and its IR share. For release 1.8 it checks both new copies, runs their
 benches with coverage and mutants and the grade's bench at 833 ps, shows the STATUS sweep failing
 on the RTL that each copy stacks on (`make status-edges-fault`) and runs the unit benches on both.
-The copies are made first, then the groups of steps run side by side.
+The copies are made first, then the groups of steps run side by side; a clean clone of release
+1.8 took 17 min 57 s beside a release run (run 044).
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
