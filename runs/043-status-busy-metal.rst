@@ -82,11 +82,12 @@ and the flop's true value comes through a spare inverter.
 
 The first assignment put each gate at the nearest free spare of its type. On release 1.7 the
 busy logic lies between the SRAMs, where the grid has no spare group within 34 um, and the gates
-landed in four groups: -258.3 ps at SS in the flow. The terms and the new register are now
-assigned apart, each to the one group nearest its nets that holds all its types. That gave +23.4
-ps, the base's worst path. The first build of that scheme also joined two patch outputs of the same
-name into one net, which the equivalence check would have refused; the plan's new nets now carry
-their part's name. On release 1.6 the new gate first read the reset from a buffer near the tree's
+landed up to 88 um apart: -17.0 ps at SS in the flow, on the new flop's input. Splitting the patch
+into its terms and its register, still by nearest spare, read -258.3 ps, because both parts named
+an output ``q_0`` and the connection joined them into one net, so the ID term's OAI21 drove the
+new flop too. The plan's new nets now carry their part's name, and each part is assigned to the one
+group nearest its nets that holds all its types. That gave +23.4 ps, the base's worst path.
+On release 1.6 the new gate first read the reset from a buffer near the tree's
 root and every reset path through it lost 20.1 ps (worst +21.8 ps against the base's +41.9 ps);
 reading the proved copy nearest the held nets gave +41.9 ps back.
 

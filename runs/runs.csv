@@ -41,5 +41,5 @@ run,netlist,stage reached,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,o
 041,full RTL with three ECO patches at 833 ps,release 1.7 from a clean checkout,43827,7414,51.3,29.3,0.0,5.2,0 gcell edges over the adjusted capacity,0,"make release VARIANT=grade1200_spare at cb42fc3 with an empty build folder and HOME, 20 min 57 s; SIGNOFF PASS at the release bars, 29 checks (lock not applicable outside the work tree); all 20 recorded figures equal to run 040; final DEF fde9e3f6 and GDS c827f6bc equal to the work tree's; releases 1.0 to 1.6 rebuilt byte for byte in a second clone; CI 61 of 61 in 15 min 25 s"
 038,released layouts 1.5 to 1.7,DRC windows of further draws,,,,,,,,0,"scripts/drc_windows.py: squares of each draw, coverage of passing whole draws and screening of stopped ones; 220, 225 and 233 of 340 squares checked on releases 1.5, 1.6 and 1.7 (8, 13 and 14 seeds run whole after 34 to 44 screened), every draw passing; 22 GATE.S.1 markers each on releases 1.6 and 1.7 and one GATE.ACTIVE.S.4 on releases 1.1 and 1.3, rules the sign-off counts as stock; releases 1.0 to 1.4 checked 72 of 357 and 68 of 340 in their sign-off draws"
 042,released layouts 1.0 to 1.7,mean clock arrival,,,,,,,,,"flow/clock_arrival.tcl in OpenROAD on each final DEF, one session a corner (make clock-arrival); releases 1.2 and 1.7 equal run 040, release 1.5 equal but core_clk TT 212.851 (212.8 recorded); spare base and its ECOs 24 ps later on core_clk at SS than release 1.1, the derivative 27.6 ps earlier than release 1.5; without the kit's via resistances release 1.7 read 6.9 ps early"
-043,release 1.5's function with STATUS bit 1 on a flop (three layouts),metal-only ECO signed off,"45763, 40600, 43827",,,"36.2, 43.5, 29.3",0.0,"10.8, 10.2, 5.3",not routed anew,0,"ECO=status on the layouts of releases 1.5, 1.6 and 1.7; scripts/spare_rewire.py on the routed netlists: 5, 5 and 7 spare gates and one spare flop, 1, 1 and 3 pins moved, 12, 15 and 21 nets rerouted; SIGNOFF PASS, 30 checks each, records written; first assignment by nearest spare of each type gave -258.3 ps at SS on release 1.7, one group per part +23.4 ps; a reset read near its tree's root cost 20.1 ps on release 1.6 until the nearest proved copy was taken; the STATUS sweep fails on the RTL of releases 1.5 and 1.6 at both LANES"
+043,release 1.5's function with STATUS bit 1 on a flop (three layouts),metal-only ECO signed off,"45763, 40600, 43827",,,"36.2, 43.5, 29.3",0.0,"10.8, 10.2, 5.3",not routed anew,0,"ECO=status on the layouts of releases 1.5, 1.6 and 1.7; scripts/spare_rewire.py on the routed netlists: 5, 5 and 7 spare gates and one spare flop, 1, 1 and 3 pins moved, 12, 15 and 21 nets rerouted; SIGNOFF PASS, 30 checks each, records written; on release 1.7 the nearest spare of each type gave -17.0 ps at SS and a split with one output name shared by both parts -258.3 ps, one group per part with nets named per part +23.4 ps; a reset read near its tree's root cost 20.1 ps on release 1.6 until the nearest proved copy was taken; the STATUS sweep fails on the RTL of releases 1.5 and 1.6 at both LANES"
 044,release 1.5's function with STATUS bit 1 on a flop (three layouts),release 1.8 from a clean checkout,"45763, 40600, 43827",,,"36.2, 43.5, 29.3",0.0,"10.8, 10.2, 5.3",not routed anew,0,"make release VARIANT=spare|lanes2|grade1200_spare ECO=status at 8f31f14 with empty build folders and HOME: 24 min 18 s, 18 min 32 s and 27 min 46 s, SIGNOFF PASS at the release bars, 30 checks each, records equal to run 043; final DEFs and GDS equal to the work tree's; releases 1.0 to 1.7 final DEFs equal to their records; CI 74 of 74 in 17 min 57 s; mutant proofs pass on both copies"
